@@ -1,0 +1,459 @@
+=====================================
+Loksa-MRX design specification
+=====================================
+
+1 Design
+========
+
+Loksa-MRX is the 4x4 line-of-sight MIMO equalizer and soft demapper of an
+E-band backhaul modem, built in the ASAP7 kit. It takes one frequency bin per
+core cycle from each of four receive antennas, removes each antenna's phase
+drift, applies a per-bin 4x4 MMSE matrix and demaps four streams of QPSK to
+256-QAM into 5-bit LLRs. The core clock is 1.0625 GHz (941 ps), so one bin
+per cycle on four streams of 8 bits gives 34 Gb/s at 256-QAM.
+
+The design has two levels. The lane partition ``mrx_lane`` is hardened once
+and placed four times (``u_lane0`` to ``u_lane3``, one per antenna). The top
+level ``mrx_top`` holds the 16 SRAMs and the shared units. Ports and
+registers are given in the interface specification.
+
+The units and their levels are listed below.
+
+======================== ======================= ===== =====================================================
+Unit                     Module                  Level Function
+======================== ======================= ===== =====================================================
+Lane FIFO                mrx_lane_fifo           lane  16 x 49-bit asynchronous FIFO, one bin per pop
+NCO                      mrx_nco                 lane  24-bit phase and frequency, sine and cosine table
+Derotator                mrx_derotator           lane  complex multiply by the conjugate phasor
+Phase loop               mrx_phase_loop          lane  second-order loop filter
+Column multiply          mrx_column_mult         lane  four complex products W[i][j] y_j
+Bin sequencer            mrx_bin_seq             top   joint pop, link states, bin, symbol and frame counts
+Coefficient store        mrx_coef_store          top   10 x 256x64 SRAM, bank arbitration, write buffers
+Channel store            mrx_chan_store          top   6 x 256x128 SRAM, training estimate, write buffers
+Inversion engine         mrx_inv_engine          top   regularized MMSE coefficients, INV_MACS datapaths
+Pilot phase detector     mrx_pilot_det           top   one pilot stage per lane in the lane channel
+Combiner                 mrx_combiner            top   four-input complex sums per stream
+Demapper                 mrx_demap               top   header decode, max-log LLRs with per-stream scale
+Control registers        mrx_ctrl_regs           top   AHB-Lite slave, registers, debug access
+Configuration transfer   mrx_cfg_sync            top   four-phase handshakes between clk_fab and clk_core
+======================== ======================= ===== =====================================================
+
+SRAMs, clock gates, synchronisers and reset synchronisers sit behind the
+wrappers ``mrx_sram_256x64``, ``mrx_sram_256x128``, ``mrx_clock_gate``,
+``mrx_sync`` and ``mrx_reset_sync``.
+
+2 Data flow
+===========
+
+2.1 Bin path
+------------
+
+The sequencer pops bin k from every active lane FIFO in one cycle, only when
+every active lane holds it. Each lane derotates the bin by its NCO phasor
+and multiplies it by its coefficient column W[0..3][j], which the sequencer
+reads from the coefficient store in the cycle after the pop. Each lane
+returns four complex partial sums, the combiner adds the contributions of the
+active lanes for each stream, and the demapper scales and demaps them. Every
+bin of a data symbol is output, pilot bins included, because the consumer
+shares the pilot map. Training symbols give no output.
+
+2.2 Pipeline
+------------
+
+The pipeline is counted from cycle 0, in which the pop is high at the lane's
+fifo_pop pin. Each step below is fixed, so a bin's LLRs leave exactly 20
+cycles after its pop.
+
+====================================================== ==========
+Step                                                   Cycles
+====================================================== ==========
+Pop register in the lane                               0
+FIFO read and half-word select                         1
+Derotator multiply, sum, rounding, output register     2 to 5
+Boundary to the top, pilot stage and training input    6
+Coefficient word at the lane pin                       5
+Column multiply, sum, rounding, output register        6 to 9
+Boundary to the top                                    10
+Combiner, demapper, LLR output register                11 to 19
+LLR at the top's output pins                           20
+====================================================== ==========
+
+2.3 Phase loop
+--------------
+
+The loop must close in 24 core cycles, counted from the write of the lane
+word that holds the last pilot bin of a symbol, with that FIFO otherwise
+empty and all lanes in step, to the first cycle in which the derotator
+multiplies by the updated phasor. The FIFO is written straight from
+lane_data, the expected pilot is formed from the channel row while the bin
+is in the lane, and each lane's pilot stage sits in the lane channel beside
+its lane. The budget is given below.
+
+========================================================== ===== ===========
+Step                                                       Level Cycles
+========================================================== ===== ===========
+FIFO write to synchronised write pointer on clk_core       lane  3
+Level register, joint pop register                         both  2
+FIFO read and half-word select (second bin of a word: 2)   lane  1 (2)
+Derotator multiply, rounding, output register              lane  4
+Lane output to the pilot stage                             both  1
+Pilot product, error, accumulation, output register        top   4
+Pilot stage to the lane input register                     both  1
+Loop filter, NCO update, table, phasor register            lane  5
+Total                                                            21 (22)
+========================================================== ===== ===========
+
+The bin at which a new phasor takes effect depends on the clock phases and
+on pop stalls, so it is free. No bit-exact comparison relies on it: every
+bit-exact test runs with LOOP_EN low, and runs with the loop on are checked
+against the transmitted data.
+
+3 Memories
+==========
+
+Both stores are split into two banks by the bin's least significant bit and
+addressed by bin >> 1, so in continuous streaming each bank is read every
+other cycle and free in between. SRAM contents are not cleared by any reset.
+A macro's read data is valid only in the cycle after a read; in any other
+cycle it is undefined and must not be used.
+
+The bank layout is given below.
+
+=============== ======================= =========== =================================================
+Store           Macros                  Word        Layout of one bin
+=============== ======================= =========== =================================================
+Coefficient     10 x fakeram_256x64     320 bits    W[i][j] in bits 80j + 20i + 19 : 80j + 20i;
+                                                    macro 5 * bank + m holds bits 64m + 63 : 64m
+Channel         6 x fakeram_256x128     384 bits    H[j][i] in bits 24(4j + i) + 23 : 24(4j + i);
+                                                    macro 3 * bank + m holds bits 128m + 127 : 128m
+=============== ======================= =========== =================================================
+
+The stream read of the coefficient store always wins. The engine writes a
+bin's whole set in one cycle to all five macros of its bank, through a
+one-entry buffer per bank, so a stream read sees the old or the new set of
+that bin, never a mix. The channel store serves the training
+read-modify-write first, then pilot reads, then engine reads, then AHB debug
+access. A one-entry write buffer per bank holds a training write that meets a
+read, and drains in the bank's next free cycle; a read of a bin still in the
+buffer takes the buffered word. The interface specification, section 3,
+gives every other meeting.
+
+4 Control
+=========
+
+4.1 Link states
+---------------
+
+The sequencer has the states DOWN, ACQUIRE and RUN. A core reset gives
+DOWN. A configuration load that changes LINK_EN from 0 to 1 in DOWN starts a
+link-up: the sequencer samples MODE_2X2 and the frame and pilot fields, clears
+COEF_VALID, resets every NCO and raises cfg_link to each active lane (lanes 0
+and 1 in 2x2 mode, all four otherwise), and enters ACQUIRE.
+
+In ACQUIRE the sequencer pops nothing until every active lane shows
+fifo_start with a bin available, then enters RUN at bin 0 of symbol 0 of a
+frame. While one active lane is empty and another holds more than 8 bins,
+that lane caught an earlier frame than the empty one: the sequencer pops and
+discards its bins, one at a time, until its next flagged bin is at the head.
+
+In RUN the sequencer pops all active lanes in every cycle in which each holds
+a bin, counting bins 0 to 511, symbols 0 to FRAME_LEN - 1 and frames. It
+drives fifo_frame with each pop of bin 0 of symbol 0.
+
+The link goes down (state DOWN) when LINK_EN is loaded as 0, when an active
+lane pulses sts_overflow or sts_align_err, or when an active lane's
+sts_lane_reset is high. The matching EVENTS bit is set. After a loss the link
+stays down until LINK_EN is loaded as 0 and then as 1.
+
+4.2 Link-down and idle
+----------------------
+
+At link-down every valid and request register is cleared in the same cycle:
+pops, store requests, derot and psum valids, pilot and training requests and
+the LLR valids. The regional gates stay open for 32 more core cycles, so that
+the zeros reach every region and the LLR ports, and then close. A pass in
+progress completes first, and a debug access opens its store's gate for its
+duration. While the core domain is in reset every regional gate is open.
+
+Idle is the link-down state with no pass and no debug access. Every regional
+gate and every clk_lane gate is then closed; the trunk, the always-on branch
+and the fabric domain run.
+
+4.3 Engine passes and coefficient valid
+---------------------------------------
+
+A pass computes the coefficients of all 512 bins from the channel store, in
+bin order, and writes each bin's set into the coefficient store. A pass is
+queued:
+
+- at the end of every training sequence (after the last training write of
+  the frame has reached the channel store);
+- at link-up when N_TRAIN is zero;
+- by PASS_REQ.
+
+A request during a pass queues one more pass. The engine does not read the
+channel store during training symbols; a pass that reaches such a symbol
+waits.
+
+COEF_VALID is cleared by a core reset and at every link-up. With N_TRAIN
+above zero it is set when a pass completes that started after the first
+training sequence of the link. With N_TRAIN zero it is set when the pass
+queued at link-up completes. The 4x4 or 2x2 setting used by a pass is the one
+sampled at the last link-up.
+
+4.4 Training
+------------
+
+In training symbol k the channel store replaces column k of every bin:
+H[j][k] for j = 0..3 becomes the estimate of section 5.5 from lane j's
+derotated bin, by read-modify-write of the bin's 384-bit word. The other
+columns are kept. In 2x2 mode only lanes 0 and 1 are written, and training
+symbols 2 and 3, if any, write nothing.
+
+5 Arithmetic
+============
+
+5.1 Conventions
+---------------
+
+Every operation below is on integers. ``x >> s`` is an arithmetic shift
+right, that is, floor(x / 2^s). ``rnd(x, s)`` is ``(x + 2^(s-1)) >> s`` for s
+of 1 or more, and x for s of 0. ``sat(x, w)`` limits x to the range of a w-bit
+signed value, -2^(w-1) to 2^(w-1) - 1. A complex value has integer parts I
+and Q. ``conj`` negates Q. Complex products are formed as (a.I b.I - a.Q
+b.Q, a.I b.Q + a.Q b.I) without intermediate rounding.
+
+The scales are chosen so that a transmitted symbol of unit amplitude through
+a channel of unit gain reads as given below.
+
+================================== =========== ================
+Quantity                           Width       Unit amplitude
+================================== =========== ================
+Input bin x                        12 + 12     256
+Derotated bin y                    14 + 14     512
+Channel estimate H                 12 + 12     256
+Coefficient W                      10 + 10     128
+Partial sum                        16 + 16     512
+Combined value z                   18 + 18     512
+================================== =========== ================
+
+5.2 NCO and derotator
+---------------------
+
+The phasor index is k = phase[23:14]. The table gives c(k) and s(k), the
+nearest integers to 2047 cos(2 pi k / 1024) and 2047 sin(2 pi k / 1024). The
+derotated bin is
+
+    y.I = sat(rnd(x.I c + x.Q s, 10), 14)
+
+    y.Q = sat(rnd(x.Q c - x.I s, 10), 14)
+
+5.3 Phase loop
+--------------
+
+A taken phase error e (16 bits) is extended to 24 bits as g = e * 256. With
+it the loop updates
+
+    freq  = freq + (g >> KI_SHIFT)              (24 bits, wrapping)
+
+    phase = phase + (g >> KP_SHIFT)             (24 bits, wrapping)
+
+and at every pop phase = phase + freq. When both happen in one cycle, both
+terms are added.
+
+5.4 Column multiply and combiner
+--------------------------------
+
+Lane j forms for each stream i
+
+    psum[i] = sat(rnd(W[i][j] y, 7), 16)       (each part)
+
+The combiner adds the partial sums of the active lanes: z[i] = the sum over j
+of psum_j[i], 18 bits, without saturation.
+
+5.5 Training estimate
+---------------------
+
+The estimate from lane j's derotated training bin y is
+
+    H[j][k] = sat(rnd(y, 1), 12)                (each part)
+
+5.6 Pilot error
+---------------
+
+For a pilot bin, the expected value at antenna j is g_j = the sum over the
+active streams i of H[j][i] (14 bits, exact). The pilot stage forms
+
+    e = y.Q g.I - y.I g.Q
+
+and sums e over the pilot bins of the symbol (36 bits, exact). At the last
+pilot bin of the symbol it sends sat(acc >> 12, 16) on perr_data with
+perr_valid, and clears the sum. Pilot stages of inactive lanes send nothing.
+
+5.7 Inversion engine
+--------------------
+
+For each bin the engine solves W = (H^H H + sigma^2 I)^-1 H^H for the n
+active antennas and streams (n = 4, or 2 in 2x2 mode). Entries with i or j of
+n or more are written as zero.
+
+Gram matrix. For a, b < n, exactly,
+
+    G[a][b] = the sum over j < n of conj(H[j][a]) H[j][b]
+
+The diagonal's real part gets SIGMA2 added. The augmented matrix M has n rows
+and 2n columns of complex 24-bit entries:
+
+    M[a][b]     = sat(G[a][b] >> 4, 24)         for b < n
+
+    M[a][n + j] = conj(H[j][a]) * 16            for j < n
+
+Elimination. For k = 0 to n - 1 in turn, with M as left by step k - 1:
+
+    p = max(M[k][k].I, 1),   e = floor(log2 p)
+
+and for every row i other than k, and every column c above k,
+
+    t = p * M[i][c] - M[i][k] * M[k][c]         (exact, complex)
+
+    M[i][c] = sat(rnd(t, e), 24)                (each part)
+
+Column k of row i then becomes zero and is not used again. Row k is not
+changed in step k.
+
+Coefficients. For each row i, with d = max(M[i][i].I, 1) and e = floor(log2
+d), the mantissa is m = d >> (e - 15) for e of 15 or more, and d * 2^(15 - e)
+otherwise, so that 2^15 <= m < 2^16. The reciprocal is r = floor(2^30 / m).
+Then for j < n
+
+    W[i][j] = sat(rnd(M[i][n + j] * r, 8 + e), 10)    (each part)
+
+5.8 Demapper
+------------
+
+The demapper works on z per stream, with q bits per dimension (1 for QPSK, 2
+for 16-QAM, 3 for 64-QAM, 4 for 256-QAM) and the level spacing a given below.
+Bits 0 to q - 1 come from z.I and bits q to 2q - 1 from z.Q, the most
+significant bit first.
+
+=========== ===== ======
+Modulation  q     a
+=========== ===== ======
+QPSK        1     362
+16-QAM      2     162
+64-QAM      3     79
+256-QAM     4     39
+=========== ===== ======
+
+For one part v of z, with L = 2^q, the raw LLRs are
+
+    l0 = v,   l1 = (L / 2) a - |l0|,   l2 = (L / 4) a - |l1|,   l3 = (L / 8) a - |l2|
+
+and only l0 to l(q-1) are used. Each is scaled by the stream's LLR_SCALE S
+as
+
+    LLR = min(max(rnd(l S, 9 - q), -15), 15)
+
+and sent as a 5-bit value. A positive LLR favours bit value 0. The header
+bits of section 1.3 of the interface specification are taken as 1 where the
+part of z is negative.
+
+6 Clocks and resets
+===================
+
+6.1 Clocks
+----------
+
+The clocks are listed below. The SDC names are the port names.
+
+========== ================== ============ ===========================================
+Clock      Port               Frequency    Source and edge
+========== ================== ============ ===========================================
+Core       clk_core           1.0625 GHz   modem PLL, middle of the south edge
+Lane j     clk_lane0..3       531.25 MHz   antenna j's converter, west edge beside lane j
+Fabric     clk_fab            250 MHz      AHB-Lite, north edge
+========== ================== ============ ===========================================
+
+Inside a lane the clocks are clk_core and clk_lane. The core clock runs from
+its root through a symmetric trunk around the SRAM field to ten regional
+clock gates: one per lane, placed at the top beside the lane's clk_core pin,
+and one each for the coefficient store, channel store, engine, pilot
+detector, combiner and demapper, and sequencer. An always-on branch leaves
+the trunk beside the gates and is balanced to the region trees. It clocks the
+reset synchroniser, the configuration receiver and the gate enable
+registers. Each gate's enable is launched by its own flop on the always-on
+branch, placed beside the gate; the long hop from the control logic to that
+flop has a full cycle. Every gate's test enable is scan_en. Each lane gates
+clk_lane ahead of its FIFO write side. clk_fab is not gated.
+
+6.2 Resets
+----------
+
+Each clock domain has its own asynchronous reset input, synchronised in its
+own domain by a two-stage mrx_reset_sync. Every other register uses the
+synchronised reset synchronously, because no ASAP7 scan flop has an
+asynchronous reset. The core reset is synchronised once at the top, and
+reaches every top unit and each lane's core_rst_n through registers of equal
+depth. While the core domain is in reset every regional gate is open, and
+while a lane is in reset its clk_lane gate is open.
+
+A reset of one domain alone has the effects below.
+
+========== =========================================================================
+Reset      Effect
+========== =========================================================================
+Core       Core registers and every lane FIFO return to reset values, and the link
+           is down. The fabric registers keep their values. The fabric side sees the
+           core reset through CORE_RESET and sends the whole configuration again.
+           SRAM contents stay, but COEF_VALID is clear until a pass completes as
+           section 4.3 gives.
+Lane j     Lane j's FIFO empties and the link goes down on every stream, with
+           LANE_RESET set for lane j. The other lanes are unharmed and the link
+           returns at the next link-up.
+Fabric     Registers return to their reset values. The core keeps its last
+           configuration until the next transfer. During the reset ahb_hreadyout is
+           high and no transfer is taken.
+========== =========================================================================
+
+No port accepts a transfer while the logic behind it is in reset. Lane words
+are dropped while either side of that lane's FIFO is in reset.
+
+6.3 Crossings
+-------------
+
+The clock-domain crossings and their schemes are listed below. Every
+synchroniser has two stages.
+
+======================================================== ================
+Crossing                                                 Scheme
+======================================================== ================
+FIFO Gray write pointer into clk_core, read pointer      synchroniser
+into clk_lane
+FIFO data words, qualified by the write pointer          qualified
+Each FIFO side's reset into the other side's clock       synchroniser
+cfg_link into clk_lane                                   synchroniser
+cfg_frame_gap into clk_lane, copied on cfg_link          qualified
+Overflow event into clk_core, as a toggle                synchroniser
+Configuration request and acknowledge                    synchroniser
+Held configuration bus                                   qualified
+Status request and acknowledge, held status bus          synchroniser,
+                                                         qualified
+Debug request and acknowledge, held debug bus            synchroniser,
+                                                         qualified
+Core reset into clk_fab                                  synchroniser
+Raw resets                                               reset
+======================================================== ================
+
+7 Modes and scan
+================
+
+There are two timing modes. ``func`` holds test_mode and scan_en at 0 and
+covers 4x4, 2x2 and idle, which are register settings. ``shift`` holds both
+at 1 and runs every clock at 100 MHz. In 2x2 mode the gates of lanes 2 and 3
+close, the combiner leaves out those lanes' partial sums, the engine computes
+2x2 coefficients from H[0..1][0..1], and streams 2 and 3 are silent.
+
+Scan chains stay within one clock domain and one level, with at most 1,000
+flops each. A lane has four chains, three on clk_core and one on clk_lane.
+The top brings every chain, its own and the lanes', to its scan_in and
+scan_out ports. No chain ends on a synchroniser's first stage.
