@@ -103,8 +103,11 @@ Bits    Field        Meaning
 ======= ============ ===============================================
 
 A header whose CHECK field is wrong leaves the stream's previous modulation
-and scale in force and sets HDR_ERR for the stream. After a link-up the
-modulation is QPSK and the scale 8 until the first good header.
+and scale in force and sets HDR_ERR for the stream. Bits 7:6 are not
+checked. After a link-up the modulation is QPSK and the scale 8 until the
+first good header. Headers are decoded whether or not the coefficient set is
+valid, so a header that arrives before COEF_VALID is set gives an undefined
+modulation and scale for its frame.
 
 1.4 LLR output
 --------------

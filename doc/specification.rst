@@ -204,7 +204,9 @@ sampled at the last link-up.
 4.4 Training
 ------------
 
-In training symbol k the channel store replaces column k of every bin:
+Columns that no training symbol writes (N_TRAIN below n) keep their
+previous contents. In training symbol k the channel store replaces column k
+of every bin:
 H[j][k] for j = 0..3 becomes the estimate of section 5.5 from lane j's
 derotated bin, by read-modify-write of the bin's 384-bit word. The other
 columns are kept. In 2x2 mode only lanes 0 and 1 are written, and training
@@ -259,7 +261,8 @@ it the loop updates
     phase = phase + (g >> KP_SHIFT)             (24 bits, wrapping)
 
 and at every pop phase = phase + freq. When both happen in one cycle, both
-terms are added.
+terms are added, and the pop adds the frequency word from before the
+update.
 
 5.4 Column multiply and combiner
 --------------------------------
@@ -318,8 +321,13 @@ and for every row i other than k, and every column c above k,
 
     M[i][c] = sat(rnd(t, e), 24)                (each part)
 
-Column k of row i then becomes zero and is not used again. Row k is not
-changed in step k.
+Column k of row i then becomes zero and is not used again. In every row i
+below k the diagonal entry is one of these columns. In every row i above k
+it is not, so it is scaled alike to keep the row consistent:
+
+    M[i][i] = sat(rnd(p * M[i][i], e), 24)      (i < k, each part)
+
+because M[k][i] is already zero. Row k is not changed in step k.
 
 Coefficients. For each row i, with d = max(M[i][i].I, 1) and e = floor(log2
 d), the mantissa is m = d >> (e - 15) for e of 15 or more, and d * 2^(15 - e)

@@ -1,0 +1,82 @@
+================================
+Loksa-MRX design review record
+================================
+
+1 Plan review
+=============
+
+The plan was reviewed against the requirements before design work began.
+Each finding below came with a failing case, and the specification carries
+its fix. The last column names the testbench run, assertion or layout run
+that covers it; the runs are described in the verification plan.
+
+===== ======================================================= ======== ======================================================= ===============================
+ID    Failing case                                            Severity Fix                                                     Covered by
+===== ======================================================= ======== ======================================================= ===============================
+R1    A lane reset with write pointer 13 and read pointer 9   high     The FIFO is reset as a unit: each side is held by its   bench: reset runs (lane and
+      lets the Gray write pointer jump three bits, so the              own reset and by the other side's synchronised reset.   core reset alone, mid-traffic)
+      read side sees 23 words in a 16-word FIFO and pops               The clk_lane gate is open during a lane reset.
+      stale words. A core reset alone is the mirror case.
+R2    Lanes could not be aligned after link-up, a lane reset  high     Frames are marked by a valid-low gap of at least        bench: workload, twobytwo,
+      or a 2x2 to 4x4 change, so lane 1's bin 2w+2 was                 FRAME_GAP lane cycles; after link-up the FIFOs are      reset and mode-change runs,
+      summed with lane 0's bin 2w.                                     flushed, the first word after the gap is flagged, and   random lane phases
+                                                                       the joint pop starts only when every active FIFO shows
+                                                                       the flag.
+R3    Two lanes 40 ppm apart overflow a 16-word FIFO in       high     A lane delivers no more bins per frame than the core    bench: workload (llr_gbps),
+      about 0.5 ms, and one silently dropped word left a               pops. An overflow takes the link down with a sticky     free-running lanes, overflow
+      lane two bins off for the rest of the link.                      OVERFLOW bit.
+R4    A toggle handshake loaded defaults after a fabric       high     Four-phase handshake with request and acknowledge       bench: configuration across
+      reset following an odd number of updates, and left               reset to 0, loading on a rising request; CORE_RESET     one-sided resets, odd and even
+      the core on defaults after a core reset following an             makes the fabric side resend the configuration.         update counts
+      even number.
+R5    A debug access to a store hung the bus in idle, since   high     A debug access opens its store's gate for its           bench: debug accesses in idle,
+      the store's gate was closed and AHB-Lite cannot abort,           duration. During a core reset it ends with ERROR.       in core and fabric reset
+      and likewise during a core reset.                                During a fabric reset no transfer is taken.
+R6    After a 4x4 and 2x2 change the streams were valid with  medium   A link-up clears COEF_VALID and, without training,      bench: mode change through
+      the other mode's coefficients for up to a full pass,             queues a pass. Stream valid stays low until the pass    link-up
+      and with N_TRAIN = 0 no pass was queued.                         has written every bin.
+R7    The always-on tap ran about 350 ps ahead of the region  high     The always-on branch is balanced to the region trees,   clock report and gate-enable
+      flops, breaking the 80 ps skew limit and needing 160             and each enable flop sits beside its gate.              timing at SS and FF (layout
+      to 270 ps of hold delay per path.                                                                                        runs)
+R8    The phase loop, counted from the pop, took 24 to 27     high     Budget counted from the FIFO write, FIFO written        bench: loop latency figure
+      cycles against 24.                                               straight from lane_data, expected pilot formed during   from the phase-step run
+                                                                       the read-ahead, pilot stage in the lane channel: 21
+                                                                       cycles, 22 for a word's second bin.
+R9    One pop bubble during training made the                 medium   One-entry write buffer per channel bank, drained in     bench: training with random
+      read-modify-write collide with a read, losing one                the next free slot, with bypass to reads of that bin.   pop bubbles
+      bin's column of H for the frame.
+R10   Unit sizes did not add up to the level estimates, so    medium   INV_MACS is set in 1 to 2 nearest the total; a         synthesis cell counts per
+      setting INV_MACS to the total would have grown the top           remaining gap corrects the planned sizes.               level and unit (runs/)
+      to cover the lanes.
+===== ======================================================= ======== ======================================================= ===============================
+
+2 Second plan review
+====================
+
+A second reading of the plan raised the cases below. Each is settled in the
+specification; the status column says where it stands.
+
+===== ======================================================= ======== ======================================================= ===============================
+ID    Failing case                                            Severity Fix                                                     Covered by
+===== ======================================================= ======== ======================================================= ===============================
+S1    With gaps between the symbols of a frame, a link-up     high     A frame start needs a valid-low gap of at least         bench: link-up in mid-frame
+      in mid-frame took a symbol gap for a frame start, so             FRAME_GAP lane cycles, longer than any gap within a     with symbol gaps
+      training and data were misaligned for good.                      frame. Each lane counts low cycles before flagging. A
+                                                                       flag that disagrees with the frame count takes the
+                                                                       link down with ALIGN_ERR.
+S2    Closing the gates at link-down froze valid and request  high     At link-down every valid and request register is       bench: overflow in continuous
+      registers high, so a stream stayed valid through idle            cleared, and the gates close 32 cycles later.           traffic, then a debug access
+      and a frozen stream read starved a debug access.                                                                         in idle
+S3    Coefficients from before a link-down stayed valid after high     COEF_VALID is cleared at every link-up and set only     bench: relink after a lane
+      the next link-up although the channel phase had moved.           after a pass that started after the first training      reset, no LLR before the new
+                                                                       sequence of the link.                                   pass
+S4    The per-stream LLR scale had no source in the frame.    high     The first data symbol of each frame carries a QPSK      bench: modulations
+                                                                       header per stream in bins 0 to 7 with modulation and
+                                                                       scale, applied from bin 8 of the same symbol.
+S5    An AHB write in the first cycle after a fabric reset    medium   rst_fab_n is released synchronously, the address       bench: fabric reset with a
+      was acknowledged and lost.                                       phase register runs from it directly, and the data      write in the first cycle
+                                                                       phase waits until the register file leaves reset.
+S6    The bin at which a new phase takes effect depends on    low      The bin is free. Bit-exact runs keep the loop off, and  bench: phase loop run (checked
+      clock phase and stalls.                                          runs with the loop on are checked against the           against transmitted data)
+                                                                       transmitted data.
+===== ======================================================= ======== ======================================================= ===============================
