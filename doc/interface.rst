@@ -303,9 +303,9 @@ psum_data and psum_valid for the bin at the pin      10
 fifo_level in cycle t counts every bin written and synchronised into
 clk_core, less every pop up to cycle t - 3. The top must not pop a lane
 whose fifo_level, less the pops of the last three cycles, is zero. A pop of
-an empty FIFO is not allowed. fifo_start is valid in the cycles where
-fifo_level, less the pops of the last three cycles, is nonzero, and then
-refers to the next bin to pop.
+an empty FIFO is not allowed. fifo_start has the latency of fifo_level: in
+cycle t it tells whether the head bin, after every pop up to cycle t - 3, is
+a frame's first bin.
 
 Bins of a word pop in order: bin 2n first, then bin 2n+1. A word's
 frame-start flag belongs to its first bin. When a bin is popped, the lane

@@ -153,16 +153,20 @@ and 1 in 2x2 mode, all four otherwise), and enters ACQUIRE.
 In ACQUIRE the sequencer pops nothing until every active lane shows
 fifo_start with a bin available, then enters RUN at bin 0 of symbol 0 of a
 frame. While one active lane is empty and another holds more than 8 bins,
-that lane caught an earlier frame than the empty one: the sequencer pops and
-discards its bins, one at a time, until its next flagged bin is at the head.
+the fuller lane caught an earlier frame than the empty one. The sequencer
+then drops that lane's cfg_link for 8 core cycles, so that its FIFO empties
+and it waits for the next frame gap, as the empty lane does.
 
 In RUN the sequencer pops all active lanes in every cycle in which each holds
 a bin, counting bins 0 to 511, symbols 0 to FRAME_LEN - 1 and frames. It
 drives fifo_frame with each pop of bin 0 of symbol 0.
 
 The link goes down (state DOWN) when LINK_EN is loaded as 0, when an active
-lane pulses sts_overflow or sts_align_err, or when an active lane's
-sts_lane_reset is high. The matching EVENTS bit is set. After a loss the link
+lane pulses sts_overflow or sts_align_err, or, in RUN, when an active lane's
+sts_lane_reset is high. The matching EVENTS bit is set. In ACQUIRE a lane in
+reset simply holds no bins. sts_lane_reset is also high while the core
+domain is in reset and for a few cycles after, because the FIFO is reset as
+a unit. After a loss the link
 stays down until LINK_EN is loaded as 0 and then as 1.
 
 4.2 Link-down and idle
