@@ -42,9 +42,10 @@ R8    The phase loop, counted from the pop, took 24 to 27     high     Budget co
       cycles against 24.                                               straight from lane_data, expected pilot formed during   from the phase-step run
                                                                        the read-ahead, pilot stage in the lane channel: 21
                                                                        cycles, 22 for a word's second bin.
-R9    One pop bubble during training made the                 medium   One-entry write buffer per channel bank, drained in     bench: training with random
-      read-modify-write collide with a read, losing one                the next free slot, with bypass to reads of that bin.   pop bubbles
-      bin's column of H for the frame.
+R9    One pop bubble during training made the                 medium   The write-back takes the cycle right after its read.    bench: training with random
+      read-modify-write collide with a read, losing one                Bins of one bank pop at least two cycles apart, so the  pop bubbles
+      bin's column of H for the frame.                                 write never meets a read. This replaces the planned
+                                                                       write buffer, which would have cost about 8,000 cells.
 R10   Unit sizes did not add up to the level estimates, so    medium   INV_MACS is set in 1 to 2 nearest the total; a         synthesis cell counts per
       setting INV_MACS to the total would have grown the top           remaining gap corrects the planned sizes.               level and unit (runs/)
       to cover the lanes.

@@ -360,14 +360,13 @@ The outcome, where requests meet on one coefficient bank, is given below.
 Requests                               Outcome
 ====================================== ==========================================================
 stream read and engine write           The stream read wins. The engine's 320-bit set waits in
-                                       the bank's one-entry buffer and is written to all five
+                                       the engine's output register and is written to all five
                                        macros in the next cycle without a stream read on that
                                        bank. A stream read sees the old or the new set of a bin,
                                        never a mix.
 stream read and AHB debug access       The stream read wins; the debug access waits.
 engine write and AHB debug access      The engine write wins; the debug access waits.
-engine write to a bin whose buffer     The engine stalls until the buffer has drained.
-is full
+next engine set while one waits        The engine stalls until the waiting set is written.
 ====================================== ==========================================================
 
 3.2 Channel store
@@ -380,14 +379,14 @@ of each meeting is given below.
 ====================================== ==========================================================
 Requests                               Outcome
 ====================================== ==========================================================
-training write and any read            The read wins; the write waits in the bank's one-entry
-                                       buffer and drains in the bank's next free cycle.
-read of a bin held in the buffer       The read returns the buffered word.
+training write and any read            They never meet: the write-back takes the cycle after
+                                       its read, and bins of one bank pop at least two cycles
+                                       apart.
 training read and pilot read           They never meet: training symbols carry no pilots.
 pilot read and engine read             The pilot read wins; the engine waits.
 engine read during a training symbol   Not issued: the engine reads only outside training.
 AHB debug access and any other         The debug access waits for a cycle with no other request
-                                       and no buffered write on that bank.
+                                       on that bank and no engine read outstanding.
 ====================================== ==========================================================
 
 3.3 Other meetings

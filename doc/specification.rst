@@ -129,13 +129,16 @@ Channel         6 x fakeram_256x128     384 bits    H[j][i] in bits 24(4j + i) +
 =============== ======================= =========== =================================================
 
 The stream read of the coefficient store always wins. The engine writes a
-bin's whole set in one cycle to all five macros of its bank, through a
-one-entry buffer per bank, so a stream read sees the old or the new set of
-that bin, never a mix. The channel store serves the training
-read-modify-write first, then pilot reads, then engine reads, then AHB debug
-access. A one-entry write buffer per bank holds a training write that meets a
-read, and drains in the bank's next free cycle; a read of a bin still in the
-buffer takes the buffered word. The interface specification, section 3,
+bin's whole set in one cycle to all five macros of its bank. Until the bank
+is free the set waits in the engine's output register, which serves as the
+one-entry write buffer, so a stream read sees the old or the new set of that
+bin, never a mix. The channel store serves the training read-modify-write
+first, then pilot reads, then engine reads, then AHB debug access. A training
+write-back takes the cycle right after its read. Bins of one bank pop at
+least two cycles apart, so the read and the write of one bin fill the gap
+between two reads of that bank, and a training write never meets another
+read. The channel store therefore needs no write buffer, and a pop bubble
+only leaves a bank idle. The interface specification, section 3,
 gives every other meeting.
 
 4 Control
@@ -152,7 +155,7 @@ and 1 in 2x2 mode, all four otherwise), and enters ACQUIRE.
 
 In ACQUIRE the sequencer pops nothing until every active lane shows
 fifo_start with a bin available, then enters RUN at bin 0 of symbol 0 of a
-frame. While one active lane is empty and another holds more than 8 bins,
+frame. While one active lane is empty and another holds more than 16 bins,
 the fuller lane caught an earlier frame than the empty one. The sequencer
 then drops that lane's cfg_link for 8 core cycles, so that its FIFO empties
 and it waits for the next frame gap, as the empty lane does.
@@ -162,11 +165,12 @@ a bin, counting bins 0 to 511, symbols 0 to FRAME_LEN - 1 and frames. It
 drives fifo_frame with each pop of bin 0 of symbol 0.
 
 The link goes down (state DOWN) when LINK_EN is loaded as 0, when an active
-lane pulses sts_overflow or sts_align_err, or, in RUN, when an active lane's
-sts_lane_reset is high. The matching EVENTS bit is set. In ACQUIRE a lane in
-reset simply holds no bins. sts_lane_reset is also high while the core
-domain is in reset and for a few cycles after, because the FIFO is reset as
-a unit. After a loss the link
+lane pulses sts_overflow or sts_align_err, or when an active lane's
+sts_lane_reset is high. The matching EVENTS bit is set. sts_lane_reset is
+also high while the core domain is in reset and for about 14 cycles after,
+because the FIFO is reset as a unit. A core reset starts the 32-cycle drain
+of section 4.2, and no link-up starts before the drain ends, so a link never
+sees it. After a loss the link
 stays down until LINK_EN is loaded as 0 and then as 1.
 
 4.2 Link-down and idle
