@@ -145,7 +145,15 @@ except a write to DBG_CTRL, whose data phase is held with wait states until
 the store access has completed in the core domain. If the core domain is in
 reset when that write is taken, or enters reset before the access has
 completed, the transfer ends with a two-cycle ERROR response and DBG_DATA
-is unchanged.
+is unchanged. A debug write that the store completed just before the core
+reset may then already have reached the store. DBG_CTRL keeps the written
+value in either case. A read of the coefficient store leaves DBG_DATA2 and
+DBG_DATA3 zero. The core domain copies a debug request when it takes it, so
+a fabric reset during an access cannot corrupt a store; the access then
+completes in the core domain without an acknowledge.
+
+While rst_fab_n is low, ahb_hreadyout is driven high from the first clk_fab
+edge of the reset.
 
 1.6 Registers
 -------------
@@ -213,7 +221,10 @@ fabric side sends the whole configuration again.
 
 PASS_REQ travels as a toggle bit in the held bus. The core domain queues a
 pass when the toggle differs from the value of the previous load. The first
-load after a core reset takes the toggle without a pass.
+load after a core reset takes the toggle without a pass. A fabric reset does
+not clear the toggle; the resend after a core reset clears it on both sides,
+so no later load queues a false pass. Several PASS_REQ writes within one
+transfer give one pass request.
 
 The core domain takes each field as follows.
 
@@ -233,10 +244,13 @@ PASS_REQ         queues a pass at the next load
 
 The core domain sends LINK_UP, COEF_VALID, ENGINE_BUSY, the PASSES count and
 the events gathered since the previous transfer to the fabric domain by the
-same four-phase scheme in the other direction. The fabric side ORs the
-events into EVENTS, where each bit stays set until software writes 1 to it.
-CORE_RESET is the core domain's synchronised reset, taken through a
-two-stage synchroniser into clk_fab. While the core domain is in reset,
+same four-phase scheme in the other direction, continuously. The fabric
+side ORs the events into EVENTS, where each bit stays set until software
+writes 1 to it; an event that arrives in the cycle of a clearing write stays
+set. CORE_RESET is set from the core domain's synchronised reset, taken
+through a two-stage synchroniser into clk_fab, until the configuration sent
+after that reset has been loaded, so that even a core reset shorter than two
+fabric cycles is followed by a resend. While the core domain is in reset,
 STATUS bits 0 to 2 and PASSES read zero.
 
 2 Lane partition (mrx_lane)

@@ -176,10 +176,13 @@ stays down until LINK_EN is loaded as 0 and then as 1.
 4.2 Link-down and idle
 ----------------------
 
-At link-down every valid and request register is cleared in the same cycle:
-pops, store requests, derot and psum valids, pilot and training requests and
-the LLR valids. The regional gates stay open for 32 more core cycles, so that
-the zeros reach every region and the LLR ports, and then close. A pass in
+At link-down the sequencer clears every valid and request register it owns
+in the same cycle: pops, store requests, pilot and training requests and the
+output metadata. Store reads already issued finish within three cycles, and
+the bins already in the lanes, the combiner and the demapper drain, so the
+LLR valids fall within ten cycles. The regional gates stay open for 32 more
+core cycles, so that the zeros reach every region and the LLR ports, and then
+close. A pass in
 progress completes first, and a debug access opens its store's gate for its
 duration. While the core domain is in reset every regional gate is open.
 
