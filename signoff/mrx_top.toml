@@ -1,0 +1,162 @@
+# ----------------------------------------------------------------------------
+# mrx_top.toml : sign-off configuration of the top level
+# ----------------------------------------------------------------------------
+
+include  = "signoff/mrx_top.limits.toml"
+design   = "designs/mrx_top.json"
+patience = 3
+
+[files]
+synth = "build/mrx_top/1_synth.v"
+odb   = "build/mrx_top/6_final.odb"
+gds   = "build/mrx_top/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mrx_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mrx_top.shift.sdc"]
+
+# ============================================================================
+# Port budgets beyond the specification's
+# ============================================================================
+
+# The functional budgets hold in shift too, where the outside world is the
+# same.
+[[timing.port]]
+name     = ["lane*_data*", "lane*_valid"]
+modes    = ["shift"]
+input_ns = [0.0, 0.85]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 5.0
+
+[[timing.port]]
+name      = "llr*"
+modes     = ["shift"]
+output_ns = [0.0, 0.47]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+input_pct  = [0, 30]
+output_pct = [0, 30]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5.0
+
+[[timing.port]]
+name    = ["clk_*", "rst_*", "test_mode", "scan_en"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "mrx_lane"
+lef  = "build/mrx_lane/views/mrx_lane.lef"
+gds  = "build/mrx_lane/6_final.gds"
+lib  = { slow = "build/mrx_lane/views/mrx_lane_slow.lib", typical = "build/mrx_lane/views/mrx_lane_typical.lib", fast = "build/mrx_lane/views/mrx_lane_fast.lib" }
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+# rst_fab_n is HRESETn, released synchronously to clk_fab by the AHB-Lite
+# master. The address and debug phase registers take it directly, so that
+# ahb_hreadyout is high from the first cycle of a fabric reset.
+[[crossing]]
+scheme = "other"
+from   = ["rst_fab_n"]
+to     = ["u_ctrl_regs.data_valid_reg", "u_ctrl_regs.debug_phase[*]_reg"]
+modes  = ["func"]
+reason = "HRESETn is released synchronously to clk_fab, and its assertion only clears the data phase"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_lane0_n", "rst_lane1_n", "rst_lane2_n", "rst_lane3_n"]
+modes  = ["func"]
+reason = "each lane reset runs straight to its partition, whose own sign-off checks the reset synchroniser inside"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_fab_n"]
+modes  = ["func"]
+reason = "raw resets into their domains' two-stage reset synchronisers"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_lane0_n", "rst_lane1_n", "rst_lane2_n", "rst_lane3_n", "rst_fab_n"]
+modes  = ["shift"]
+reason = "in shift every flop takes its scan input, so a raw reset reaches no flop"
+
+# Each side's synchronisers are cleared by that side's synchronised reset.
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_cfg_sync.cfg_req_reg", "u_cfg_sync.cfg_ack_reg", "u_cfg_sync.sts_req_reg", "u_cfg_sync.sts_ack_reg", "u_cfg_sync.dbg_req_reg", "u_cfg_sync.dbg_ack_reg"]
+gated_by = ["u_ctrl_regs.u_reset_sync.sync_reg", "rst_cfg_q_reg"]
+reason   = "four-phase requests and acknowledges between clk_fab and clk_core"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_cfg_sync.core_fresh_reg"]
+gated_by = ["u_ctrl_regs.u_reset_sync.sync_reg"]
+reason   = "core reset mark into clk_fab"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_sync.config_bus[*]_reg", "u_cfg_sync.pass_toggle_reg"]
+reason = "held configuration bus, loaded on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctrl_regs.reg_dbg_write_reg", "u_ctrl_regs.reg_dbg_store_reg", "u_ctrl_regs.reg_dbg_macro[*]_reg", "u_ctrl_regs.reg_dbg_row[*]_reg", "u_ctrl_regs.reg_dbg_data[*]_reg"]
+reason = "held debug request, copied on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_sync.status_bus[*]_reg", "u_cfg_sync.dbg_buffer[*]_reg"]
+reason = "held status bus and debug read data, taken on the synchronised request or acknowledge"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's chains are stitched in implementation, and the RTL drives their scan_out bits low"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# Bumps on M9 at a regular pitch feed both rails. The list is filled in from
+# the top floorplan once its outline and bump pitch are fixed.
+[power]
+sources.VDD = []
+sources.VSS = []
