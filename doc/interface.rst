@@ -169,7 +169,7 @@ Offset    Name       Access Fields
 0x08      FRAME      RW     7:0 FRAME_LEN, 10:8 N_TRAIN, 23:16 FRAME_GAP
 0x0C      PILOT      RW     8:0 PILOT_OFFSET, 24:16 PILOT_SPACING
 0x10      LOOP       RW     3:0 KP_SHIFT, 11:8 KI_SHIFT
-0x14      NOISE      RW     15:0 SIGMA2
+0x14      NOISE      RW     15:0 SIGMA2 (unsigned)
 0x18      STATUS     RO     0 LINK_UP, 1 COEF_VALID, 2 ENGINE_BUSY,
                             3 CORE_RESET, 4 CFG_BUSY, 5 DBG_BUSY
 0x1C      EVENTS     W1C    3:0 OVERFLOW (lane j), 7:4 LANE_RESET (lane j),
