@@ -74,7 +74,9 @@ module mrx_chan_store (
   // pilot rows
   logic                         pilot_slot;
   logic                         pilot_return;
-  logic [LANES-1:0][27:0]       pilot_sum;
+  logic [LANES-1:0][55:0]       pilot_sum;
+  logic [LANES-1:0][55:0]       pilot_partial;
+  logic                         pilot_ready;
 
   // read return
   logic                         engine_busy;
@@ -343,7 +345,7 @@ module mrx_chan_store (
     end
 
     // g_j = sum of H[j][i] over the active streams, 14 bits each part
-    assign pilot_sum[j] = pilot_expected(read_word[96*j +: 96], mode_2x2);
+    assign pilot_sum[j] = pilot_halves(read_word[96*j +: 96], mode_2x2);
 
   end
 
@@ -351,9 +353,10 @@ module mrx_chan_store (
   // Pilot rows
   // ==========================================================================
 
-  // Streams 0 and 1 and streams 2 and 3 are summed apart, so the SRAM read
-  // passes two adders in this cycle, not three.
-  function automatic logic [27:0] pilot_expected(input logic [95:0] row, input logic two_streams);
+  // Streams 0 and 1 and streams 2 and 3 are summed apart in the cycle of the
+  // SRAM read, and the halves are added in the next, so the macro's output
+  // passes one adder only.
+  function automatic logic [55:0] pilot_halves(input logic [95:0] row, input logic two_streams);
     logic [13:0] low_i;
     logic [13:0] low_q;
     logic [13:0] high_i;
@@ -366,25 +369,37 @@ module mrx_chan_store (
       high_i = '0;
       high_q = '0;
     end
-    return {low_q + high_q, low_i + high_i};
+    return {high_q, high_i, low_q, low_i};
   endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pilot_slot   <= 1'b0;
       pilot_return <= 1'b0;
+      pilot_ready  <= 1'b0;
     end
     else begin
       pilot_slot   <= |pilot_read;
       pilot_return <= pilot_slot;
+      pilot_ready  <= pilot_return;
     end
   end
 
-  // Loaded in cycle 3 and held for the pilot stages, which take it in cycle
-  // 6. Pilots are four bins apart at least, so the next load comes later.
+  // Halves in cycle 3, sums in cycle 4, held for the pilot stages, which
+  // take them in cycle 6. Pilots are four bins apart at least, so the next
+  // load comes later.
   always_ff @(posedge clk) begin
     if (pilot_return) begin
-      expected <= pilot_sum;
+      pilot_partial <= pilot_sum;
+    end
+  end
+
+  for (genvar j = 0; j < LANES; j++) begin : g_expected
+    always_ff @(posedge clk) begin
+      if (pilot_ready) begin
+        expected[j] <= {pilot_partial[j][55:42] + pilot_partial[j][27:14],
+                        pilot_partial[j][41:28] + pilot_partial[j][13:0]};
+      end
     end
   end
 

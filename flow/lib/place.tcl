@@ -1,0 +1,69 @@
+# ----------------------------------------------------------------------------
+# place.tcl : timing-driven placement and design repair
+# ----------------------------------------------------------------------------
+
+set block      $::env(BLOCK)
+set build_dir  build/$block
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+source flow/lib/platform.tcl
+source flow/lib/checks.tcl
+source flow/lib/report.tcl
+source flow/lib/save.tcl
+source flow/$block/setup.tcl
+
+set_thread_count 4
+
+# Design and constraints
+set corners {ss}
+source flow/lib/corners.tcl
+
+read_db $build_dir/2_floorplan.odb
+read_constraints $sdc_files
+source flow/lib/rc.tcl
+
+# The functional SDC holds scan_en and test_mode at 0, and the resizer leaves
+# a constant net alone. Free them so that their nets are buffered and shift
+# paths are repaired like any other.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ============================================================================
+# Global placement
+# ============================================================================
+
+# Port buffers and cells
+buffer_ports
+global_placement -timing_driven -density $place_density
+save_stage 3_1_gplace
+estimate_parasitics -placement
+
+# ============================================================================
+# Design repair
+# ============================================================================
+
+repair_design
+
+# ============================================================================
+# Detailed placement
+# ============================================================================
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# Checks and reports
+
+# Read the SDC again to restore its case analysis for the checks and reports.
+read_constraints $sdc_files
+estimate_parasitics -placement
+check_constrained
+check_supplies
+check_macros $macro_orients
+
+report_stage 3_place
+save_stage 3_place

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# ci.sh : continuous-integration steps and their tally
+# ----------------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@" >"$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "    pass"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "    FAIL (last lines of $out/$name.log)"
+        tail -n 25 "$out/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# A sign-off run passes here on PARTIAL or OPEN; FAIL and ERROR exit nonzero.
+signoff_step() {
+    local name=$1
+    shift
+    step "$name" signoff run "$@" --out "$out/signoff_$name"
+}
+
+# Model
+step model python3 -m pytest model -q
+
+# RTL and bench at both levels
+signoff_step lane_function signoff/mrx_lane.toml --only lock,design,bench
+signoff_step top_function signoff/mrx_top.toml --only lock,design,bench,mutants
+
+# Lane through global placement
+step lane_flow make ci-flow
+
+# Constraints before routing
+signoff_step lane_early signoff/mrx_lane.toml --early build/mrx_lane/3_1_gplace.odb
+signoff_step top_early signoff/mrx_top.toml --early build/mrx_top/1_synth.v
+
+# Floorplan and scan targets
+step floorplan make check-floorplan
+step floorplan_bad make check-floorplan-bad
+
+echo
+if [ "$failed" -gt 0 ]; then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
