@@ -106,24 +106,26 @@ Every register reads its reset value after reset, an        interface 1.5, 1.6
 unmapped address reads zero, and ID is read in the first
 cycle after the fabric reset
 Every configuration write reads back                        interface 1.6, 1.7
-While rst_fab_n is low HREADYOUT is high and HRESP OKAY;    interface 1.5
-an ERROR response takes two cycles
+While rst_fab_n is low HREADYOUT is high and HRESP OKAY     interface 1.5
+from its first edge on; an ERROR response takes two
+cycles
 =========================================================== ==============================
 
 3 Runs
 ======
 
 The runs are listed below. Every run starts in idle and brings the link up
-from idle. Runs other than ``workload`` and ``modulations`` shorten the first
-frame of a case by setting FRAME_LEN, so that the first engine pass (about
-51,000 core cycles) ends before the header of the last frame, and keep the
-expected words of the last frame.
+from idle. Runs other than ``workload``, ``modulations`` and ``twobytwo``
+cut the first frame of a case by setting FRAME_LEN, so that the first engine
+pass (about 49,000 core cycles) ends before the header of the last frame,
+and keep the expected words of the last frame. ``twobytwo`` cuts its first
+frame to the length of its last, since the 2x2 pass takes about 27 symbols.
 
 =================== ========================================================= ============= ======================
 Run                 Traffic and checks                                        Findings      Specification
 =================== ========================================================= ============= ======================
 workload            Case ``workload`` as generated, back to back, lanes at    R2, R3        interface 1.2 to 1.4,
-                    exactly half the core clock. All four streams bit-exact             design 2, 4.3, 5
+                    exactly half the core clock. All four streams bit-exact                 design 2, 4.3, 5
                     over the last 64 symbols. ``FIGURE llr_gbps`` over the
                     longest unbroken run of bins with all four streams
                     valid, at least 34.0. EVENTS zero, PASSES at least 1
@@ -136,25 +138,29 @@ twobytwo            Case ``twobytwo`` in 2x2 mode, streams 0 and 1 bit-exact  R2
                     over 64 symbols, streams 2 and 3 never valid, no                        interface 3.3
                     OVERFLOW from the unread lanes 2 and 3. Two PASS_REQ
                     writes during the pass of the last training give
-                    exactly one more pass (PASSES 3), PASS_REQ reads zero.
-lane_fabric_reset   Three lanes reset alone during training, each with an     R1, R2, R3,   design 6.2, 4.1,
+                    exactly one more pass (PASSES 3 after the traffic),
+                    PASS_REQ reads zero.
+lane_fabric_reset   Three lanes reset alone during training, each with an     R1, R2, R3,   design 4.1, 4.4, 6.2,
                     access in the first fabric cycle after the release,       R4, R5, R6,   interface 1.5, 1.7,
-                    LANE_RESET of that lane only, LINK_UP low, relink. Then   S2, S3, S5    3.3
-                    2x2 until its streams are valid and 4x4 through a
-                    link-up with no LLR before the new pass. Lanes then run
-                    free up to 300 ppm from half the core clock with 1.5
-                    lane cycles of guard per symbol: no OVERFLOW, a
-                    PASS_REQ under traffic, two fabric resets after update
-                    counts of both parities (CTRL write and debug write held
-                    during the reset not taken, a write of CTRL in the first
-                    cycle after it takes effect, the other registers at
-                    their reset values, status restored, streams bit-exact
-                    throughout). The fourth lane is reset while the streams
-                    are valid: LLR valid falls on every stream. The link
-                    returns after LINK_EN 0 then 1.
-core_reset          Core reset in the data symbols of a frame and again       R1, R2, R4,   design 6.2, 4.1, 4.3,
-                    while the streams are valid, after update counts of both  R5, R9        interface 1.5, 1.7,
-                    parities. In reset: CORE_RESET set, STATUS bits 0 to 2              1.8, 3.2
+                    LANE_RESET of that lane only, LINK_UP low, relink. A 2x2  S2, S3, S5    3.2, 3.3
+                    link with N_TRAIN 4 until its streams are valid: 16
+                    sampled bins of the channel store, read over the debug
+                    port, change only in H[0..1][0..1], to the bench's own
+                    estimates. Then 4x4 through a link-up with no LLR before
+                    the new pass. Lanes run free up to 300 ppm from half the
+                    core clock with 1.5 lane cycles of guard per symbol: no
+                    OVERFLOW, a PASS_REQ under traffic, two fabric resets
+                    after update counts of both parities (CTRL and debug
+                    writes held during the reset not taken, a write of CTRL
+                    in the first cycle after it takes effect, the other
+                    registers at their reset values, status restored,
+                    streams bit-exact throughout, FRAME_LEN sent as its
+                    reset value not applied). The fourth lane is reset
+                    while the streams are valid. The link returns after
+                    LINK_EN 0 then 1.
+core_reset          Core reset in the data symbols of a frame and again       R1, R2, R4,   design 4.1, 4.3, 5.5,
+                    while the streams are valid, after update counts of both  R5, R9        6.2, interface 1.5,
+                    parities. In reset: CORE_RESET set, STATUS bits 0 to 2                  1.7, 1.8, 3.2
                     and PASSES zero, the configuration registers kept, a
                     debug access ends with ERROR within 4 wait states and
                     leaves DBG_DATA. A debug read in the first fabric cycle
@@ -162,22 +168,33 @@ core_reset          Core reset in the data symbols of a frame and again       R1
                     the reset. The configuration sent again brings the link
                     up with no write. After the first reset lanes 1 to 3
                     miss a frame that lane 0 catches and the sequencer must
-                    drop it; random training bubbles and lane skews; streams
+                    drop it. Random training bubbles and lane skews; the
+                    bins on both sides of each bubble are read back from the
+                    channel store against the bench's estimates; streams
                     bit-exact up to the second reset.
 overflow            Every writable field and read-only register against its   R3, R5, S1,   interface 1.5, 1.6,
-                    mask; debug writes and reads of all 16 macros in idle,    S2            2.3, 3.3
+                    mask; debug writes and reads of all 16 macros in idle,    S2            2.3, 3.3, design 5.7
                     MACRO beyond the count reaching macro 0. One lane 6 %
                     fast with no gaps: OVERFLOW of that lane only, sticky,
                     LINK_UP low. Debug access in idle after the overflow.
                     Link-up in the middle of a frame whose symbols are
                     FRAME_GAP - 1 cycles apart: link up at the next frame,
-                    no ALIGN_ERR, then ALIGN_ERR for a frame cut short.
-phase_loop          LOOP_EN set with KP_SHIFT 0 from the link-up. A pilot     R8, S6        design 2.3, 5.2, 5.3,
-                    step with gain on one lane measures the loop latency                    5.6, interface 2.2
-                    (section 4). Hard decisions match the expected signs
-                    before any step, 12 symbols after a 45 degree step of
-                    every bin, and 12 symbols after a frequency offset of 4
-                    degrees per symbol.
+                    no ALIGN_ERR, then ALIGN_ERR for a frame cut short. A
+                    fabric reset in the wait states of a debug write ends
+                    the transfer at once and leaves the old or the new
+                    word. In idle, 24 bins get channel words of random
+                    scale, nearly equal columns, a nearly zero row or zeros
+                    over the debug port, a pass is requested with a random
+                    SIGMA2 below 256, and every coefficient read back equals
+                    the bench's own inversion.
+phase_loop          LOOP_EN set from the first data symbol of the last frame  R8, S6        design 2.3, 5.2, 5.3,
+                    with KP_SHIFT 0; PILOT and FRAME written while the link                 5.6, interface 1.7,
+                    is up must not apply. The first data symbol is exact. A                 2.2
+                    pilot step with gain on one lane measures the loop
+                    latency (section 4). Hard decisions match the expected
+                    signs, with a bound on the mean LLR distance, before any
+                    step, after a 45 degree step of every bin and after a
+                    frequency offset of 4 degrees per symbol.
 =================== ========================================================= ============= ======================
 
 Findings R7 and R10 are covered by the clock report and the synthesis cell
@@ -187,9 +204,9 @@ counts, not by the testbench.
 ====================
 
 The ports do not show the phasor, so the latency is measured from the LLRs.
-With LOOP_EN set from the link-up and KI_SHIFT 15, the bench rotates the
-pilot bins of one data symbol of one lane by 90 degrees and scales them. The
-data bins are not rotated, so every bin before the update still matches its
+With LOOP_EN set and KI_SHIFT 15, the bench rotates the pilot bins of the
+ninth data symbol of one lane by 90 degrees and scales them. The data bins
+are not rotated, so every bin before the update still matches its
 expected word within the noise of the running loop, and every bin after it
 is derotated by the false correction of about 70 degrees and differs
 greatly. The gain is chosen from the case's training and pilot words, which
@@ -209,13 +226,13 @@ falls to that derotator cycle, and the run fails above 24 cycles.
 
 The measured latency is given below.
 
-============ ========== ===============================================
-Seed         Latency    First corrected bin after the last pilot bin
-============ ========== ===============================================
-7            23         15th
-17           22         15th
-18, 19       23         15th
-============ ========== ===============================================
+================ ========== ===============================================
+Seed             Latency    First corrected bin after the last pilot bin
+================ ========== ===============================================
+7                23         15th
+17               22         15th
+18, 19, 34, 38   23         15th
+================ ========== ===============================================
 
 The figure depends on the phase of the lane clock against the core clock,
 which moves the write across the first synchroniser stage. It is 1 to 2
@@ -234,24 +251,56 @@ lane gives at least 40 degrees.
 5 Results
 =========
 
-The results on the RTL are given below. Times are wall-clock seconds of one
-run on one thread, with the build excluded, and vary with machine load.
+The results of ``make bench`` on the RTL are given below. Times are
+wall-clock seconds of one run on one thread, with the build excluded; they
+vary by up to 30 % with machine load.
 
-=================== ======= ============== ========== ===================================
-Run                 Result  Simulated (us) Time (s)   Figures
-=================== ======= ============== ========== ===================================
-workload            pass    131            6.6 to 7.9 llr_gbps 34.006
-modulations         pass    130            6.8 to 7.2
-twobytwo            pass    67             2.5
-lane_fabric_reset   pass    95             4.3
-core_reset          pass    75             4.2
-overflow            pass    14             0.8
-phase_loop          pass    86             3.6 to 4.8 loop_latency_cycles 23
-=================== ======= ============== ========== ===================================
+=================== ======= ============== ======== ===================================
+Run                 Result  Simulated (us) Time (s) Figures
+=================== ======= ============== ======== ===================================
+workload            pass    131            7.8      llr_gbps 34.006
+modulations         pass    130            6.1
+twobytwo            pass    66             2.0
+lane_fabric_reset   pass    97             5.3
+core_reset          pass    72             2.9
+overflow            pass    69             1.5
+phase_loop          pass    83             6.1      loop_latency_cycles 23
+=================== ======= ============== ======== ===================================
 
-The runs take 30 to 32 s in all. The design simulates at about 20,000 core
-cycles per second, so each run that checks words after a link-up spends at
-least 2.5 s on the first engine pass.
+The runs take 31 to 35 s in all, and 36 to 39 s as the sign-off bench check
+measures them. The design simulates at about 20,000 core cycles per second
+with every lane running, so each run that checks words after a link-up
+spends about 2.5 s on the first engine pass. The first pass of ``workload``
+was seen 50.2 us after the start of its traffic. The shortened first frame
+of 104 symbols leaves about three symbols of margin over that pass, and must
+grow if the pass does.
+
+In ``phase_loop`` the mean LLR distance per bin is 4.4 before any step, 8.2
+after the phase step and 3.2 on the frequency offset, against bounds of 8,
+12 and 8. The last frame is cut after 60 data symbols. No strong LLR sign differs in any of the three windows.
+
+The sign-off mutant check, run on the RTL with these runs, catches 25 of 30
+mutants drawn over all modules and 17 of 20 in control logic. The survivors
+are listed below.
+
+===================================================== ==================================================
+Survivor                                              Why no run sees it
+===================================================== ==================================================
+A constant bit in the demapper's slot assembly        It sets an LLR bit only while llr<s>_valid is low,
+                                                      and the specifications say nothing of llr<s>_data
+                                                      then.
+One bit of one phasor table entry of lane 3, one      The phases reached with LOOP_EN set meet these
+digit of the cosine in lane 0's derotator             entries rarely or not at all, and LLRs with the
+                                                      loop on can only be compared within a margin.
+The reset value of one synchroniser stage in a FIFO   It lasts two cycles after a reset, while the lane
+                                                      is not linked.
+A constant bit of a carry-save stage of the engine    None of the random channels reached it.
+The copy of FRAME_GAP into clk_lane on the rising     The copy is taken at every other time as well, and
+edge of cfg_link inverted                             cfg_frame_gap does not change while cfg_link is
+                                                      high.
+A Gram valid held high after its clear, the channel   No output shows either.
+store gate enable stuck open
+===================================================== ==================================================
 
 6 Open points in the specification
 ==================================
@@ -259,13 +308,20 @@ least 2.5 s on the first engine pass.
 The points below are not settled by the specifications, so the testbench
 leaves them unchecked.
 
+- llr<s>_data while llr<s>_valid is low is not given. The RTL drives it to
+  zero; if the interface specification stated that, the testbench would check
+  it in every cycle.
 - The semantics of CFG_BUSY and DBG_BUSY are not given. The bench waits for
   CFG_BUSY to read zero after each configuration write and checks that
   DBG_BUSY reads zero whenever it polls. A single AHB master cannot read
   STATUS while its own debug access holds the bus.
-- Whether a lane reset or the lane resets seen after a core reset set
+- Whether a lane reset, or the lane resets that follow a core reset, set
   LANE_RESET while the link is already down is not given. EVENTS is cleared
   after the power-up reset and after each core reset, and checked exactly
   only where a single cause is known.
-- No latency is given from a lane reset, a core reset or an overflow to the
-  fall of LLR valid. The bench allows 40, 16 and 64 core cycles.
+- No latency is given from a lane reset or an overflow to the link-down. The
+  bench allows 40 core cycles from the lane reset and 64 from the moment
+  OVERFLOW is read, and 16 from a core reset.
+- Every case uses SIGMA2 64, KP_SHIFT 3 and KI_SHIFT 8, and static channels,
+  so words are compared only for those. The engine check of ``overflow``
+  covers other channels and SIGMA2 values directly.

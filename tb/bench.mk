@@ -1,0 +1,47 @@
+# ----------------------------------------------------------------------------
+# bench.mk : builds the top-level testbench and runs every run
+# ----------------------------------------------------------------------------
+
+BENCH_DIR    := build/bench
+BENCH_RTL     = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) \
+                $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard sim/*.v))
+BENCH_CELLS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_TB      = tb/mrx_tb.sv $(wildcard tb/*.svh)
+BENCH_PERIOD := 0.941
+BENCH_RUNS   := workload:1 modulations:2 twobytwo:3 lane_fabric_reset:4 core_reset:5 \
+                overflow:6 phase_loop:7
+
+# The testbench tasks are inlined into its processes, so the C++ is built
+# at -O1 as the sign-off build does; higher levels take minutes longer.
+BENCH_VERILATOR := verilator --binary --timing -j 4 --timescale 1ns/1ps \
+                   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+                   -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-INITIALDLY -Wno-MULTIDRIVEN \
+                   -Wno-SPECIFYIGN -DFUNCTIONAL --x-initial unique --x-assign unique \
+                   --output-groups 4 --output-split-cfuncs 1000 \
+                   -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+                   -Itb --top-module mrx_tb --Mdir $(BENCH_DIR)/obj -o mrx_tb
+
+.PHONY: bench bench-build
+
+bench-build: $(BENCH_DIR)/obj/mrx_tb
+
+$(BENCH_DIR)/obj/mrx_tb: $(BENCH_RTL) $(BENCH_TB) tb/bench.mk
+	mkdir -p $(BENCH_DIR)
+	$(BENCH_VERILATOR) $(BENCH_RTL) $(BENCH_CELLS) tb/mrx_tb.sv > $(BENCH_DIR)/build.log 2>&1
+
+# Each run prints its last line; the target fails if any run does not pass.
+bench: $(BENCH_DIR)/obj/mrx_tb
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  test=$${run%%:*}; seed=$${run##*:}; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_DIR)/obj/mrx_tb +test=$$test +seed=$$seed +period_ns=$(BENCH_PERIOD) \
+	    > $(BENCH_DIR)/$$test.log 2>&1; \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$test.log | tail -1); \
+	  printf '%-18s %6.1f s  %s\n' $$test $$(echo "$$(date +%s.%N) - $$start" | bc) "$$last"; \
+	  [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; \
+	exit $$failed
+
+# The including Makefile keeps its own default goal.
+.DEFAULT_GOAL :=
