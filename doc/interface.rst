@@ -118,6 +118,7 @@ bins are demapped as QPSK with a scale of 8. From bin 8 of the header symbol
 to the end of the frame, each stream uses the modulation and scale of its
 own header. LLR slots above the modulation's bit count are zero.
 
+llr<s>_data is zero in every cycle in which llr<s>_valid is low.
 llr<s>_valid is high for a bin when the link is up, the coefficient set is
 valid, the bin belongs to a data symbol and stream s is active (streams 2
 and 3 are silent in 2x2 mode). The port is valid-only: a consumer takes the
@@ -171,7 +172,9 @@ Offset    Name       Access Fields
 0x10      LOOP       RW     3:0 KP_SHIFT, 11:8 KI_SHIFT
 0x14      NOISE      RW     15:0 SIGMA2 (unsigned)
 0x18      STATUS     RO     0 LINK_UP, 1 COEF_VALID, 2 ENGINE_BUSY,
-                            3 CORE_RESET, 4 CFG_BUSY, 5 DBG_BUSY
+                            3 CORE_RESET, 4 CFG_BUSY (a configuration
+                            transfer is pending or in flight), 5 DBG_BUSY
+                            (a debug access is in flight)
 0x1C      EVENTS     W1C    3:0 OVERFLOW (lane j), 7:4 LANE_RESET (lane j),
                             8 ALIGN_ERR, 15:12 HDR_ERR (stream s)
 0x20      DBG_CTRL   RW     0 WRITE, 1 STORE (0 coefficient, 1 channel),

@@ -166,7 +166,9 @@ drives fifo_frame with each pop of bin 0 of symbol 0.
 
 The link goes down (state DOWN) when LINK_EN is loaded as 0, when an active
 lane pulses sts_overflow or sts_align_err, or when an active lane's
-sts_lane_reset is high. The matching EVENTS bit is set. sts_lane_reset is
+sts_lane_reset is high, within 40 core cycles of the overflow or the lane
+reset. The matching EVENTS bit is set only by a loss of a live link (ACQUIRE
+or RUN); a lane reset while the link is down sets nothing. sts_lane_reset is
 also high while the core domain is in reset and for about 14 cycles after,
 because the FIFO is reset as a unit. A core reset starts the 32-cycle drain
 of section 4.2, and no link-up starts before the drain ends, so a link never

@@ -363,6 +363,7 @@ module mrx_tb;
   bit          valid_seen = 1'b0;
   realtime     valid_first_time = 0.0;
   int          valid_before_silence = 0;
+  int          idle_data_errors = 0;
 
   // The longest unbroken run of bins with all four streams valid
   longint      full_bins = 0;
@@ -376,6 +377,14 @@ module mrx_tb;
   always @(posedge clk_core) begin
     core_cycle++;
     if (checks_on && rst_core_n) begin
+      for (int s = 0; s < 4; s++) begin
+        if (!llr_valid[s] && llr_data[s] != 40'd0) begin
+          idle_data_errors++;
+          if (idle_data_errors <= 4) begin
+            error($sformatf("llr%0d_data %h while its valid is low", s, llr_data[s]));
+          end
+        end
+      end
       if ($isunknown(llr_valid)) begin
         error($sformatf("llr_valid unknown: %b", llr_valid));
       end else if (llr_valid != 4'b0000) begin
