@@ -135,5 +135,15 @@ check-floorplan-bad:
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee build/tests/floorplan_bad.log
 	grep -q "^FAIL pin_sides .*lane_valid" build/tests/floorplan_bad.log
 
+# A stage's layout as a PNG, drawn by KLayout from a DEF of the database.
+# The picture shows the database as it stands and never rebuilds it.
+STAGE ?= 3_place
+
+.PHONY: picture
+picture:
+	BLOCK=$(BLOCK) STAGE=$(STAGE) VT=$(VT) $(OPENROAD) flow/lib/def.tcl
+	python3 scripts/layout_picture.py build/$(BLOCK)/$(STAGE).def build/$(BLOCK)/$(STAGE).lefs \
+	  --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output build/$(BLOCK)/$(STAGE).png
+
 clean:
 	rm -rf build/$(BLOCK)
