@@ -279,48 +279,45 @@ In ``phase_loop`` the mean LLR distance per bin is 4.4 before any step, 8.2
 after the phase step and 3.2 on the frequency offset, against bounds of 8,
 12 and 8. The last frame is cut after 60 data symbols. No strong LLR sign differs in any of the three windows.
 
-The sign-off mutant check, run on the RTL with these runs, catches 25 of 30
-mutants drawn over all modules and 17 of 20 in control logic. The survivors
-are listed below.
+The sign-off mutant check (``signoff run signoff/mrx_top.toml --only
+bench,mutants``, run 003) passes both of its bars. Eleven drawn mutants were
+set aside by the tool's rule for RAM idle pins, unused reads and scan mode,
+and redrawn. The survivors are listed below; each is a known weakness of the
+runs, not yet answered by a better test.
 
 ===================================================== ==================================================
 Survivor                                              Why no run sees it
 ===================================================== ==================================================
-A constant bit in the demapper's slot assembly        It sets an LLR bit only while llr<s>_valid is low,
-                                                      and the specifications say nothing of llr<s>_data
-                                                      then.
-One bit of one phasor table entry of lane 3, one      The phases reached with LOOP_EN set meet these
-digit of the cosine in lane 0's derotator             entries rarely or not at all, and LLRs with the
-                                                      loop on can only be compared within a margin.
+One bit of the phasor table near the negative peak    The phases reached with LOOP_EN set meet these
+(lane 3), one digit of the cosine in lane 0's         entries rarely or not at all, and LLRs with the
+derotator                                             loop on can only be compared within a margin.
 The reset value of one synchroniser stage in a FIFO   It lasts two cycles after a reset, while the lane
                                                       is not linked.
-A constant bit of a carry-save stage of the engine    None of the random channels reached it.
 The copy of FRAME_GAP into clk_lane on the rising     The copy is taken at every other time as well, and
 edge of cfg_link inverted                             cfg_frame_gap does not change while cfg_link is
                                                       high.
-A Gram valid held high after its clear, the channel   No output shows either.
-store gate enable stuck open
+A Gram valid held high after its clear                No output shows it.
+The channel store gate enable stuck open              No output shows it; it costs only power.
+The load of the expected pilot value inverted         The pilot error reaches the outputs only through
+                                                      the loop, which the phase_loop run checks within a
+                                                      margin.
 ===================================================== ==================================================
 
-6 Open points in the specification
-==================================
+6 Loose checks
+==============
 
-The points below are not settled by the specifications, so the testbench
-leaves them unchecked.
+The points below are settled by the specifications, but the runs check
+them only in part.
 
-- llr<s>_data while llr<s>_valid is low is not given. The RTL drives it to
-  zero; if the interface specification stated that, the testbench would check
-  it in every cycle.
-- The semantics of CFG_BUSY and DBG_BUSY are not given. The bench waits for
-  CFG_BUSY to read zero after each configuration write and checks that
-  DBG_BUSY reads zero whenever it polls. A single AHB master cannot read
-  STATUS while its own debug access holds the bus.
-- Whether a lane reset, or the lane resets that follow a core reset, set
-  LANE_RESET while the link is already down is not given. EVENTS is cleared
-  after the power-up reset and after each core reset, and checked exactly
-  only where a single cause is known.
-- No latency is given from a lane reset or an overflow to the link-down. The
-  bench allows 40 core cycles from the lane reset and 64 from the moment
+- CFG_BUSY and DBG_BUSY: the bench waits for CFG_BUSY to read zero after
+  each configuration write and checks that DBG_BUSY reads zero whenever it
+  polls. A single AHB master cannot read STATUS while its own debug access
+  holds the bus.
+- LANE_RESET is set only by the loss of a live link. EVENTS is cleared after
+  the power-up reset and after each core reset, and checked exactly only
+  where a single cause is known.
+- The link goes down within 40 core cycles of a lane reset or an overflow.
+  The bench allows 40 core cycles from the lane reset, 64 from the moment
   OVERFLOW is read, and 16 from a core reset.
 - Every case uses SIGMA2 64, KP_SHIFT 3 and KI_SHIFT 8, and static channels,
   so words are compared only for those. The engine check of ``overflow``

@@ -213,7 +213,9 @@
       fab_reset_cycles = 0;
     end
     if (checks_on) begin
-      if (!rst_fab_n && fab_reset_cycles > 1 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      // The reset is driven at a clock edge, so the slave may see it one edge
+      // after this block does; the check starts at the third edge.
+      if (!rst_fab_n && fab_reset_cycles > 2 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
         error($sformatf("during the fabric reset HREADYOUT is %b and HRESP %b", ahb_hreadyout, ahb_hresp));
       end
       if (rst_fab_n && ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1
