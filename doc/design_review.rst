@@ -46,7 +46,7 @@ R9    One pop bubble during training made the                 medium   The write
       read-modify-write collide with a read, losing one                Bins of one bank pop at least two cycles apart, so the  pop bubbles
       bin's column of H for the frame.                                 write never meets a read. This replaces the planned
                                                                        write buffer, which would have cost about 8,000 cells.
-R10   Unit sizes did not add up to the level estimates, so    medium   INV_MACS is set in 1 to 2 nearest the total; a         synthesis cell counts per
+R10   Unit sizes did not add up to the level estimates, so    medium   INV_MACS is set in 1 to 2 nearest the total, and a      synthesis cell counts per
       setting INV_MACS to the total would have grown the top           remaining gap corrects the planned sizes.               level and unit (runs/)
       to cover the lanes.
 ===== ======================================================= ======== ======================================================= ===============================
@@ -65,16 +65,16 @@ S1    With gaps between the symbols of a frame, a link-up     high     A frame s
       training and data were misaligned for good.                      frame. Each lane counts low cycles before flagging. A
                                                                        flag that disagrees with the frame count takes the
                                                                        link down with ALIGN_ERR.
-S2    Closing the gates at link-down froze valid and request  high     At link-down every valid and request register is       bench: overflow in continuous
-      registers high, so a stream stayed valid through idle            cleared, and the gates close 32 cycles later.           traffic, then a debug access
-      and a frozen stream read starved a debug access.                                                                         in idle
+S2    Closing the gates at link-down froze valid and request  high     At link-down the sequencer clears its valid and         bench: overflow in continuous
+      registers high, so a stream stayed valid through idle            request registers, the pipelines drain within ten       traffic, then a debug access
+      and a frozen stream read starved a debug access.                 cycles, and the gates close 32 cycles later.            in idle
 S3    Coefficients from before a link-down stayed valid after high     COEF_VALID is cleared at every link-up and set only     bench: relink after a lane
       the next link-up although the channel phase had moved.           after a pass that started after the first training      reset, no LLR before the new
                                                                        sequence of the link.                                   pass
 S4    The per-stream LLR scale had no source in the frame.    high     The first data symbol of each frame carries a QPSK      bench: modulations
                                                                        header per stream in bins 0 to 7 with modulation and
                                                                        scale, applied from bin 8 of the same symbol.
-S5    An AHB write in the first cycle after a fabric reset    medium   rst_fab_n is released synchronously, the address       bench: fabric reset with a
+S5    An AHB write in the first cycle after a fabric reset    medium   rst_fab_n is released synchronously, the address        bench: fabric reset with a
       was acknowledged and lost.                                       phase register runs from it directly, and the data      write in the first cycle
                                                                        phase waits until the register file leaves reset.
 S6    The bin at which a new phase takes effect depends on    low      The bin is free. Bit-exact runs keep the loop off, and  bench: phase loop run (checked

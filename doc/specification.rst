@@ -366,7 +366,7 @@ QPSK        1     362
 256-QAM     4     39
 =========== ===== ======
 
-For one part v of z, with L = 2^q, the raw LLRs are
+For one part v of z, with L = 2^q, the raw LLRs are::
 
     l0 = v,   l1 = (L / 2) a - |l0|,   l2 = (L / 4) a - |l1|,   l3 = (L / 8) a - |l2|
 
@@ -478,3 +478,80 @@ Scan chains stay within one clock domain and one level, with at most 1,000
 flops each. A lane has four chains, three on clk_core and one on clk_lane.
 The top brings every chain, its own and the lanes', to its scan_in and
 scan_out ports. No chain ends on a synchroniser's first stage.
+
+8 Floorplan
+===========
+
+8.1 Lane partition
+------------------
+
+The lane is sized from its scan netlist: 2,584 um2 of cells at 58%
+utilization give a core of 4,455 um2, laid out at the plan's 78:53 shape as
+81.648 x 55.620 um. With margins of 0.864 to 1.08 um for the rails and pins
+the die is 83.400 x 57.780 um. The antenna group (clk_lane, rst_lane_n,
+lane_data, lane_valid) is on the west edge and every other pin on the east
+edge, all on M5, with each clock pin in the middle of its edge. Signals route
+on M1 to M5, the supply straps run on M4 and M5, and the M5 straps are the
+supply pins.
+
+8.2 Top level
+-------------
+
+The top follows the data flow from west to east. Its sizes are derived as
+follows.
+
+================================== ================================================ ============
+Quantity                           Derivation                                       Value (um)
+================================== ================================================ ============
+Core height                        four lanes of 57.78 with 2.16 channels           239.76
+Coefficient column height          trunk channel 20, five macros of 42 with 1.08    234.32
+                                   gaps
+Channel store column height        trunk channel 20, two macros of 84 with a 1.08   189.08
+                                   gap, leaving 50 um for the engine and control
+Free area                          (11,137 um2 of cells x 1.02 + 15,449 um2 of      51,555 um2
+                                   SRAM) / 0.52
+Core width                         lane width 83.4 + free area / core height        298.51
+Lane channel                       lane gates, pilot stages, boundary registers     20.0
+Coefficient banks and channel      two macros of 16.72 facing a 20 um channel       53.44
+Channel store                      three columns of 16.72 with 8 um channels        66.16
+East strip                         LLR output registers                             12.0
+Central region                     what remains                                     63.5
+Die                                core with 2.16 margins on every side             302.83 x
+                                                                                    244.08
+================================== ================================================ ============
+
+Lanes L0 to L3 stack on the west edge from south to north, 2.16 um apart.
+Coefficient bank 0 is mirrored with its pins east, bank 1 faces it with its
+pins west, and macro s of each bank sits beside the lanes that take its
+bits. The channel store columns lie east of the central region, bank 0 below
+bank 1, with their pins west. The trunk channel runs under the SRAM field
+from clk_core at the middle of the south edge. Lane ports are on the west
+edge beside their lane, the LLR ports on the east edge, AHB on the north and
+the test ports on the south.
+
+The top routes signals on M1 to M7. M8 and M9 carry only power, fed at bumps
+on a regular pitch.
+
+9 Budgets
+=========
+
+The timing targets are SS (0.63 V, 100 C) for setup and FF for hold, with 5%
+OCV, and 10% on the SRAMs, whose views are typical only. Figures that rest
+on those views are estimates.
+
+=============== =========== ================== ================= ==========================
+Clock           Period (ps) Setup uncert. (ps) Hold uncert. (ps) Port budget (ps)
+=============== =========== ================== ================= ==========================
+clk_core        941         28                 8                 LLR outputs 470
+clk_lane0..3    1,882       56                 8                 lane inputs 850
+clk_fab         4,000       120                8                 AHB 2,000 each way
+any, in shift   10,000      as in func         8                 scan 30% of the period
+=============== =========== ================== ================= ==========================
+
+Port budgets count from the mean clock arrival at the registers. Between a
+lane and the top, a core-domain input of the lane arrives at 40% of the
+period and a lane output must leave by 40%, so the top keeps 60% of the
+cycle on each side. The clock insertion limit of 595 ps is split as at most
+220 ps of trunk to every regional gate output, with all gates within 15 ps,
+and the rest for the region trees. The static IR limit of 2.5% per rail is
+split as 0.8% in the lane and 1.7% at the top, since the drops add.

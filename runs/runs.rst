@@ -1,0 +1,19 @@
+==========
+Run table
+==========
+
+Every run that decided something is listed below, with the stage it
+reached and its figures at SS (0.63 V, 100 C, 941 ps on clk_core, 5% OCV,
+uncertainty and scan flops in). Timing at placement uses ideal clocks and
+estimated wires. Area is standard-cell area without taps. A dash marks a
+figure that the run does not give.
+
+===== ============================ ========== ========= ========== ========= ======== ===== ========== ============
+Run   Design                       Stage      WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (um2) Commit
+===== ============================ ========== ========= ========== ========= ======== ===== ========== ============
+001   both levels, INV_MACS = 1    synthesis  --        --         --        --       --    2,429 lane a687d94
+                                                                                            10,066 top
+002   mrx_lane                     placement  -15.7     -36.7      +17.5     --       --    2,605      bc526fa
+003   mrx_top RTL                  bench      --        --         --        --       --    --         see record
+004   mrx_top, trial               placement  -269.9    -72,629    +41.6     --       --    --         a687d94
+===== ============================ ========== ========= ========== ========= ======== ===== ========== ============
