@@ -19,25 +19,27 @@ module mrx_demap (
   // Formats
   // --------------------------------------------------------------------------
 
-  // Every bin is scaled by S * 2^(q-1) instead of S, which moves the rounding
-  // of every modulation to bit 8 and keeps one shifter per part instead of
-  // one per LLR. Parts of z are saturated to 13 bits first: beyond 4095 every
-  // LLR of every modulation is saturated for any scale above 0.
+  // Parts of z are saturated to 13 bits first: beyond 4095 every LLR of every
+  // modulation is saturated for any scale above 0. Each chain value is kept
+  // as a 6-bit low half and an 11-bit high half. The next value's low half
+  // is added for both signs of the current one while its high half is still
+  // being added, so no carry runs through a whole value in one cycle.
   localparam int unsigned Z_WIDTH     = 18;
   localparam int unsigned CLIP_WIDTH  = 13;
-  localparam int unsigned P_WIDTH     = 17;
-  localparam int unsigned M_WIDTH     = 20;
-  localparam int unsigned B_WIDTH     = 14;
+  localparam int unsigned M_WIDTH     = 17;
+  localparam int unsigned LOW         = 6;
+  localparam int unsigned HIGH        = M_WIDTH - LOW;
+  localparam int unsigned K_WIDTH     = 13;
 
   localparam logic [1:0] QPSK         = 2'd0;
   localparam logic [3:0] HEADER_SCALE = 4'd8;
 
-  // Level spacing a times 2^q, the last chain constant of each modulation
-  function automatic logic [9:0] spacing(input logic [1:0] modulation);
+  // (L / 2) a, the constant of l1
+  function automatic logic [8:0] first_constant(input logic [1:0] modulation);
     case (modulation)
-      2'd1:    return 10'd648;
-      2'd2:    return 10'd632;
-      default: return 10'd624;
+      2'd1:    return 9'd324;
+      2'd2:    return 9'd316;
+      default: return 9'd312;
     endcase
   endfunction
 
@@ -48,23 +50,60 @@ module mrx_demap (
     return {value[Z_WIDTH-1], {(CLIP_WIDTH-1){~value[Z_WIDTH-1]}}};
   endfunction
 
-  // value * S * 2^(q-1), the product as four shifted terms
-  function automatic logic [M_WIDTH-1:0] scale_part(input logic [CLIP_WIDTH-1:0] value,
-                                                    input logic [3:0]            scale,
-                                                    input logic [1:0]            modulation);
-    logic [P_WIDTH-1:0] wide;
-    logic [P_WIDTH-1:0] product;
+  // value * S as a sum row and a carry row
+  function automatic logic [2*M_WIDTH-1:0] scale_rows(input logic [CLIP_WIDTH-1:0] value,
+                                                      input logic [3:0]            scale);
+    logic [M_WIDTH-1:0] row [4];
+    logic [M_WIDTH-1:0] sum_1;
+    logic [M_WIDTH-1:0] carry_1;
+    logic [M_WIDTH-1:0] sum_2;
+    logic [M_WIDTH-1:0] carry_2;
 
-    wide    = {{(P_WIDTH-CLIP_WIDTH){value[CLIP_WIDTH-1]}}, value};
-    product = (scale[0] ? wide : '0)
-            + (scale[1] ? wide << 1 : '0)
-            + (scale[2] ? wide << 2 : '0)
-            + (scale[3] ? wide << 3 : '0);
-    return {{(M_WIDTH-P_WIDTH){product[P_WIDTH-1]}}, product} << modulation;
+    for (int unsigned k = 0; k < 4; k++) begin
+      row[k] = scale[k] ? M_WIDTH'($signed(value)) << k : '0;
+    end
+
+    sum_1   = row[0] ^ row[1] ^ row[2];
+    carry_1 = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
+
+    sum_2   = sum_1 ^ carry_1 ^ row[3];
+    carry_2 = ((sum_1 & carry_1) | (sum_1 & row[3]) | (carry_1 & row[3])) << 1;
+
+    return {sum_2, carry_2};
   endfunction
 
-  // rnd(value, 8) limited to -15..15, from coarse = value >> 7
-  function automatic logic [4:0] round_limit(input logic signed [M_WIDTH-8:0] coarse);
+  // Low halves of K + value and K - value, each with its carry
+  function automatic logic [2*LOW+1:0] fold_low(input logic [LOW-1:0] constant, input logic [LOW-1:0] value);
+    logic [LOW:0] plus;
+    logic [LOW:0] minus;
+
+    plus  = {1'b0, constant} + {1'b0, value};
+    minus = {1'b0, constant} + {1'b0, ~value} + (LOW+1)'(1);
+    return {plus, minus};
+  endfunction
+
+  // K - |value|, high half added here
+  function automatic logic [M_WIDTH-1:0] fold(input logic [K_WIDTH-1:0] constant,
+                                              input logic [M_WIDTH-1:0] value,
+                                              input logic [2*LOW+1:0]   low);
+    logic            negative;
+    logic [HIGH-1:0] high;
+
+    negative = value[M_WIDTH-1];
+    high     = HIGH'(constant >> LOW)
+             + (value[M_WIDTH-1:LOW] ^ {HIGH{~negative}})
+             + HIGH'(negative ? low[2*LOW+1] : low[LOW]);
+    if (negative) begin
+      return {high, low[2*LOW:LOW+1]};
+    end
+    return {high, low[LOW-1:0]};
+  endfunction
+
+  // rnd(value, 9 - q) limited to -15..15
+  function automatic logic [4:0] round_limit(input logic [M_WIDTH-1:0] value, input logic [1:0] modulation);
+    logic signed [CLIP_WIDTH-1:0] coarse;
+
+    coarse = CLIP_WIDTH'($signed(value) >>> (3'd7 - 3'(modulation)));
     if (coarse >= 29) begin
       return 5'd15;
     end
@@ -72,11 +111,6 @@ module mrx_demap (
       return -5'sd15;
     end
     return coarse[5:1] + 5'(coarse[0]);
-  endfunction
-
-  // K - |value|
-  function automatic logic [M_WIDTH-1:0] fold(input logic [M_WIDTH-1:0] constant, input logic [M_WIDTH-1:0] value);
-    return constant + (value ^ {M_WIDTH{~value[M_WIDTH-1]}}) + {{(M_WIDTH-1){1'b0}}, ~value[M_WIDTH-1]};
   endfunction
 
   for (genvar s = 0; s < 4; s++) begin : g_stream
@@ -140,170 +174,73 @@ module mrx_demap (
       end
     end
 
-    logic [CLIP_WIDTH-1:0] clipped_i;
-    logic [CLIP_WIDTH-1:0] clipped_q;
-    logic [3:0]            scale_3;
-    logic [1:0]            modulation_3;
-    logic                  valid_3;
+    logic [3:0] scale_3;
+    logic [1:0] modulation_3;
 
     always_ff @(posedge clk) begin
-      clipped_i    <= clip(z_i);
-      clipped_q    <= clip(z_q);
       scale_3      <= bin_scale;
       modulation_3 <= bin_modulation;
     end
 
     // ------------------------------------------------------------------------
-    // Cycle 13: scaled part, chain base
+    // Chain constants
     // ------------------------------------------------------------------------
 
-    // The chain constants (L / 2^k) a S 2^(q-1), k = 1..3, follow the
-    // stream's settings one cycle late. The first bin that uses new ones is
-    // bin 8 of the header symbol, which reaches the chain two cycles after
-    // the settings change, and the bins still in the chain ahead of it are
-    // header bins, demapped as QPSK without the chain.
-    logic [M_WIDTH-1:0] scaled_i;
-    logic [M_WIDTH-1:0] scaled_q;
-    logic [B_WIDTH-1:0] base;
-    logic [B_WIDTH+1:0] constant_1;
-    logic [B_WIDTH:0]   constant_2;
-    logic [B_WIDTH-1:0] constant_3;
-    logic [1:0]         modulation_4;
-    logic               valid_4;
-
-    assign base = spacing(modulation) * scale;
+    // K = (L / 2^k) a S for k = 1..3. K1 is formed from the header fields
+    // in the cycle the header is applied and loaded in the next one when the
+    // header was good, just in time for bin 8 of the header symbol, the first
+    // bin that uses it. The bins still in the chain ahead of it are header
+    // bins, demapped as QPSK without the chain.
+    logic [K_WIDTH-3:0] header_constant_low;
+    logic [K_WIDTH-3:0] header_constant_high;
+    logic               header_taken;
+    logic [K_WIDTH-1:0] constant_1;
+    logic [K_WIDTH-1:0] constant_2;
+    logic [K_WIDTH-1:0] constant_3;
 
     always_ff @(posedge clk) begin
-      case (modulation)
-        2'd3:    constant_1 <= {base, 2'd0};
-        2'd2:    constant_1 <= {1'b0, base, 1'b0};
-        default: constant_1 <= {2'd0, base};
-      endcase
-      if (modulation == 2'd3) begin
-        constant_2 <= {base, 1'b0};
-      end else begin
-        constant_2 <= {1'b0, base};
+      header_constant_low  <= (K_WIDTH-2)'(first_constant(header[1:0])) * (K_WIDTH-2)'(header[3:2]);
+      header_constant_high <= (K_WIDTH-2)'(first_constant(header[1:0])) * (K_WIDTH-2)'(header[5:4]);
+      if (header_taken) begin
+        constant_1 <= {2'd0, header_constant_low} + {header_constant_high, 2'd0};
       end
-      constant_3 <= base;
     end
 
     always_ff @(posedge clk) begin
-      scaled_i     <= scale_part(clipped_i, scale_3, modulation_3);
-      scaled_q     <= scale_part(clipped_q, scale_3, modulation_3);
+      if (!rst_n) begin
+        header_taken <= 1'b0;
+      end else begin
+        header_taken <= apply & header_good;
+      end
+    end
+
+    assign constant_2 = constant_1 >> 1;
+    assign constant_3 = constant_1 >> 2;
+
+    // ------------------------------------------------------------------------
+    // Valid and modulation pipeline
+    // ------------------------------------------------------------------------
+
+    logic [1:0] modulation_4;
+    logic [1:0] modulation_5;
+    logic [1:0] modulation_6;
+    logic [1:0] modulation_7;
+    logic [1:0] modulation_8;
+    logic       valid_3;
+    logic       valid_4;
+    logic       valid_5;
+    logic       valid_6;
+    logic       valid_7;
+    logic       valid_8;
+    logic       valid_9;
+
+    always_ff @(posedge clk) begin
       modulation_4 <= modulation_3;
-    end
-
-    // ------------------------------------------------------------------------
-    // Cycles 14 to 16: LLR chain and rounding
-    // ------------------------------------------------------------------------
-
-    logic [M_WIDTH-1:0] chain_1_i;
-    logic [M_WIDTH-1:0] chain_1_q;
-    logic [4:0]         llr_i_0;
-    logic [4:0]         llr_q_0;
-    logic [1:0]         modulation_5;
-    logic               valid_5;
-
-    always_ff @(posedge clk) begin
-      chain_1_i    <= fold(M_WIDTH'(constant_1), scaled_i);
-      chain_1_q    <= fold(M_WIDTH'(constant_1), scaled_q);
-      llr_i_0      <= round_limit(scaled_i[M_WIDTH-1:7]);
-      llr_q_0      <= round_limit(scaled_q[M_WIDTH-1:7]);
       modulation_5 <= modulation_4;
-    end
-
-    logic [M_WIDTH-1:0] chain_2_i;
-    logic [M_WIDTH-1:0] chain_2_q;
-    logic [4:0]         llr_i_1;
-    logic [4:0]         llr_q_1;
-    logic [4:0]         llr_i_0_6;
-    logic [4:0]         llr_q_0_6;
-    logic [1:0]         modulation_6;
-    logic               valid_6;
-
-    always_ff @(posedge clk) begin
-      chain_2_i    <= fold(M_WIDTH'(constant_2), chain_1_i);
-      chain_2_q    <= fold(M_WIDTH'(constant_2), chain_1_q);
-      llr_i_1      <= round_limit(chain_1_i[M_WIDTH-1:7]);
-      llr_q_1      <= round_limit(chain_1_q[M_WIDTH-1:7]);
-      llr_i_0_6    <= llr_i_0;
-      llr_q_0_6    <= llr_q_0;
       modulation_6 <= modulation_5;
-    end
-
-    // Only bits 19:7 of the last chain value are kept, which is all that its
-    // rounding reads.
-    // verilator lint_off UNUSEDSIGNAL
-    logic [M_WIDTH-1:0] fold_3_i;
-    logic [M_WIDTH-1:0] fold_3_q;
-    // verilator lint_on UNUSEDSIGNAL
-    logic [M_WIDTH-8:0] chain_3_i;
-    logic [M_WIDTH-8:0] chain_3_q;
-    logic [14:0]        llr_i_7;
-    logic [14:0]        llr_q_7;
-    logic [1:0]         modulation_7;
-    logic               valid_7;
-
-    assign fold_3_i = fold(M_WIDTH'(constant_3), chain_2_i);
-    assign fold_3_q = fold(M_WIDTH'(constant_3), chain_2_q);
-
-    always_ff @(posedge clk) begin
-      chain_3_i    <= fold_3_i[M_WIDTH-1:7];
-      chain_3_q    <= fold_3_q[M_WIDTH-1:7];
-      llr_i_7      <= {round_limit(chain_2_i[M_WIDTH-1:7]), llr_i_1, llr_i_0_6};
-      llr_q_7      <= {round_limit(chain_2_q[M_WIDTH-1:7]), llr_q_1, llr_q_0_6};
       modulation_7 <= modulation_6;
-    end
-
-    // ------------------------------------------------------------------------
-    // Cycle 17: last LLR
-    // ------------------------------------------------------------------------
-
-    logic [19:0] llr_i_8;
-    logic [19:0] llr_q_8;
-    logic [1:0]  modulation_8;
-    logic        valid_8;
-
-    always_ff @(posedge clk) begin
-      llr_i_8      <= {round_limit(chain_3_i), llr_i_7};
-      llr_q_8      <= {round_limit(chain_3_q), llr_q_7};
       modulation_8 <= modulation_7;
     end
-
-    // ------------------------------------------------------------------------
-    // Cycle 18: slot order, unused slots and invalid bins zero
-    // ------------------------------------------------------------------------
-
-    // Assembled beside the demapper. The output registers sit at the east
-    // edge, a full cycle away.
-    logic [39:0] llr_word;
-    logic        valid_9;
-
-    always_ff @(posedge clk) begin
-      llr_word <= '0;
-      if (valid_8) begin
-        case (modulation_8)
-          2'd0:    llr_word[9:0]  <= {llr_q_8[4:0], llr_i_8[4:0]};
-          2'd1:    llr_word[19:0] <= {llr_q_8[9:0], llr_i_8[9:0]};
-          2'd2:    llr_word[29:0] <= {llr_q_8[14:0], llr_i_8[14:0]};
-          default: llr_word       <= {llr_q_8, llr_i_8};
-        endcase
-      end
-    end
-
-    // ------------------------------------------------------------------------
-    // Cycle 19: output registers
-    // ------------------------------------------------------------------------
-
-    // The data registers need no reset: invalid bins carry zeros, so they
-    // clear within two cycles of a reset with the clock running.
-    always_ff @(posedge clk) begin
-      llr_data[s] <= llr_word;
-    end
-
-    // ------------------------------------------------------------------------
-    // Valid pipeline
-    // ------------------------------------------------------------------------
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -325,6 +262,116 @@ module mrx_demap (
         valid_9      <= valid_8;
         llr_valid[s] <= valid_9;
       end
+    end
+
+    // ------------------------------------------------------------------------
+    // Cycles 12 to 18 per part: clip, scale, LLR chain and rounding
+    // ------------------------------------------------------------------------
+
+    logic [1:0][19:0] llr_part;
+
+    for (genvar part = 0; part < 2; part++) begin : g_part
+
+      // Cycle 12: clip
+      logic [CLIP_WIDTH-1:0] clipped;
+
+      always_ff @(posedge clk) begin
+        clipped <= clip(z_data[s][Z_WIDTH*part +: Z_WIDTH]);
+      end
+
+      // Cycle 13: l0 S as two rows, low half added
+      logic [M_WIDTH-1:0] product_sum;
+      logic [M_WIDTH-1:0] product_carry;
+      logic [LOW:0]       product_low;
+      logic [HIGH-1:0]    sum_high;
+      logic [HIGH-1:0]    carry_high;
+
+      assign {product_sum, product_carry} = scale_rows(clipped, scale_3);
+
+      always_ff @(posedge clk) begin
+        product_low <= {1'b0, product_sum[LOW-1:0]} + {1'b0, product_carry[LOW-1:0]};
+        sum_high    <= product_sum[M_WIDTH-1:LOW];
+        carry_high  <= product_carry[M_WIDTH-1:LOW];
+      end
+
+      // Cycle 14: high half of l0 S, low halves for l1 S
+      logic [M_WIDTH-1:0] product;
+      logic [2*LOW+1:0]   low_1;
+
+      always_ff @(posedge clk) begin
+        product <= {sum_high + carry_high + HIGH'(product_low[LOW]), product_low[LOW-1:0]};
+        low_1   <= fold_low(constant_1[LOW-1:0], product_low[LOW-1:0]);
+      end
+
+      // Cycle 15: l1 S, LLR 0
+      logic [M_WIDTH-1:0] chain_1_next;
+      logic [M_WIDTH-1:0] chain_1;
+      logic [2*LOW+1:0]   low_2;
+      logic [4:0]         llr_6;
+
+      assign chain_1_next = fold(constant_1, product, low_1);
+
+      always_ff @(posedge clk) begin
+        chain_1 <= chain_1_next;
+        low_2   <= fold_low(constant_2[LOW-1:0], chain_1_next[LOW-1:0]);
+        llr_6   <= round_limit(product, modulation_5);
+      end
+
+      // Cycle 16: l2 S, LLR 1
+      logic [M_WIDTH-1:0] chain_2_next;
+      logic [M_WIDTH-1:0] chain_2;
+      logic [2*LOW+1:0]   low_3;
+      logic [9:0]         llr_7;
+
+      assign chain_2_next = fold(constant_2, chain_1, low_2);
+
+      always_ff @(posedge clk) begin
+        chain_2 <= chain_2_next;
+        low_3   <= fold_low(constant_3[LOW-1:0], chain_2_next[LOW-1:0]);
+        llr_7   <= {round_limit(chain_1, modulation_6), llr_6};
+      end
+
+      // Cycle 17: l3 S, LLR 2
+      logic [M_WIDTH-1:0] chain_3;
+      logic [14:0]        llr_8;
+
+      always_ff @(posedge clk) begin
+        chain_3 <= fold(constant_3, chain_2, low_3);
+        llr_8   <= {round_limit(chain_2, modulation_7), llr_7};
+      end
+
+      // Cycle 18: LLR 3
+      assign llr_part[part] = {round_limit(chain_3, modulation_8), llr_8};
+    end
+
+    // ------------------------------------------------------------------------
+    // Cycle 18: slot order, unused slots and invalid bins zero
+    // ------------------------------------------------------------------------
+
+    // Assembled beside the demapper. The output registers sit at the east
+    // edge, a full cycle away.
+    logic [39:0] llr_word;
+
+    always_ff @(posedge clk) begin
+      llr_word <= '0;
+      if (valid_8) begin
+        case (modulation_8)
+          2'd0:    llr_word[9:0]  <= {llr_part[1][4:0], llr_part[0][4:0]};
+          2'd1:    llr_word[19:0] <= {llr_part[1][9:0], llr_part[0][9:0]};
+          2'd2:    llr_word[29:0] <= {llr_part[1][14:0], llr_part[0][14:0]};
+          default: llr_word       <= {llr_part[1], llr_part[0]};
+        endcase
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Cycle 19: output registers
+    // ------------------------------------------------------------------------
+
+    // The data registers need no reset: invalid bins carry zeros, so they
+    // clear within two cycles of a reset with the clock running.
+    always_ff @(posedge clk) begin
+      llr_data[s] <= llr_word;
     end
 
   end

@@ -21,14 +21,14 @@ module mrx_pilot_det (
 
   localparam int unsigned PART   = 14;
   localparam int unsigned DIGITS = PART / 2;
-  localparam int unsigned ROWS   = DIGITS + 4;
-  localparam int unsigned LEVELS = 5;
+  localparam int unsigned ROWS   = DIGITS + 2;
+  localparam int unsigned LEVELS = 4;
   localparam int unsigned WIDTH  = 36;
-  localparam int unsigned LOW    = 18;
+  localparam int unsigned BLOCK  = 9;
   localparam int unsigned SHIFT  = 12;
 
   // Sign extension constants of both products' Booth rows, modulo 2^WIDTH
-  localparam logic [WIDTH-1:0] CORRECTION = WIDTH'(-(64'd2 << PART) * ((4 ** DIGITS - 1) / 3));
+  localparam logic [WIDTH-1:0] CORRECTION = WIDTH'(-(64'd4 << PART) * ((4 ** DIGITS - 1) / 3));
 
   function automatic int unsigned rows_left(input int unsigned level);
     int unsigned count;
@@ -45,16 +45,27 @@ module mrx_pilot_det (
 
   // Pilots are at least four bins apart, because the spacing is clamped to 4
   // and consecutive symbols' pilots are further apart. One tree therefore
-  // takes y.Q g.I in cycle 7, and adds -y.I g.Q and the sum of the symbol's
-  // earlier pilots in cycle 8. The operand registers take the second
+  // takes y.Q g.I and the sum of the symbol's earlier pilots in cycle 7, and
+  // adds -y.I g.Q in cycle 8. The operand registers take the second
   // product's factors at the end of cycle 7, in place of the next bin, which
   // is no pilot. The multiplier is stored as Booth digits.
+  //
+  // Negative digits take their own multiplicand: the complement of y.Q,
+  // which needs a +1, or y.I, where positive digits take -y.I. The second
+  // product thus has no +1 terms, which leaves the tree nine rows and four
+  // adder levels. Its multiplicands have their own registers to keep the
+  // negation off the input path.
   logic [PART-1:0]   y_i_held;
   logic [PART-1:0]   g_q_held;
-  logic [PART-1:0]   multiplicand;
+  logic [PART:0]     positive;
+  logic [PART:0]     positive_second;
+  logic [PART:0]     negative_second;
   logic [DIGITS-1:0] digit_one;
   logic [DIGITS-1:0] digit_two;
-  logic [DIGITS-1:0] digit_negative;
+  logic [DIGITS-1:0] first_positive;
+  logic [DIGITS-1:0] first_negative;
+  logic [DIGITS-1:0] second_positive;
+  logic [DIGITS-1:0] second_negative;
   logic [DIGITS-1:0] digit_one_next;
   logic [DIGITS-1:0] digit_two_next;
   logic [DIGITS-1:0] digit_negative_next;
@@ -70,17 +81,22 @@ module mrx_pilot_det (
       digit_one_next[k]      = multiplier[2*k+1] ^ multiplier[2*k];
       digit_two_next[k]      = (multiplier[2*k+2] & ~multiplier[2*k+1] & ~multiplier[2*k])
                              | (~multiplier[2*k+2] & multiplier[2*k+1] & multiplier[2*k]);
-      digit_negative_next[k] = multiplier[2*k+2] ^ take_in;
+      digit_negative_next[k] = multiplier[2*k+2];
     end
   end
 
   always_ff @(posedge clk) begin
-    y_i_held       <= derot_data[PART-1:0];
-    g_q_held       <= expected[2*PART-1:PART];
-    multiplicand   <= take_in ? y_i_held : derot_data[2*PART-1:PART];
-    digit_one      <= digit_one_next;
-    digit_two      <= digit_two_next;
-    digit_negative <= digit_negative_next;
+    y_i_held        <= derot_data[PART-1:0];
+    g_q_held        <= expected[2*PART-1:PART];
+    digit_one       <= digit_one_next;
+    digit_two       <= digit_two_next;
+    first_positive  <= ~digit_negative_next & {DIGITS{~take_in}};
+    first_negative  <= digit_negative_next & {DIGITS{~take_in}};
+    second_positive <= ~digit_negative_next & {DIGITS{take_in}};
+    second_negative <= digit_negative_next & {DIGITS{take_in}};
+    positive        <= {derot_data[2*PART-1], derot_data[2*PART-1:PART]};
+    positive_second <= -{y_i_held[PART-1], y_i_held};
+    negative_second <= {y_i_held[PART-1], y_i_held};
   end
 
   always_ff @(posedge clk) begin
@@ -100,44 +116,55 @@ module mrx_pilot_det (
   // --------------------------------------------------------------------------
 
   // The tree is as wide as the sum, so its rows need no sign extension
-  logic             second;
-  logic [WIDTH-1:0] acc;
-  logic             acc_empty;
-  logic [WIDTH-1:0] partial [ROWS];
-  logic [WIDTH-1:0] tree_sum;
-  logic [WIDTH-1:0] tree_carry;
-  logic [WIDTH-1:0] sum_reduced;
-  logic [WIDTH-1:0] carry_reduced;
-  logic             take_reduced;
-  logic             last_reduced;
-  logic             clear_reduced;
+  logic              second;
+  logic [DIGITS-1:0] digit_invert;
+  logic [WIDTH-1:0]  acc;
+  logic              acc_empty;
+  logic [WIDTH-1:0]  partial [ROWS];
+  logic [WIDTH-1:0]  tree_sum;
+  logic [WIDTH-1:0]  tree_carry;
+  logic [WIDTH-1:0]  sum_reduced;
+  logic [WIDTH-1:0]  carry_reduced;
+  logic              take_reduced;
+  logic              last_reduced;
 
   assign second = take_reduced;
 
-  // Radix-4 Booth rows, each 15 bits with an inverted sign bit. The sum and
-  // carry rows are zero in cycle 7, because their registers keep the tree's
-  // result only in cycles 7 and 8.
+  // Radix-4 Booth rows, each 16 bits with an inverted sign bit. The +1 of a
+  // complemented row sits two places below the next row, or in row DIGITS
+  // for the last one.
+  assign digit_invert = first_negative & (digit_one | digit_two);
+
   always_comb begin
-    logic [PART:0] magnitude;
-    logic [PART:0] row;
+    logic [PART:0]   factor;
+    logic [PART+1:0] row;
 
     for (int unsigned r = 0; r < ROWS; r++) begin
       partial[r] = '0;
     end
 
     for (int unsigned k = 0; k < DIGITS; k++) begin
-      magnitude = ({(PART+1){digit_one[k]}} & {multiplicand[PART-1], multiplicand})
-                | ({(PART+1){digit_two[k]}} & {multiplicand, 1'b0});
-      row       = magnitude ^ {(PART+1){digit_negative[k]}};
+      factor = ({(PART+1){first_positive[k]}} & positive)
+             | ({(PART+1){first_negative[k]}} & ~positive)
+             | ({(PART+1){second_positive[k]}} & positive_second)
+             | ({(PART+1){second_negative[k]}} & negative_second);
+      row    = ({(PART+2){digit_one[k]}} & {factor[PART], factor})
+             | ({(PART+2){digit_two[k]}} & {factor, digit_invert[k]});
 
-      partial[k][2*k +: PART+1] = {~row[PART], row[PART-1:0]};
-      partial[DIGITS][2*k]      = digit_negative[k];
+      partial[k][2*k +: PART+2] = {~row[PART+1], row[PART:0]};
+      if (k + 1 < DIGITS) begin
+        partial[k+1][2*k] = digit_invert[k];
+      end
     end
 
-    partial[DIGITS]   = partial[DIGITS] | (CORRECTION & {WIDTH{second}});
-    partial[DIGITS+1] = sum_reduced;
-    partial[DIGITS+2] = carry_reduced;
-    partial[DIGITS+3] = (second && !acc_empty) ? acc : '0;
+    if (second) begin
+      partial[DIGITS]   = sum_reduced;
+      partial[DIGITS+1] = carry_reduced;
+    end else begin
+      partial[DIGITS]               = CORRECTION;
+      partial[DIGITS][2*(DIGITS-1)] = digit_invert[DIGITS-1];
+      partial[DIGITS+1]             = acc_empty ? '0 : acc;
+    end
   end
 
   always_comb begin
@@ -175,81 +202,99 @@ module mrx_pilot_det (
   end
 
   always_ff @(posedge clk) begin
-    if (take_in || take_reduced) begin
-      sum_reduced   <= tree_sum;
-      carry_reduced <= tree_carry;
-    end else begin
-      sum_reduced   <= '0;
-      carry_reduced <= '0;
-    end
+    sum_reduced   <= tree_sum;
+    carry_reduced <= tree_carry;
   end
 
   // The sum restarts from zero after the last pilot and while the stage is
-  // disabled. The flag changes when the sum is read, in cycle 8.
+  // disabled. The flag changes when the sum is read, in cycle 7.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      take_reduced  <= 1'b0;
-      last_reduced  <= 1'b0;
-      clear_reduced <= 1'b1;
-      acc_empty     <= 1'b1;
+      take_reduced <= 1'b0;
+      last_reduced <= 1'b0;
+      acc_empty    <= 1'b1;
     end else begin
-      take_reduced  <= take_in;
-      last_reduced  <= last_in;
-      clear_reduced <= clear_in;
-      if (clear_reduced) begin
+      take_reduced <= take_in;
+      last_reduced <= last_in;
+      if (clear_in) begin
         acc_empty <= 1'b1;
-      end else if (second) begin
-        acc_empty <= last_reduced;
+      end else if (take_in) begin
+        acc_empty <= last_in;
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Cycle 9: low half of the sum
+  // Cycle 9: block sums for either carry in
   // --------------------------------------------------------------------------
 
-  logic [LOW-1:0]       sum_low;
-  logic                 low_carry;
-  logic [WIDTH-LOW-1:0] sum_high;
-  logic [WIDTH-LOW-1:0] carry_high;
-  logic                 take_sum;
-  logic                 last_sum;
-  logic                 take_high;
-  logic                 last_high;
+  // Block 3 holds bits 35:27, so it alone decides the saturation
+  logic [BLOCK:0]        block_0_sum;
+  logic [1:0][BLOCK:0]   block_1_sum;
+  logic [1:0][BLOCK:0]   block_2_sum;
+  logic [1:0][BLOCK-1:0] block_3_sum;
+  logic [1:0][BLOCK-1:0] block_3_next;
+  logic [1:0]            block_3_fits;
+  logic                  take_sum;
+  logic                  last_sum;
+
+  always_comb begin
+    for (int unsigned carry = 0; carry < 2; carry++) begin
+      block_3_next[carry] = sum_reduced[3*BLOCK +: BLOCK] + carry_reduced[3*BLOCK +: BLOCK] + BLOCK'(carry);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    {low_carry, sum_low} <= sum_reduced[LOW-1:0] + carry_reduced[LOW-1:0];
-    sum_high             <= sum_reduced[WIDTH-1:LOW];
-    carry_high           <= carry_reduced[WIDTH-1:LOW];
+    block_0_sum <= {1'b0, sum_reduced[BLOCK-1:0]} + {1'b0, carry_reduced[BLOCK-1:0]};
+    for (int unsigned carry = 0; carry < 2; carry++) begin
+      block_1_sum[carry]  <= {1'b0, sum_reduced[BLOCK +: BLOCK]} + {1'b0, carry_reduced[BLOCK +: BLOCK]} + (BLOCK+1)'(carry);
+      block_2_sum[carry]  <= {1'b0, sum_reduced[2*BLOCK +: BLOCK]} + {1'b0, carry_reduced[2*BLOCK +: BLOCK]} + (BLOCK+1)'(carry);
+      block_3_sum[carry]  <= block_3_next[carry];
+      block_3_fits[carry] <= block_3_next[carry] == '0 || block_3_next[carry] == '1;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      take_sum  <= 1'b0;
-      last_sum  <= 1'b0;
+      take_sum <= 1'b0;
+      last_sum <= 1'b0;
+    end else begin
+      take_sum <= take_reduced;
+      last_sum <= last_reduced;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Cycle 10: block carries, saturation and output
+  // --------------------------------------------------------------------------
+
+  logic [BLOCK:0]   block_1;
+  logic [BLOCK:0]   block_2;
+  logic [BLOCK-1:0] block_3;
+  logic [WIDTH-1:0] total;
+  logic             total_fits;
+  logic             take_high;
+  logic             last_high;
+
+  assign block_1    = block_0_sum[BLOCK] ? block_1_sum[1] : block_1_sum[0];
+  assign block_2    = block_1[BLOCK] ? block_2_sum[1] : block_2_sum[0];
+  assign block_3    = block_2[BLOCK] ? block_3_sum[1] : block_3_sum[0];
+  assign total_fits = block_2[BLOCK] ? block_3_fits[1] : block_3_fits[0];
+  assign total      = {block_3, block_2[BLOCK-1:0], block_1[BLOCK-1:0], block_0_sum[BLOCK-1:0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       take_high <= 1'b0;
       last_high <= 1'b0;
     end else begin
-      take_sum  <= take_reduced;
-      last_sum  <= last_reduced;
       take_high <= take_sum;
       last_high <= last_sum;
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Cycle 10: high half, scaling and saturation
-  // --------------------------------------------------------------------------
-
-  logic [WIDTH-LOW-1:0] high_next;
-  logic                 high_fits;
-
-  assign high_next = sum_high + carry_high + {{(WIDTH-LOW-1){1'b0}}, low_carry};
-  assign high_fits = (high_next[WIDTH-LOW-1:SHIFT+15-LOW] == '0) || (high_next[WIDTH-LOW-1:SHIFT+15-LOW] == '1);
-
   always_ff @(posedge clk) begin
     if (take_high) begin
-      acc <= {high_next, sum_low};
+      acc <= total;
     end
   end
 
@@ -257,10 +302,10 @@ module mrx_pilot_det (
   always_ff @(posedge clk) begin
     if (!rst_n || !(take_high && last_high)) begin
       perr_data <= '0;
-    end else if (high_fits) begin
-      perr_data <= {high_next[SHIFT+15-LOW:0], sum_low[LOW-1:SHIFT]};
+    end else if (total_fits) begin
+      perr_data <= total[SHIFT+15:SHIFT];
     end else begin
-      perr_data <= {high_next[WIDTH-LOW-1], {15{~high_next[WIDTH-LOW-1]}}};
+      perr_data <= {total[WIDTH-1], {15{~total[WIDTH-1]}}};
     end
   end
 
