@@ -82,7 +82,7 @@ module mrx_bin_seq (
   localparam logic [3:0]  REHUNT_CYCLES = 4'd8;
   localparam logic [8:0]  LAST_BIN     = 9'd511;
   localparam logic [8:0]  HEADER_BINS  = 9'd8;
-  localparam int          TRAIN_DELAY  = 5;
+  localparam int          TRAIN_DELAY  = 6;
   localparam int          PILOT_DELAY  = 6;
   localparam int          META_DELAY   = 10;
 
@@ -109,6 +109,17 @@ module mrx_bin_seq (
   logic [2:0]             n_train;
   logic [8:0]             pilot_offset;
   logic [8:0]             pilot_spacing;
+
+  // lane outputs, registered at the boundary
+  logic [3:0]             holds_one;
+  logic [3:0]             holds_two;
+  logic [3:0]             pops_clear;
+  logic [3:0]             level_zero;
+  logic [3:0]             level_high;
+  logic [3:0]             lane_start;
+  logic [3:0]             lane_overflow;
+  logic [3:0]             lane_align_err;
+  logic [3:0]             lane_reset;
 
   // pops
   logic [3:0]             pop_previous;
@@ -177,9 +188,9 @@ module mrx_bin_seq (
   assign link_live = (link_state != LINK_DOWN);
   assign draining  = (drain_count != '0);
 
-  assign loss_overflow = sts_overflow & lane_mask;
-  assign loss_align    = sts_align_err & lane_mask;
-  assign loss_reset    = sts_lane_reset & lane_mask;
+  assign loss_overflow = lane_overflow & lane_mask;
+  assign loss_align    = lane_align_err & lane_mask;
+  assign loss_reset    = lane_reset & lane_mask;
   assign loss          = |{loss_overflow, loss_align, loss_reset};
 
   assign link_drop  = link_live & (loss | (cfg_load & ~cfg_link_en));
@@ -310,20 +321,47 @@ module mrx_bin_seq (
 
   for (genvar j = 0; j < LANES; j++) begin : g_lane
 
-    // fifo_level counts pops up to three cycles back, so the pop now at the
-    // pin and the two before it are taken off before the lane counts as
-    // holding a bin.
+    // The lane outputs are registered at the boundary, so the joint pop sees
+    // each level one cycle late. fifo_level counts pops up to three cycles
+    // back, so the pop at the pin and the two before it are taken off ahead
+    // of the register, and the pop at the pin in the next cycle after it.
     assign in_flight[j] = 2'(fifo_pop[j]) + 2'(pop_previous[j]) + 2'(pop_earlier[j]);
-    assign available[j] = (fifo_level[j] > 6'(in_flight[j]));
-    assign settled[j]   = (in_flight[j] == 2'd0);
-    assign empty[j]     = settled[j] & (fifo_level[j] == 6'd0);
-    assign ready[j]     = settled[j] & available[j] & fifo_start[j];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        holds_one[j]      <= 1'b0;
+        holds_two[j]      <= 1'b0;
+        pops_clear[j]     <= 1'b0;
+        level_zero[j]     <= 1'b0;
+        level_high[j]     <= 1'b0;
+        lane_start[j]     <= 1'b0;
+        lane_overflow[j]  <= 1'b0;
+        lane_align_err[j] <= 1'b0;
+        lane_reset[j]     <= 1'b0;
+      end
+      else begin
+        holds_one[j]      <= (fifo_level[j] > 6'(in_flight[j]));
+        holds_two[j]      <= (fifo_level[j] > 6'(in_flight[j]) + 6'd1);
+        pops_clear[j]     <= (in_flight[j] == 2'd0);
+        level_zero[j]     <= (fifo_level[j] == 6'd0);
+        level_high[j]     <= (fifo_level[j] > LATE_LEVEL);
+        lane_start[j]     <= fifo_start[j];
+        lane_overflow[j]  <= sts_overflow[j];
+        lane_align_err[j] <= sts_align_err[j];
+        lane_reset[j]     <= sts_lane_reset[j];
+      end
+    end
+
+    assign available[j] = fifo_pop[j] ? holds_two[j] : holds_one[j];
+    assign settled[j]   = pops_clear[j] & ~fifo_pop[j];
+    assign empty[j]     = settled[j] & level_zero[j];
+    assign ready[j]     = settled[j] & holds_one[j] & lane_start[j];
 
     // A lane with a flagged bin and more than 16 bins while another active
     // lane is empty caught an earlier frame. Its cfg_link drops for a few
     // cycles, so it empties and waits for the next frame gap like the others.
     assign late[j]      = acquiring & lane_mask[j] & ~rehunting[j] & ready[j]
-                        & (fifo_level[j] > LATE_LEVEL) & any_empty;
+                        & level_high[j] & any_empty;
     assign rehunting[j]   = (rehunt_count[j] != 4'd0);
     assign rehunt_last[j] = (rehunt_count[j] == 4'd1);
 

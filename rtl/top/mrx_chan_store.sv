@@ -51,7 +51,7 @@ module mrx_chan_store (
   logic [BANKS-1:0][7:0]        sram_addr;
   logic [BANKS-1:0][383:0]      bank_word;
   logic [383:0]                 write_word;
-  logic                         write_debug;
+  logic [SLICES-1:0]            write_debug;
 
   // arbitration
   logic [BANKS-1:0]             train_write;
@@ -74,7 +74,7 @@ module mrx_chan_store (
   // pilot rows
   logic                         pilot_slot;
   logic                         pilot_return;
-  logic [LANES-1:0][55:0]       pilot_sum;
+  logic [LANES-1:0][55:0]       pilot_pairs;
   logic [LANES-1:0][55:0]       pilot_partial;
   logic                         pilot_ready;
 
@@ -83,7 +83,7 @@ module mrx_chan_store (
   logic                         engine_slot;
   logic                         read_slot_next;
   logic                         read_slot_bank;
-  logic [BANKS-1:0]             read_select;
+  logic [BANKS-1:0][SLICES-1:0] read_select;
   logic [383:0]                 read_word;
 
   // debug access
@@ -141,10 +141,10 @@ module mrx_chan_store (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_debug <= 1'b0;
+      write_debug <= '0;
     end
     else begin
-      write_debug <= dbg_go & dbg_write;
+      write_debug <= {SLICES{dbg_go & dbg_write}};
     end
   end
 
@@ -239,19 +239,22 @@ module mrx_chan_store (
     end
   end
 
+  // The selects are kept once per slice, so each drives one macro's width.
   always_ff @(posedge clk) begin
     read_slot_bank <= read_slot_next;
     if (dbg_go && dbg_write) begin
       read_select <= '0;
     end
     else begin
-      read_select <= {read_slot_bank, ~read_slot_bank};
+      read_select <= {{SLICES{read_slot_bank}}, {SLICES{~read_slot_bank}}};
     end
   end
 
-  assign read_word = (bank_word[0] & {384{read_select[0]}})
-                   | (bank_word[1] & {384{read_select[1]}})
-                   | ({SLICES{dbg_wdata}} & {384{write_debug}});
+  for (genvar m = 0; m < SLICES; m++) begin : g_read
+    assign read_word[128*m +: 128] = (bank_word[0][128*m +: 128] & {128{read_select[0][m]}})
+                                   | (bank_word[1][128*m +: 128] & {128{read_select[1][m]}})
+                                   | (dbg_wdata & {128{write_debug[m]}});
+  end
 
   // Read data go to the engine and the debug port straight from the macros,
   // in the cycle after the read.
@@ -332,8 +335,9 @@ module mrx_chan_store (
 
   for (genvar j = 0; j < LANES; j++) begin : g_lane
 
-    // H = sat(rnd(y, 1), 12) from the derotated bin of cycle 6, used in the
-    // write of cycle 7 only, so the register loads in every cycle.
+    // H = sat(rnd(y, 1), 12) from the derotated bin that the boundary
+    // register holds in cycle 7, used in the write of cycle 8 only, so the
+    // register loads in every cycle.
     always_ff @(posedge clk) begin
       estimate[j] <= {estimate_part(derot_data[j][27:14]), estimate_part(derot_data[j][13:0])};
     end
@@ -344,8 +348,8 @@ module mrx_chan_store (
       end
     end
 
-    // g_j = sum of H[j][i] over the active streams, 14 bits each part
-    assign pilot_sum[j] = pilot_halves(read_word[96*j +: 96], mode_2x2);
+    // g_j = sum of H[j][i] over the active streams, as a carry-save pair
+    assign pilot_pairs[j] = pilot_pair(read_word[96*j +: 96], mode_2x2);
 
   end
 
@@ -353,23 +357,37 @@ module mrx_chan_store (
   // Pilot rows
   // ==========================================================================
 
-  // Streams 0 and 1 and streams 2 and 3 are summed apart in the cycle of the
-  // SRAM read, and the halves are added in the next, so the macro's output
-  // passes one adder only.
-  function automatic logic [55:0] pilot_halves(input logic [95:0] row, input logic two_streams);
-    logic [13:0] low_i;
-    logic [13:0] low_q;
-    logic [13:0] high_i;
-    logic [13:0] high_q;
-    low_i  = 14'(signed'(row[11:0]))  + 14'(signed'(row[35:24]));
-    low_q  = 14'(signed'(row[23:12])) + 14'(signed'(row[47:36]));
-    high_i = 14'(signed'(row[59:48])) + 14'(signed'(row[83:72]));
-    high_q = 14'(signed'(row[71:60])) + 14'(signed'(row[95:84]));
-    if (two_streams) begin
-      high_i = '0;
-      high_q = '0;
+  // The entries of a row are compressed to a carry-save pair in the cycle
+  // of the SRAM read and added in the next, so the macro's output meets no
+  // carry chain.
+  function automatic logic [27:0] carry_save(input logic [3:0][13:0] part);
+    logic [13:0] sum;
+    logic [13:0] carry;
+    logic [13:0] total;
+    logic [13:0] total_carry;
+    sum         = part[0] ^ part[1] ^ part[2];
+    carry       = ((part[0] & part[1]) | (part[0] & part[2]) | (part[1] & part[2])) << 1;
+    total       = sum ^ carry ^ part[3];
+    total_carry = ((sum & carry) | (sum & part[3]) | (carry & part[3])) << 1;
+    return {total_carry, total};
+  endfunction
+
+  function automatic logic [55:0] pilot_pair(input logic [95:0] row, input logic two_streams);
+    logic [3:0][13:0] real_part;
+    logic [3:0][13:0] imag_part;
+    logic [27:0]      real_pair;
+    logic [27:0]      imag_pair;
+    for (int i = 0; i < LANES; i++) begin
+      real_part[i] = 14'(signed'(row[24*i +: 12]));
+      imag_part[i] = 14'(signed'(row[24*i+12 +: 12]));
+      if (two_streams && i >= 2) begin
+        real_part[i] = '0;
+        imag_part[i] = '0;
+      end
     end
-    return {high_q, high_i, low_q, low_i};
+    real_pair = carry_save(real_part);
+    imag_pair = carry_save(imag_part);
+    return {imag_pair[27:14], real_pair[27:14], imag_pair[13:0], real_pair[13:0]};
   endfunction
 
   always_ff @(posedge clk) begin
@@ -385,12 +403,12 @@ module mrx_chan_store (
     end
   end
 
-  // Halves in cycle 3, sums in cycle 4, held for the pilot stages, which
+  // Pairs in cycle 3, sums in cycle 4, held for the pilot stages, which
   // take them in cycle 6. Pilots are four bins apart at least, so the next
   // load comes later.
   always_ff @(posedge clk) begin
     if (pilot_return) begin
-      pilot_partial <= pilot_sum;
+      pilot_partial <= pilot_pairs;
     end
   end
 

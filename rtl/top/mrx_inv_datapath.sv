@@ -29,8 +29,10 @@ module mrx_inv_datapath #(
   localparam int WIDTH      = 49;
   localparam int DIGITS     = 12;
   localparam int ROWS       = 3 * DIGITS + 4;
-  localparam int CARRY_SAVE = 6;
-  localparam int LOW        = 24;
+  localparam int CARRY_SAVE = 9;
+  localparam int CHUNK      = 13;
+  localparam int MIDDLE     = 2;
+  localparam int TOP        = WIDTH - (MIDDLE + 1) * CHUNK;
 
   localparam logic [23:0] WIDE_MAX   = 24'h7F_FFFF;
   localparam logic [23:0] WIDE_MIN   = 24'h80_0000;
@@ -297,43 +299,76 @@ module mrx_inv_datapath #(
   end
 
   // ==========================================================================
-  // Low stage: lower half of the carry-propagate add
+  // Chunk stage: carry-propagate adds of 13 bits
   // ==========================================================================
 
   // A 49-bit carry-propagate add does not fit one cycle at the slow corner,
-  // so the carry crosses a register at bit 24.
-  logic                          low_valid;
-  logic [TAG_WIDTH-1:0]          low_tag;
-  logic                          low_narrow;
-  logic [4:0]                    low_shift;
-  logic [LOW:0]                  low_real;
-  logic [LOW:0]                  low_imag;
-  logic [1:0][WIDTH-LOW-1:0]     high_real;
-  logic [1:0][WIDTH-LOW-1:0]     high_imag;
+  // so the pair is added in chunks. Every chunk above the first is added
+  // with a carry input of 0 and of 1, and the sum stage picks by the carries.
+  logic                                 chunk_valid;
+  logic [TAG_WIDTH-1:0]                 chunk_tag;
+  logic                                 chunk_narrow;
+  logic [4:0]                           chunk_shift;
+  logic [1:0][CHUNK:0]                  chunk_first;
+  logic [1:0][MIDDLE-1:0][1:0][CHUNK:0] chunk_middle;
+  logic [1:0][1:0][TOP-1:0]             chunk_top;
+
+  // Parts: real, imaginary
+  logic [1:0][1:0][WIDTH-1:0] pair_parts;
+
+  assign pair_parts[0] = pair_real;
+  assign pair_parts[1] = pair_imag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      low_valid <= 1'b0;
+      chunk_valid <= 1'b0;
     end else begin
-      low_valid <= pair_valid;
+      chunk_valid <= pair_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    low_tag      <= pair_tag;
-    low_narrow   <= pair_narrow;
-    low_shift    <= pair_shift;
-    low_real     <= {1'b0, pair_real[0][LOW-1:0]} + {1'b0, pair_real[1][LOW-1:0]};
-    low_imag     <= {1'b0, pair_imag[0][LOW-1:0]} + {1'b0, pair_imag[1][LOW-1:0]};
-    high_real[0] <= pair_real[0][WIDTH-1:LOW];
-    high_real[1] <= pair_real[1][WIDTH-1:LOW];
-    high_imag[0] <= pair_imag[0][WIDTH-1:LOW];
-    high_imag[1] <= pair_imag[1][WIDTH-1:LOW];
+    chunk_tag    <= pair_tag;
+    chunk_narrow <= pair_narrow;
+    chunk_shift  <= pair_shift;
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : chunk_g
+    always_ff @(posedge clk) begin
+      chunk_first[p] <= {1'b0, pair_parts[p][0][CHUNK-1:0]} + {1'b0, pair_parts[p][1][CHUNK-1:0]};
+
+      for (int c = 0; c < 2; c++) begin
+        for (int k = 0; k < MIDDLE; k++) begin
+          chunk_middle[p][k][c] <= {1'b0, pair_parts[p][0][CHUNK*(k+1) +: CHUNK]}
+                                 + {1'b0, pair_parts[p][1][CHUNK*(k+1) +: CHUNK]} + (CHUNK+1)'(c);
+        end
+
+        chunk_top[p][c] <= pair_parts[p][0][WIDTH-1:WIDTH-TOP] + pair_parts[p][1][WIDTH-1:WIDTH-TOP] + TOP'(c);
+      end
+    end
   end
 
   // ==========================================================================
-  // Sum stage: upper half, and the range mask of the shift
+  // Sum stage: carry select, and the range mask of the shift
   // ==========================================================================
+
+  logic [1:0][WIDTH-1:0] selected;
+
+  for (genvar p = 0; p < 2; p++) begin : select_g
+    logic [MIDDLE:0]            carry;
+    logic [MIDDLE-1:0][CHUNK:0] middle;
+
+    assign carry[0]               = chunk_first[p][CHUNK];
+    assign selected[p][CHUNK-1:0] = chunk_first[p][CHUNK-1:0];
+
+    for (genvar k = 0; k < MIDDLE; k++) begin : middle_g
+      assign middle[k]                         = chunk_middle[p][k][carry[k]];
+      assign carry[k+1]                        = middle[k][CHUNK];
+      assign selected[p][CHUNK*(k+1) +: CHUNK] = middle[k][CHUNK-1:0];
+    end
+
+    assign selected[p][WIDTH-1:WIDTH-TOP] = chunk_top[p][carry[MIDDLE]];
+  end
 
   // Bit b of the sum lies above the result range after the shift by e when
   // b >= e + 23, or e + 9 for a coefficient.
@@ -341,7 +376,7 @@ module mrx_inv_datapath #(
 
   always_comb begin
     for (int b = 0; b < WIDTH - 1; b++) begin
-      range_mask[b] = (6'(b) >= {1'b0, low_shift} + (low_narrow ? 6'd9 : 6'd23));
+      range_mask[b] = (6'(b) >= {1'b0, chunk_shift} + (chunk_narrow ? 6'd9 : 6'd23));
     end
   end
 
@@ -357,17 +392,17 @@ module mrx_inv_datapath #(
     if (!rst_n) begin
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= low_valid;
+      sum_valid <= chunk_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    sum_tag    <= low_tag;
-    sum_narrow <= low_narrow;
-    sum_shift  <= low_shift;
+    sum_tag    <= chunk_tag;
+    sum_narrow <= chunk_narrow;
+    sum_shift  <= chunk_shift;
     sum_range  <= range_mask;
-    sum_real   <= {high_real[0] + high_real[1] + (WIDTH-LOW)'(low_real[LOW]), low_real[LOW-1:0]};
-    sum_imag   <= {high_imag[0] + high_imag[1] + (WIDTH-LOW)'(low_imag[LOW]), low_imag[LOW-1:0]};
+    sum_real   <= selected[0];
+    sum_imag   <= selected[1];
   end
 
   // ==========================================================================

@@ -127,13 +127,42 @@ module mrx_inv_gram #(
     assign fetch_right[d] = channel[24*{antenna, fetch_b} +: 24];
   end
 
+  // Booth digits of the left operand, encoded ahead of the register
+  logic [LANES-1:0][5:0]  fetch_real_neg;
+  logic [LANES-1:0][5:0]  fetch_real_one;
+  logic [LANES-1:0][5:0]  fetch_real_two;
+  logic [LANES-1:0][5:0]  fetch_imag_neg;
+  logic [LANES-1:0][5:0]  fetch_imag_one;
+  logic [LANES-1:0][5:0]  fetch_imag_two;
+
+  for (genvar d = 0; d < LANES; d++) begin : encode_g
+    mrx_inv_booth_encode #(.WIDTH(12)) u_left_real (
+      .value (fetch_left[d][11:0]),
+      .neg   (fetch_real_neg[d]),
+      .one   (fetch_real_one[d]),
+      .two   (fetch_real_two[d])
+    );
+
+    mrx_inv_booth_encode #(.WIDTH(12)) u_left_imag (
+      .value (fetch_left[d][23:12]),
+      .neg   (fetch_imag_neg[d]),
+      .one   (fetch_imag_one[d]),
+      .two   (fetch_imag_two[d])
+    );
+  end
+
   logic                   operand_valid;
   logic                   operand_first;
   logic                   operand_final;
   logic                   operand_diagonal;
   logic [1:0]             operand_a;
   logic [1:0]             operand_b;
-  logic [LANES-1:0][23:0] operand_left;
+  logic [LANES-1:0][5:0]  operand_real_neg;
+  logic [LANES-1:0][5:0]  operand_real_one;
+  logic [LANES-1:0][5:0]  operand_real_two;
+  logic [LANES-1:0][5:0]  operand_imag_neg;
+  logic [LANES-1:0][5:0]  operand_imag_one;
+  logic [LANES-1:0][5:0]  operand_imag_two;
   logic [LANES-1:0][23:0] operand_right;
 
   always_ff @(posedge clk) begin
@@ -150,7 +179,12 @@ module mrx_inv_gram #(
     operand_diagonal <= (fetch_a == fetch_b);
     operand_a        <= fetch_a;
     operand_b        <= fetch_b;
-    operand_left     <= fetch_left;
+    operand_real_neg <= fetch_real_neg;
+    operand_real_one <= fetch_real_one;
+    operand_real_two <= fetch_real_two;
+    operand_imag_neg <= fetch_imag_neg;
+    operand_imag_one <= fetch_imag_one;
+    operand_imag_two <= fetch_imag_two;
     operand_right    <= fetch_right;
   end
 
@@ -162,12 +196,6 @@ module mrx_inv_gram #(
   logic [ROWS-1:0][WIDTH-1:0] imag_rows;
 
   for (genvar d = 0; d < LANES; d++) begin : lane_g
-    logic [5:0]                   left_real_neg;
-    logic [5:0]                   left_real_one;
-    logic [5:0]                   left_real_two;
-    logic [5:0]                   left_imag_neg;
-    logic [5:0]                   left_imag_one;
-    logic [5:0]                   left_imag_two;
     logic [5:0]                   left_imag_negated;
     logic [DIGITS-1:0][WIDTH-1:0] real_direct;
     logic [DIGITS-1:0][WIDTH-1:0] real_cross;
@@ -176,37 +204,23 @@ module mrx_inv_gram #(
     logic [1:0]                   real_last;
     logic [1:0]                   imag_last;
 
-    mrx_inv_booth_encode #(.WIDTH(12)) u_left_real (
-      .value (operand_left[d][11:0]),
-      .neg   (left_real_neg),
-      .one   (left_real_one),
-      .two   (left_real_two)
-    );
-
-    mrx_inv_booth_encode #(.WIDTH(12)) u_left_imag (
-      .value (operand_left[d][23:12]),
-      .neg   (left_imag_neg),
-      .one   (left_imag_one),
-      .two   (left_imag_two)
-    );
-
-    assign left_imag_negated = ~left_imag_neg;
+    assign left_imag_negated = ~operand_imag_neg[d];
 
     // real: a.I b.I + a.Q b.Q
     mrx_inv_booth_rows #(.MCAND_WIDTH(12), .DIGITS(DIGITS), .WIDTH(WIDTH)) u_real_direct (
       .multiplicand (operand_right[d][11:0]),
-      .neg          (left_real_neg),
-      .one          (left_real_one),
-      .two          (left_real_two),
+      .neg          (operand_real_neg[d]),
+      .one          (operand_real_one[d]),
+      .two          (operand_real_two[d]),
       .rows         (real_direct),
       .last_neg     (real_last[0])
     );
 
     mrx_inv_booth_rows #(.MCAND_WIDTH(12), .DIGITS(DIGITS), .WIDTH(WIDTH)) u_real_cross (
       .multiplicand (operand_right[d][23:12]),
-      .neg          (left_imag_neg),
-      .one          (left_imag_one),
-      .two          (left_imag_two),
+      .neg          (operand_imag_neg[d]),
+      .one          (operand_imag_one[d]),
+      .two          (operand_imag_two[d]),
       .rows         (real_cross),
       .last_neg     (real_last[1])
     );
@@ -214,9 +228,9 @@ module mrx_inv_gram #(
     // imaginary: a.I b.Q - a.Q b.I
     mrx_inv_booth_rows #(.MCAND_WIDTH(12), .DIGITS(DIGITS), .WIDTH(WIDTH)) u_imag_direct (
       .multiplicand (operand_right[d][23:12]),
-      .neg          (left_real_neg),
-      .one          (left_real_one),
-      .two          (left_real_two),
+      .neg          (operand_real_neg[d]),
+      .one          (operand_real_one[d]),
+      .two          (operand_real_two[d]),
       .rows         (imag_direct),
       .last_neg     (imag_last[0])
     );
@@ -224,8 +238,8 @@ module mrx_inv_gram #(
     mrx_inv_booth_rows #(.MCAND_WIDTH(12), .DIGITS(DIGITS), .WIDTH(WIDTH)) u_imag_cross (
       .multiplicand (operand_right[d][11:0]),
       .neg          (left_imag_negated),
-      .one          (left_imag_one),
-      .two          (left_imag_two),
+      .one          (operand_imag_one[d]),
+      .two          (operand_imag_two[d]),
       .rows         (imag_cross),
       .last_neg     (imag_last[1])
     );
@@ -347,15 +361,28 @@ module mrx_inv_gram #(
   end
 
   // ==========================================================================
-  // Gram entry
+  // Gram entry, added in two halves
   // ==========================================================================
 
-  logic             entry_write;
-  logic             entry_last;
-  logic [1:0]       entry_a;
-  logic [1:0]       entry_b;
-  logic [23:0]      entry_real;
-  logic [WIDTH-1:0] entry_imag;
+  // M[b][a] takes floor(-G.Q / 16), which is not the negative of M[a][b].Q.
+  // It is formed as ~floor((G.Q - 1) / 16), with G.Q - 1 compressed from the
+  // saved pair and an all-ones row.
+  localparam int HALF = WIDTH / 2;
+
+  // Sums G.I, G.Q and G.Q - 1
+  logic [2:0][1:0][WIDTH-1:0] saved_pair;
+
+  assign saved_pair[0] = real_saved;
+  assign saved_pair[1] = imag_saved;
+  assign saved_pair[2] = {(imag_saved[0] | imag_saved[1]) << 1, ~(imag_saved[0] ^ imag_saved[1])};
+
+  logic                            entry_write;
+  logic                            entry_last;
+  logic [1:0]                      entry_a;
+  logic [1:0]                      entry_b;
+  logic [2:0][HALF-4:0]            entry_low;
+  logic [2:0][1:0][WIDTH-HALF-1:0] entry_high;
+  logic [2:0][WIDTH-5:0]           entry_sum;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -368,21 +395,25 @@ module mrx_inv_gram #(
   end
 
   always_ff @(posedge clk) begin
-    entry_a    <= saved_a;
-    entry_b    <= saved_b;
-    entry_real <= 24'((real_saved[0] + real_saved[1]) >> 4);
-    entry_imag <= imag_saved[0] + imag_saved[1];
+    entry_a <= saved_a;
+    entry_b <= saved_b;
+  end
+
+  // Low half with its carry, bits 3:0 dropped by the shift
+  for (genvar p = 0; p < 3; p++) begin : half_g
+    always_ff @(posedge clk) begin
+      entry_low[p]     <= (HALF-3)'(({1'b0, saved_pair[p][0][HALF-1:0]} + {1'b0, saved_pair[p][1][HALF-1:0]}) >> 4);
+      entry_high[p][0] <= saved_pair[p][0][WIDTH-1:HALF];
+      entry_high[p][1] <= saved_pair[p][1][WIDTH-1:HALF];
+    end
+
+    assign entry_sum[p] = {entry_high[p][0] + entry_high[p][1] + (WIDTH-HALF)'(entry_low[p][HALF-4]),
+                           entry_low[p][HALF-5:0]};
   end
 
   // ==========================================================================
   // Entries of the augmented matrix
   // ==========================================================================
-
-  // M[b][a] takes floor(-G.Q / 16), which is not the negative of M[a][b].Q.
-  // It is formed as ~floor((G.Q - 1) / 16).
-  logic [23:0] lowered;
-
-  assign lowered = 24'((entry_imag - WIDTH'(1)) >> 4);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -397,8 +428,8 @@ module mrx_inv_gram #(
   always_ff @(posedge clk) begin
     row    <= entry_a;
     column <= entry_b;
-    upper  <= {entry_imag[27:4], entry_real};
-    lower  <= {~lowered, entry_real};
+    upper  <= {entry_sum[1], entry_sum[0]};
+    lower  <= {~entry_sum[2], entry_sum[0]};
   end
 
 endmodule

@@ -72,6 +72,7 @@ module mrx_inv_slot #(
   logic                        prepared;
   logic [INV_MACS-1:0][2:0]    column;
   logic [INV_MACS-1:0]         column_valid;
+  logic [INV_MACS-1:0][2:0]    read_column;
 
   logic [1:0]                  size_last;
   logic [3:0]                  column_last;
@@ -93,6 +94,16 @@ module mrx_inv_slot #(
       logical = logical + {1'b0, 2'd3 - size_last};
     end
     return logical;
+  endfunction
+
+  // Column k while no row is prepared, through the port of its parity
+  function automatic logic [2:0] resting_column(input logic [1:0] pass_step, input logic parity);
+    logic [2:0] resting;
+    resting = {1'b0, pass_step};
+    if (INV_MACS == 2) begin
+      resting[0] = parity;
+    end
+    return resting;
   endfunction
 
   function automatic logic [3:0] next_column(input logic [2:0] current);
@@ -126,22 +137,8 @@ module mrx_inv_slot #(
   for (genvar d = 0; d < INV_MACS; d++) begin : read_g
     logic [3:0][47:0] column_entries;
 
-    if (INV_MACS == 2) begin : parity_g
-      logic [1:0] read_pair;
-
-      assign read_pair = prepared ? column[d][2:1] : {1'b0, step[1]};
-
-      for (genvar r = 0; r < 4; r++) begin : row_g
-        assign column_entries[r] = entry[r][{read_pair, 1'(d)}];
-      end
-    end else begin : all_g
-      logic [2:0] read_column;
-
-      assign read_column = prepared ? column[d] : {1'b0, step};
-
-      for (genvar r = 0; r < 4; r++) begin : row_g
-        assign column_entries[r] = entry[r][read_column];
-      end
+    for (genvar r = 0; r < 4; r++) begin : row_g
+      assign column_entries[r] = entry[r][read_column[d]];
     end
 
     assign op_entry[d]       = column_entries[row];
@@ -149,22 +146,24 @@ module mrx_inv_slot #(
     assign op_pivot_entry[d] = zero_pivot[d] ? '0 : pivot_read[d];
   end
 
-  // Factor and pivot through the port of column k
+  // Factor through the port of column k
   logic [47:0] factor_read;
-  logic [23:0] pivot_value;
 
-  if (INV_MACS == 2) begin : setup_two_g
+  if (INV_MACS == 2) begin : factor_two_g
     assign factor_read = step[0] ? op_entry[1] : op_entry[0];
-    assign pivot_value = step[0] ? pivot_read[1][23:0] : pivot_read[0][23:0];
-  end else begin : setup_one_g
+  end else begin : factor_one_g
     assign factor_read = op_entry[0];
-    assign pivot_value = pivot_read[0][23:0];
   end
 
-  // p = max(M[k][k].I, 1)
-  logic [23:0] pivot_clamped;
+  // Diagonal read, p = max(M[k][k].I, 1)
+  logic [3:0][23:0] diagonal_entries;
+  logic [23:0]      pivot_clamped;
 
-  assign pivot_clamped = ($signed(pivot_value) < 24'sd1) ? 24'd1 : pivot_value;
+  for (genvar r = 0; r < 4; r++) begin : diagonal_g
+    assign diagonal_entries[r] = entry[r][r][23:0];
+  end
+
+  assign pivot_clamped = ($signed(diagonal_entries[step]) < 24'sd1) ? 24'd1 : diagonal_entries[step];
 
   // ==========================================================================
   // Reciprocals
@@ -173,12 +172,6 @@ module mrx_inv_slot #(
   logic [3:0]       solve_ready;
   logic [3:0][15:0] solve_pivot;
   logic [3:0][4:0]  solve_exponent;
-
-  logic [3:0][23:0] diagonal_entries;
-
-  for (genvar r = 0; r < 4; r++) begin : diagonal_g
-    assign diagonal_entries[r] = entry[r][r][23:0];
-  end
 
   // Rows are divided in the order n-1, 0, 1 .. n-2, taken in turn by the
   // INV_MACS dividers. Each reciprocal waits in its row's place, so a divider
@@ -346,6 +339,26 @@ module mrx_inv_slot #(
     end
   end
 
+  // The read column has a register of its own, so that the entry reads do
+  // not wait on the prepared flag.
+  logic step_advance;
+
+  assign step_advance = !solving && (row_following == step) && (step != size_last);
+
+  for (genvar d = 0; d < INV_MACS; d++) begin : read_column_g
+    always_ff @(posedge clk) begin
+      if (!rst_n || load_start) begin
+        read_column[d] <= resting_column(2'd0, 1'(d));
+      end else if (prepare) begin
+        read_column[d] <= opening[d];
+      end else if (issue_grant && !row_end) begin
+        read_column[d] <= advanced_column[d];
+      end else if (issue_grant) begin
+        read_column[d] <= resting_column(step_advance ? step + 2'd1 : step, 1'(d));
+      end
+    end
+  end
+
   assign op_valid  = column_valid;
   assign op_row    = row;
   assign op_column = column;
@@ -359,8 +372,10 @@ module mrx_inv_slot #(
   logic [4:0]  solve_shift;
   logic [4:0]  pivot_exponent;
 
+  // These load in every cycle until a row is prepared, which leaves the
+  // values of the prepare cycle and keeps prepare off their enables.
   always_ff @(posedge clk) begin
-    if (prepare) begin
+    if (!prepared) begin
       if (solving) begin
         pivot       <= {8'd0, solve_pivot[row]};
         solve_shift <= solve_exponent[row] + 5'd8;

@@ -209,6 +209,7 @@ module mrx_top #(
   // stores
   logic [319:0]          coef_data;
   logic [3:0][79:0]      coef_lane;
+  logic [3:0][27:0]      train_input;
   logic [3:0][27:0]      expected;
 
   // engine
@@ -715,6 +716,11 @@ module mrx_top #(
   // Channel store and pilot stages
   // ==========================================================================
 
+  // lane-channel registers, derotated bins for the training estimate
+  always_ff @(posedge clk_chan) begin
+    train_input <= derot_data;
+  end
+
   mrx_chan_store u_chan_store (
     .clk            (clk_chan),
     .rst_n          (rst_chan_q),
@@ -722,7 +728,7 @@ module mrx_top #(
     .train_req      (train_req),
     .train_bin      (train_bin),
     .train_column   (train_column),
-    .derot_data     (derot_data),
+    .derot_data     (train_input),
     .pilot_req      (pilot_req),
     .pilot_bin      (stream_bin),
     .expected       (expected),
