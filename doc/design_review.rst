@@ -40,8 +40,9 @@ R7    The always-on tap ran about 350 ps ahead of the region  high     The alway
       to 270 ps of hold delay per path.                                                                                        runs)
 R8    The phase loop, counted from the pop, took 24 to 27     high     Budget counted from the FIFO write, FIFO written        bench: loop latency figure
       cycles against 24.                                               straight from lane_data, expected pilot formed during   from the phase-step run
-                                                                       the read-ahead, pilot stage in the lane channel: 21
-                                                                       cycles, 22 for a word's second bin.
+                                                                       the read-ahead, pilot stage in the lane channel: 22
+                                                                       cycles, 23 for a word's second bin, and 24 measured
+                                                                       with the write pointer's phase.
 R9    One pop bubble during training made the                 medium   The write-back takes the cycle right after its read.    bench: training with random
       read-modify-write collide with a read, losing one                Bins of one bank pop at least two cycles apart, so the  pop bubbles
       bin's column of H for the frame.                                 write never meets a read. This replaces the planned

@@ -93,14 +93,14 @@ its lane. The budget is given below.
 Step                                                       Level Cycles
 ========================================================== ===== ===========
 FIFO write to synchronised write pointer on clk_core       lane  3
-Level register, joint pop register                         both  2
+Level register, boundary register, joint pop register      both  3
 FIFO read and half-word select (second bin of a word: 2)   lane  1 (2)
 Derotator multiply, rounding, output register              lane  4
 Lane output to the pilot stage                             both  1
 Pilot product, error, accumulation, output register        top   4
 Pilot stage to the lane input register                     both  1
 Loop filter, NCO update, table, phasor register            lane  5
-Total                                                            21 (22)
+Total                                                            22 (23)
 ========================================================== ===== ===========
 
 The bin at which a new phasor takes effect depends on the clock phases and
