@@ -22,12 +22,13 @@ YOSYS    := TMPDIR=/tmp yosys -q
 STAMP    := tclsh flow/lib/stamp.tcl
 
 RTL_FILES     := $(sort $(wildcard rtl/*/*.sv))
-SDC_FILES     := $(sort $(wildcard constraints/*.sdc))
+BLOCK_SDC      = constraints/common.sdc $(sort $(wildcard constraints/$(1).sdc constraints/$(1).*.sdc))
 SYNTH_INPUTS  := flow/synth/synth.tcl flow/lib/platform.tcl
 FLOOR_INPUTS  := flow/lib/platform.tcl flow/lib/corners.tcl flow/lib/checks.tcl \
                  flow/lib/scan.tcl flow/lib/save.tcl
-PLACE_INPUTS  := flow/lib/place.tcl flow/lib/platform.tcl flow/lib/corners.tcl \
-                 flow/lib/checks.tcl flow/lib/rc.tcl flow/lib/report.tcl flow/lib/save.tcl
+PLACE_INPUTS  := flow/lib/global_place.tcl flow/lib/stitch.tcl flow/lib/place.tcl \
+                 flow/lib/platform.tcl flow/lib/corners.tcl flow/lib/checks.tcl flow/lib/rc.tcl \
+                 flow/lib/report.tcl flow/lib/save.tcl
 VIEW_INPUTS   := flow/lib/views.tcl flow/lib/platform.tcl flow/lib/corners.tcl \
                  flow/lib/checks.tcl flow/lib/rc.tcl
 CLOCK_INPUTS  := flow/lib/platform.tcl flow/lib/corners.tcl flow/lib/checks.tcl \
@@ -63,21 +64,24 @@ build/%/1_synth.v: build/%/stamps/synth
 
 build/%/stamps/floorplan: build/%/1_synth.v FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) flow/$*/floorplan.tcl flow/$*/setup.tcl:Constraints \
-	  flow/$*/setup.tcl:Floorplan $(FLOOR_INPUTS) $(SDC_FILES) VT=$(VT)
+	  flow/$*/setup.tcl:Floorplan $(FLOOR_INPUTS) $(call BLOCK_SDC,$*) VT=$(VT)
 
 build/%/2_floorplan.odb: build/%/stamps/floorplan
 	$(OPENROAD) flow/$*/floorplan.tcl 2>&1 | tee build/$*/logs/2_floorplan.log
 
 build/%/stamps/place: build/%/2_floorplan.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) flow/$*/setup.tcl:Constraints flow/$*/setup.tcl:Floorplan \
-	  flow/$*/setup.tcl:Placement $(PLACE_INPUTS) $(SDC_FILES) VT=$(VT)
+	  flow/$*/setup.tcl:Placement $(PLACE_INPUTS) $(call BLOCK_SDC,$*) VT=$(VT)
 
-build/%/3_1_gplace.odb build/%/3_place.odb &: build/%/stamps/place
+build/%/3_1_gplace.odb: build/%/stamps/place
+	BLOCK=$* $(OPENROAD) flow/lib/global_place.tcl 2>&1 | tee build/$*/logs/3_1_gplace.log
+
+build/%/3_place.odb: build/%/3_1_gplace.odb
 	BLOCK=$* $(OPENROAD) flow/lib/place.tcl 2>&1 | tee build/$*/logs/3_place.log
 
 build/%/stamps/clock: build/%/3_place.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) flow/$*/clock.tcl flow/$*/setup.tcl:Constraints \
-	  flow/$*/setup.tcl:Floorplan flow/$*/setup.tcl:Clocks $(CLOCK_INPUTS) $(SDC_FILES) VT=$(VT)
+	  flow/$*/setup.tcl:Floorplan flow/$*/setup.tcl:Clocks $(CLOCK_INPUTS) $(call BLOCK_SDC,$*) VT=$(VT)
 
 build/%/4_clock.odb: build/%/stamps/clock
 	$(OPENROAD) flow/$*/clock.tcl 2>&1 | tee build/$*/logs/4_clock.log
@@ -96,7 +100,7 @@ views: $(LANE_VIEWS)
 
 build/mrx_lane/stamps/views: build/mrx_lane/$(LANE_STAGE).odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) flow/mrx_lane/setup.tcl:Constraints $(VIEW_INPUTS) \
-	  $(SDC_FILES) VT=$(VT)
+	  $(call BLOCK_SDC,mrx_lane) VT=$(VT)
 
 build/mrx_lane/views/mrx_lane_slow.lib build/mrx_lane/views/mrx_lane.lef &: build/mrx_lane/stamps/views
 	BLOCK=mrx_lane VIEW_STAGE=$(LANE_STAGE) CORNER=ss $(OPENROAD) flow/lib/views.tcl 2>&1 \

@@ -113,9 +113,11 @@ set_false_path -hold -from [get_ports rst_fab_n]
 # ============================================================================
 
 # Bits 4j to 4j+3 of scan_in and scan_out carry lane j's chains, of which 0
-# to 2 run on clk_core and 3 on that lane's clk_lane. Bits 16 and up are the
-# top's own chains on clk_core. Each end has 30% of its clock period outside
-# the die.
+# to 2 run on clk_core and 3 on that lane's clk_lane. Bit 16 is the top's
+# chain on clk_fab, and bits 17 and up are its chains on clk_core. Each end
+# has 30% of its clock period outside the die.
+set fab_scan_bit 16
+
 set core_scan_in  {}
 set core_scan_out {}
 foreach lane $lanes {
@@ -124,7 +126,7 @@ foreach lane $lanes {
     lappend core_scan_out "scan_out\[[expr {4 * $lane + $chain}]\]"
   }
 }
-for {set bit 16} {$bit < 32} {incr bit} {
+for {set bit [expr {$fab_scan_bit + 1}]} {$bit < 32} {incr bit} {
   lappend core_scan_in  "scan_in\[$bit\]"
   lappend core_scan_out "scan_out\[$bit\]"
 }
@@ -143,6 +145,12 @@ foreach lane $lanes {
   set_output_delay {*}$outside -max [expr {0.30 * $lane_period}] [get_ports "scan_out\[$bit\]"]
   set_output_delay {*}$outside -min 0                            [get_ports "scan_out\[$bit\]"]
 }
+
+set outside [at_mean_arrival clk_fab]
+set_input_delay  {*}$outside -max [expr {0.30 * $fab_period}] [get_ports "scan_in\[$fab_scan_bit\]"]
+set_input_delay  {*}$outside -min 0                           [get_ports "scan_in\[$fab_scan_bit\]"]
+set_output_delay {*}$outside -max [expr {0.30 * $fab_period}] [get_ports "scan_out\[$fab_scan_bit\]"]
+set_output_delay {*}$outside -min 0                           [get_ports "scan_out\[$fab_scan_bit\]"]
 
 # ============================================================================
 # Crossings between clk_fab and clk_core

@@ -508,15 +508,15 @@ Coefficient column height          trunk channel 20, five macros of 42 with 1.08
                                    gaps
 Channel store column height        trunk channel 20, two macros of 84 with a 1.08   189.08
                                    gap, leaving 50 um for the engine and control
-Free area                          (11,137 um2 of cells x 1.02 + 15,449 um2 of      51,555 um2
+Free area                          (11,588 um2 of cells x 1.02 + 15,449 um2 of      52,440 um2
                                    SRAM) / 0.52
-Core width                         lane width 83.4 + free area / core height        298.51
+Core width                         lane width 83.4 + free area / core height        302.40
 Lane channel                       lane gates, pilot stages, boundary registers     20.0
 Coefficient banks and channel      two macros of 16.72 facing a 20 um channel       53.44
 Channel store                      three columns of 16.72 with 8 um channels        66.16
 East strip                         LLR output registers                             12.0
-Central region                     what remains                                     63.5
-Die                                core with 2.16 margins on every side             302.83 x
+Central region                     what remains                                     67.4
+Die                                core with 2.16 margins on every side             306.72 x
                                                                                     244.08
 ================================== ================================================ ============
 

@@ -7,9 +7,9 @@
 # ============================================================================
 
 # Pin sides name each edge's ports by pattern, and * takes the ports named on
-# no other edge. Chains give the scan chains of each clock domain, and * the
-# chains shared by the domains not named. Orientations keep every macro's pins
-# on the side that faces its channel.
+# no other edge. Chains give the stitched chains on each clock, and passes the
+# lane chains that cross the level. Orientations keep every macro's pins on
+# the side that faces its channel.
 set target_utilization(mrx_lane)   0.58
 set target_utilization(mrx_top)    0.52
 set target_top_layer(mrx_lane)     M5
@@ -19,7 +19,9 @@ set target_supply_layer(mrx_top)   M9
 set target_scan_width(mrx_lane)    4
 set target_scan_width(mrx_top)     32
 set target_chains(mrx_lane)        {clk_core 3 clk_lane 1}
-set target_chains(mrx_top)         {* 16}
+set target_chains(mrx_top)         {clk_fab 1 clk_core 15}
+set target_passes(mrx_lane)        0
+set target_passes(mrx_top)         16
 set tolerance                      0.02
 set chain_length                   1000
 set lane_channel                   12.0
@@ -270,66 +272,213 @@ result scan_ports [expr {[llength $missing] == 0}] \
   [expr {[llength $missing] == 0 ? "$target_scan_width($block) chains" : "missing [join $missing {, }]"}]
 
 # A flop's domain is the port that its clock comes from, traced back through
-# clock gates, buffers and inverters.
+# clock gates, buffers and inverters. Each clock net is traced once.
+set clock_ports {}
 proc clock_port {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set inst [$iterm getInst]
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [[$input getMTerm] getName] in {CLK A}} {
-          return [clock_port [$input getNet]]
+  global clock_ports
+  if {![dict exists $clock_ports $net]} {
+    dict set clock_ports $net unknown
+    foreach bterm [$net getBTerms] {
+      dict set clock_ports $net [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        foreach input [[$iterm getInst] getITerms] {
+          if {[$input isInputSignal] && [[$input getMTerm] getName] in {CLK A}} {
+            dict set clock_ports $net [clock_port [$input getNet]]
+          }
         }
       }
     }
   }
+  return [dict get $clock_ports $net]
+}
+
+# Where a chain goes from a net, through buffers and inverters: a scan output,
+# a flop's scan input or a lane's scan input.
+proc chain_loads {net} {
+  set loads {}
   foreach bterm [$net getBTerms] {
-    return [$bterm getName]
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend loads [list port $bterm [$bterm getName]]
+    }
   }
-  return unknown
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    set pin    [[$iterm getMTerm] getName]
+    if {[$master isBlock] && [string match scan_in* $pin]} {
+      lappend loads [list lane $inst $pin]
+    } elseif {[string match SDF* [$master getName]] && $pin eq "SI"} {
+      lappend loads [list flop $inst $pin]
+    } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend loads {*}[chain_loads [$output getNet]]
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+# A scan output that no chain reaches must be held at 0 by a tie cell.
+proc tied_low {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set master [[$iterm getInst] getMaster]
+      if {[string match TIELO* [$master getName]]} {
+        return 1
+      }
+      if {[regexp {^BUF} [$master getName]]} {
+        foreach input [[$iterm getInst] getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            return [tied_low [$input getNet]]
+          }
+        }
+      }
+    }
+  }
+  return 0
 }
 
 set plain_flops 0
-set domain_flops {}
+set scan_flops  0
 foreach inst [$chip getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match DFF* $master]} {
     incr plain_flops
   }
   if {[string match SDF* $master]} {
-    dict incr domain_flops [clock_port [[$inst findITerm CLK] getNet]]
+    incr scan_flops
   }
 }
 result scan_flops [expr {$plain_flops == 0}] "$plain_flops flops without scan"
 
-set needed {}
-set shared_chains 0
-set shared_flops  0
-dict for {domain count} $domain_flops {
-  if {[dict exists $target_chains($block) $domain]} {
-    set available [dict get $target_chains($block) $domain]
-    set wanted [expr {($count + $chain_length - 1) / $chain_length}]
-    if {$wanted > $available} {
-      lappend needed "$domain needs $wanted chains for $count flops, has $available"
+# Chains from each scan input
+set chained      {}
+set broken       {}
+set unused       {}
+set passes       {}
+set long_chains  {}
+set mixed        {}
+set bad_ends     {}
+set first_stage  {\.meta(\\?\[\d+\\?\])?_reg$}
+for {set bit 0} {$bit < $target_scan_width($block)} {incr bit} {
+  set scan_in [$chip findBTerm scan_in\[$bit\]]
+  if {$scan_in eq "NULL"} {
+    continue
+  }
+  set net   [$scan_in getNet]
+  set flops {}
+  set lanes {}
+  set end   {}
+  while {[llength $flops] <= $scan_flops} {
+    set loads [chain_loads $net]
+    if {[llength $loads] != 1} {
+      set end "[llength $loads] loads"
+      break
     }
-  } else {
-    incr shared_chains [expr {($count + $chain_length - 1) / $chain_length}]
-    incr shared_flops $count
+    lassign [lindex $loads 0] kind object name
+    if {$kind eq "port"} {
+      set end $name
+      break
+    } elseif {$kind eq "flop"} {
+      lappend flops $object
+      set net [[$object findITerm QN] getNet]
+    } else {
+      lappend lanes [list $object $name]
+      set net [[$object findITerm [string map {scan_in scan_out} $name]] getNet]
+    }
+    if {$net eq "NULL"} {
+      set end "an open output"
+      break
+    }
+  }
+
+  if {$end eq "0 loads" && [llength $flops] == 0 && [llength $lanes] == 0} {
+    if {[tied_low [[$chip findBTerm scan_out\[$bit\]] getNet]]} {
+      lappend unused $bit
+    } else {
+      lappend broken "scan_out\[$bit\] is neither in a chain nor tied low"
+    }
+    continue
+  }
+  if {$end ne "scan_out\[$bit\]"} {
+    lappend broken "scan_in\[$bit\] ends at $end"
+    continue
+  }
+
+  # Lane chains cross the top from bit 4j + c to lane j's chain c.
+  if {[llength $lanes] > 0} {
+    lassign [lindex $lanes 0] lane pin
+    regexp {(\d+)$} [$lane getName] -> j
+    regexp {(\d+)} $pin -> c
+    if {[llength $lanes] > 1 || [llength $flops] > 0 || $bit != 4 * $j + $c} {
+      lappend broken "scan_in\[$bit\] reaches [$lane getName]/$pin"
+    } else {
+      lappend passes $bit
+    }
+    continue
+  }
+
+  set domains {}
+  foreach flop $flops {
+    dict incr domains [clock_port [[$flop findITerm CLK] getNet]]
+  }
+  if {[dict size $domains] > 1} {
+    lappend mixed "chain $bit ($domains)"
+  }
+  if {[llength $flops] > $chain_length} {
+    lappend long_chains "chain $bit ([llength $flops])"
+  }
+  if {[regexp $first_stage [[lindex $flops end] getName]]} {
+    lappend bad_ends "chain $bit ([[lindex $flops end] getName])"
+  }
+  dict lappend chained [lindex [dict keys $domains] 0] [llength $flops]
+}
+
+# Chain count by clock, with every scan flop in a chain
+set counted 0
+set found   {}
+dict for {domain lengths} $chained {
+  foreach length $lengths {
+    incr counted $length
+  }
+  dict set found $domain [llength $lengths]
+}
+dict for {domain count} $target_chains($block) {
+  if {![dict exists $found $domain] || [dict get $found $domain] != $count} {
+    lappend broken "$domain has [expr {[dict exists $found $domain] ? [dict get $found $domain] : 0}] chains, wanted $count"
   }
 }
-if {$shared_flops > 0} {
-  if {![dict exists $target_chains($block) *]} {
-    lappend needed "$shared_flops flops in domains without chains"
-  } elseif {$shared_chains > [dict get $target_chains($block) *]} {
-    lappend needed "$shared_flops flops need $shared_chains chains, have [dict get $target_chains($block) *]"
+dict for {domain count} $found {
+  if {![dict exists $target_chains($block) $domain]} {
+    lappend broken "$domain has $count chains, wanted none"
   }
 }
-if {[llength $needed] > 0} {
-  result scan_chains 0 [join $needed ", "]
-} elseif {[dict size $domain_flops] == 0} {
-  result scan_chains 1 "no scan flops"
-} else {
-  result scan_chains 1 "flops by clock: $domain_flops"
+if {$counted != $scan_flops} {
+  lappend broken "[expr {$scan_flops - $counted}] of $scan_flops scan flops in no chain"
 }
+if {[llength $passes] != $target_passes($block)} {
+  lappend broken "[llength $passes] lane chains pass through, wanted $target_passes($block)"
+}
+
+set summary {}
+dict for {domain lengths} $chained {
+  lappend summary "$domain [llength $lengths] ([join $lengths { }])"
+}
+result scan_chains [expr {[llength $broken] == 0}] [expr {[llength $broken] == 0 ? \
+  "[join $summary {, }], [llength $passes] lane chains, [llength $unused] unused" : [join [lrange $broken 0 9] ", "]}]
+result chain_lengths [expr {[llength $long_chains] == 0}] \
+  [expr {[llength $long_chains] == 0 ? "at most $chain_length flops" : [join $long_chains ", "]}]
+result chain_domains [expr {[llength $mixed] == 0}] \
+  [expr {[llength $mixed] == 0 ? "one clock a chain" : [join $mixed ", "]}]
+result chain_ends [expr {[llength $bad_ends] == 0}] \
+  [expr {[llength $bad_ends] == 0 ? "no chain ends on a synchroniser's first stage" : [join $bad_ends ", "]}]
 
 # ============================================================================
 # Routing layers

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# place.tcl : timing-driven placement and design repair
+# place.tcl : design repair and detailed placement
 # ----------------------------------------------------------------------------
 
 set block      $::env(BLOCK)
@@ -19,32 +19,21 @@ set_thread_count 4
 set corners {ss}
 source flow/lib/corners.tcl
 
-read_db $build_dir/2_floorplan.odb
+read_db $build_dir/3_1_gplace.odb
 read_constraints $sdc_files
 source flow/lib/rc.tcl
 
-# The functional SDC holds scan_en and test_mode at 0, and the resizer leaves
-# a constant net alone. Free them so that their nets are buffered and shift
-# paths are repaired like any other.
+# Shift paths repaired too, as in global placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ============================================================================
-# Global placement
-# ============================================================================
-
-# Port buffers and cells
-buffer_ports
-global_placement -timing_driven -density $place_density
-save_stage 3_1_gplace
-estimate_parasitics -placement
-
-# ============================================================================
 # Design repair
 # ============================================================================
 
+estimate_parasitics -placement
 repair_design
 
 # ============================================================================

@@ -69,6 +69,12 @@ set macro_orients    {}
 # ============================================================================
 
 set place_density    0.64
+set place_arguments  {}
+
+# Chains by clock as scan port bits. A chain sweeps its strip in bands of the
+# depth below.
+set scan_chains      {clk_core {0 1 2} clk_lane {3}}
+set scan_band        2.16
 
 # ============================================================================
 # Clocks

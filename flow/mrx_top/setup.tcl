@@ -88,3 +88,9 @@ set macro_orients         {R0 MX MY}
 # ============================================================================
 
 set place_density         0.60
+set place_arguments       {}
+
+# The top's own chains take scan bits 16 and up, the fabric flops alone on
+# bit 16. Lane j's chains pass through on bits 4j to 4j+3.
+set scan_chains           {clk_fab {16} clk_core {17 18 19 20 21 22 23 24 25 26 27 28 29 30 31}}
+set scan_band             2.16

@@ -11,11 +11,12 @@ the 16 SRAMs, the sequencer, the channel and coefficient stores, the
 inversion engine, the pilot detectors, the combiner, the demapper and the
 AHB-Lite control.
 
-![Placed lane partition](doc/images/mrx_lane_placed.png)
+![Placed top level](doc/images/mrx_top_placed.png)
 
 The design is not signed off. It is at the trial-netlist stage: full RTL,
-testbench and model, both levels synthesized, and placement with timing at
-the slow corner. Clock trees, routing, GDS and sign-off runs come next.
+testbench and model, both levels synthesized, scan chains stitched, and both
+levels placed on the designed floorplan with timing at the slow corner.
+Clock trees, routing, GDS and whole sign-off runs come next.
 
 ## Targets and results
 
@@ -25,14 +26,23 @@ in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| LLR throughput, 4x4 256-QAM workload | >= 34.0 Gb/s | 34.006 Gb/s | bench `workload` (signoff bench, run 003) |
-| Phase loop, last pilot write to new phasor | <= 24 cycles | 23 cycles | bench `phase_loop` (run 003) |
-| Lane placed WNS at SS, 941 ps, scan and OCV in | >= -47 ps | -15.7 ps | run 002 |
-| Top placed WNS at SS | >= -47 ps | see run 004 | run 004 |
+| LLR throughput, 4x4 256-QAM workload | >= 34.0 Gb/s | 34.006 Gb/s | bench `workload`, run 003 |
+| Phase loop, last pilot write to new phasor | <= 24 cycles | 24 cycles | bench `phase_loop`, run 003 |
+| Lane placed WNS at SS, scan flops and 5% OCV in | >= -47 ps | -17.4 ps (TNS -54.7 ps) | run 005 |
+| Top placed WNS at SS, scan flops and 5% OCV in | >= -47 ps | -44.1 ps (TNS -554 ps) | run 005 |
+| Lane utilization at placement | 58% +- 2 | 56.6% | run 005 |
+| Top utilization at placement | 52% +- 2 | 51.8% | run 005 |
+| Channels between lanes | <= 12 um | 2.16 um | run 005 |
+| Scan chains | <= 1,000 flops, one clock each | 15 + 1 at the top, 4 per lane, longest 833 | run 005 |
 | Cells, lane (synthesis) | 24,000 planned | 17,995 | run 001 |
 | Cells, top (synthesis) | 20,000 planned | 77,326 | run 001 |
 | Cells, design (synthesis) | about 116,000 | 149,306 | run 001 |
-| Lane utilization at placement | 58% +- 2 | 57.3% | run 002 |
+| SLVT share | <= 25% | 0 of 18,283 lane and 91,904 top cells (RVT only) | DEF of run 005 |
+
+Timing at placement uses ideal clocks and estimated wires, and the SRAM
+timing rests on typical-only views derated by 10%, so the top's figures are
+estimates. Runs 001 to 005 were made at the commits their records name; the
+placement figures come from the flow at the commit that adds run 005.
 
 The top level is 57,000 cells over its planned size, almost all in the
 inversion engine (44,440 cells against 8,000). Run 001 gives the reasons and
