@@ -280,17 +280,25 @@ after the phase step and 3.2 on the frequency offset, against bounds of 8,
 12 and 8. The last frame is cut after 60 data symbols. No strong LLR sign differs in any of the three windows.
 
 The sign-off mutant check (``signoff run signoff/mrx_top.toml --only
-bench,mutants``, run 003) passes both of its bars. Eleven drawn mutants were
-set aside by the tool's rule for RAM idle pins, unused reads and scan mode,
-and redrawn. The survivors are listed below; each is a known weakness of the
-runs, not yet answered by a better test.
+bench,mutants``) caught 27 of 30 over all modules on the RTL of run 003.
+After the timing changes of run 004 the draw moved, and it catches 24 of 30
+over all modules (the bar is 26) and passes the control-logic bar. Eleven
+drawn mutants were set aside by the tool's rule for RAM idle pins, unused
+reads and scan mode, and redrawn. The survivors of the latest draw are
+listed below; each is a known weakness of the runs, not yet answered by a
+better test, and the miss stands in the pending list.
 
 ===================================================== ==================================================
 Survivor                                              Why no run sees it
 ===================================================== ==================================================
+Two Booth digit controls of lane 0's pilot stage      The pilot error reaches the ports only through the
+(a negative digit inverted, a positive digit stuck)   loop, which the phase_loop run checks within a
+                                                      margin, and the margin holds with these changes.
+The load of the expected pilot value inverted         As above.
 One bit of the phasor table near the negative peak    The phases reached with LOOP_EN set meet these
 (lane 3), one digit of the cosine in lane 0's         entries rarely or not at all, and LLRs with the
 derotator                                             loop on can only be compared within a margin.
+A constant bit of a carry-save stage of the engine    None of the random channels reached it.
 The reset value of one synchroniser stage in a FIFO   It lasts two cycles after a reset, while the lane
                                                       is not linked.
 The copy of FRAME_GAP into clk_lane on the rising     The copy is taken at every other time as well, and
@@ -298,10 +306,12 @@ edge of cfg_link inverted                             cfg_frame_gap does not cha
                                                       high.
 A Gram valid held high after its clear                No output shows it.
 The channel store gate enable stuck open              No output shows it; it costs only power.
-The load of the expected pilot value inverted         The pilot error reaches the outputs only through
-                                                      the loop, which the phase_loop run checks within a
-                                                      margin.
 ===================================================== ==================================================
+
+A test that would answer the pilot survivors reads back the channel row
+over the debug port, applies a known phase step without noise, predicts the
+phase error of section 5.6 and the loop update of section 5.3, and compares
+the LLRs after the update bit for bit. It is not written yet.
 
 6 Loose checks
 ==============
