@@ -14,9 +14,9 @@ Run   Design                       Stage      WNS (ps)  TNS (ps)   Hold (ps) Ove
 001   both levels, INV_MACS = 1    synthesis  --        --         --        --       --    2,429 lane a687d94
                                                                                             10,066 top
 002   mrx_lane                     placement  -15.7     -36.7      +17.5     --       --    --         bc526fa
-003   mrx_top RTL                  bench      --        --         --        --       --    --         see record
+003   mrx_top RTL                  bench      --        --         --        --       --    --         6e6fdb9
 004   mrx_top, trial in scratch    placement  -269.9    -72,629    +41.6     --       --    --         a687d94
 004   mrx_top                      placement  -156.8    -22,521    +33.4     --       --    --         6f5742d
-005   mrx_lane                     placement  -17.4     -54.7      +20.3     --       --    2,570      see record
-005   mrx_top                      placement  -44.1     -554.3     +30.1     --       --    11,847     see record
+005   mrx_lane                     placement  -17.4     -54.7      +20.3     --       --    2,570      ff3e0d2
+005   mrx_top                      placement  -44.1     -554.3     +30.1     --       --    11,847     ff3e0d2
 ===== ============================ ========== ========= ========== ========= ======== ===== ========== ============
