@@ -42,7 +42,10 @@ entries in flops. A 24 x 24 product is about 2,250 cells in this flow, and
 every stored bit costs a QN flop and an inverter, so the plan's 8,000 cells
 could not hold a pass near 48 us. One matrix copy would save about 9,600
 cells and a half-rate datapath about 7,000, each at the cost of roughly
-doubling the pass time, which is 46.3 us now. Neither was taken: the plan
+doubling the pass time. The pass takes 49,240 core cycles (46.3 us) in a
+simulation of the engine alone with immediate handshakes, which is not a
+committed test; the testbench's cases only show that the first pass ends
+within their first frame. Neither was taken: the plan
 fixes the pass time, and no function is cut to reach a size.
 
 The demapper and the pilot stages are also larger than planned, because the
