@@ -35,7 +35,8 @@
       "+test=lane_fabric_reset +seed=4",
       "+test=core_reset +seed=5",
       "+test=overflow +seed=6",
-      "+test=phase_loop +seed=7"
+      "+test=phase_loop +seed=7",
+      "+test=link_header +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import math
 import random
 import shutil
 import sys
@@ -16,6 +17,7 @@ CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 SCALES = (0, 1, 8, 15)
 SILENT = "0000000000"
 LOOP_DEFAULT = 3 | (8 << 8)
+CTRL_LOOP_EN = 0x4
 
 
 # ----------------------------------------------------------------------------
@@ -37,17 +39,21 @@ class Case:
     pilot_offset: int = 8
     pilot_spacing: int = 16
     sigma2: int = 64
+    loop: tuple = None
+    angles: tuple = (0, 0, 0, 0)
+    drifts: tuple = (0, 0, 0, 0)
 
     @property
     def streams(self):
         return 2 if self.mode_2x2 else 4
 
     def registers(self):
+        loop = LOOP_DEFAULT if self.loop is None else self.loop[0] | (self.loop[1] << 8)
         return [self.frame_len | (self.n_train << 8) | (self.frame_gap << 16),
                 self.pilot_offset | (self.pilot_spacing << 16),
-                LOOP_DEFAULT,
+                loop,
                 self.sigma2,
-                1 | (int(self.mode_2x2) << 1)]
+                1 | (int(self.mode_2x2) << 1) | (CTRL_LOOP_EN if self.loop else 0)]
 
 
 # The expected words must not depend on when the first engine pass ends, so
@@ -91,6 +97,21 @@ def twobytwo():
                 last_symbols=2 + 64, expect_symbols=64)
 
 
+# One frame of the modulations case's channel, sent after that case on the
+# same link. Its training words equal that case's, so the channel store and
+# the coefficients stay as they were. The loop is on, with KP_SHIFT 0 and
+# KI_SHIFT 10, and every antenna turns by its own angle and rate, so that
+# every phasor moves well away from zero and two go round the whole circle.
+def loop():
+    fields = ((3, 8), (2, 15), (1, 1), (0, 8))
+    headers = [header_word(modulation, scale) for modulation, scale in fields]
+    modulations = [modulation for modulation, _ in fields]
+    return Case(name="loop", seed=202, frame_len=12, n_train=4,
+                headers=[headers], modulations=[modulations],
+                last_symbols=12, expect_symbols=8,
+                loop=(0, 10), angles=(45, -35, 30, -100), drifts=(0, -10, 25, -15))
+
+
 # ----------------------------------------------------------------------------
 # Generation
 # ----------------------------------------------------------------------------
@@ -100,6 +121,9 @@ def lane_words(case, sent=None):
     channel = LineOfSightChannel(rng, order=case.streams)
     transmitter = Transmitter(channel, rng, case.frame_len, case.n_train,
                               case.pilot_offset, case.pilot_spacing)
+    if any(case.angles) or any(case.drifts):
+        transmitter.set_rotation([math.radians(angle) for angle in case.angles],
+                                 [math.radians(rate) / BINS for rate in case.drifts])
     lanes = [[] for _ in range(4)]
     frames = len(case.headers)
     for frame in range(frames):
@@ -114,9 +138,17 @@ def lane_words(case, sent=None):
     return lanes
 
 
+# LOOP_EN in the CTRL line runs the loop from the first bin, with KP_SHIFT
+# and KI_SHIFT from the LOOP line.
+def receive(registers, lanes):
+    frame, pilot, loop, noise, ctrl = registers
+    shifts = (loop & 0xF, (loop >> 8) & 0xF) if ctrl & CTRL_LOOP_EN else None
+    receiver = Receiver.from_registers(frame, pilot, noise, ctrl, loop=shifts)
+    return receiver, receiver.run(lanes)
+
+
 def expected_words(registers, lanes, expect_lines):
-    receiver = Receiver.from_registers(registers[0], registers[1], registers[3], registers[4])
-    outputs = receiver.run(lanes)
+    receiver, outputs = receive(registers, lanes)
     if receiver.coefficient_changes != 1:
         raise ValueError("engine passes disagree, so the expected words depend on pass timing")
     total = len(outputs[0])
@@ -229,7 +261,7 @@ def main(argv=None):
     parser.add_argument("names", nargs="*", help="cases to write or check (default all)")
     arguments = parser.parse_args(argv)
 
-    cases = {case.name: case for case in (workload(), modulations(), twobytwo())}
+    cases = {case.name: case for case in (workload(), modulations(), twobytwo(), loop())}
     names = arguments.names or list(cases)
     failed = False
     for name in names:
@@ -245,6 +277,8 @@ def main(argv=None):
             size = sum(path.stat().st_size for path in directory.iterdir())
             print(f"{name}: {size / 1e6:.1f} MB, {receiver.passes} passes, "
                   f"header errors {receiver.header_errors}")
+            for _, symbol, errors in receiver.phase_errors if receiver.loop else []:
+                print(f"{name}: symbol {symbol:2d}, phase errors {errors}")
     return 1 if failed else 0
 
 

@@ -13,6 +13,13 @@ BITS_PER_DIMENSION = (1, 2, 3, 4)
 LEVEL_SPACING = (362, 162, 79, 39)
 PHASE_MASK = (1 << 24) - 1
 
+# The phasor that derotates a bin takes in the advances of the pops made at
+# least this many pops before it, so within a run of pops in consecutive
+# cycles bin k of the run sees max(0, k - PHASOR_LAG) of the run's advances.
+# The design specification leaves this free (section 2.3), and the value
+# is the lane's.
+PHASOR_LAG = 3
+
 
 # ----------------------------------------------------------------------------
 # Integer arithmetic
@@ -70,6 +77,10 @@ def derotate(x, phase=0):
     c, s = phasor(phase)
     return (sat(rnd(x[0] * c + x[1] * s, 10), 14),
             sat(rnd(x[1] * c - x[0] * s, 10), 14))
+
+
+def symbol_phase(start, freq, b):
+    return (start + freq * max(0, b - PHASOR_LAG)) & PHASE_MASK
 
 
 def nco_cycle(phase, freq, pop, error=None, kp_shift=3, ki_shift=8):
@@ -244,9 +255,13 @@ class AlignmentError(Exception):
     pass
 
 
+# With loop set to (KP_SHIFT, KI_SHIFT) the phase loop runs from the first
+# bin. The bins of every symbol are then taken as popped in consecutive
+# cycles, and symbols as further apart than the phasor lag and the loop
+# latency, so that each error is applied between two symbols.
 class Receiver:
     def __init__(self, frame_len, n_train, pilot_offset, pilot_spacing, sigma2,
-                 mode_2x2=False, phases=(0, 0, 0, 0), trace=False):
+                 mode_2x2=False, phases=(0, 0, 0, 0), loop=None, trace=False):
         self.frame_len = frame_len
         self.n_train = min(n_train, 4)
         if self.frame_len <= self.n_train:
@@ -254,7 +269,9 @@ class Receiver:
         self.pilots = range(pilot_offset, BINS, max(pilot_spacing, 4))
         self.sigma2 = sigma2
         self.active = 2 if mode_2x2 else 4
-        self.phases = phases
+        self.phases = list(phases)
+        self.freqs = [0] * STREAMS
+        self.loop = loop
 
         self.channel = [[[(0, 0)] * STREAMS for _ in range(STREAMS)] for _ in range(BINS)]
         self.coefficients = None
@@ -301,6 +318,8 @@ class Receiver:
         accumulators = [0] * self.active
         last_pilot = self.pilots[-1] if len(self.pilots) else None
         header = [[] for _ in range(STREAMS)]
+        symbol_start = list(self.phases)
+        errors = None
 
         if self.n_train == 0:
             self.engine_pass()
@@ -309,13 +328,24 @@ class Receiver:
             frame, within = divmod(index, self.frame_len * BINS)
             symbol, b = divmod(within, BINS)
 
+            # pops of the symbol before, and its loop update
+            if b == 0 and index > 0:
+                for j in range(self.active):
+                    self.phases[j] = (symbol_start[j] + self.freqs[j] * BINS) & PHASE_MASK
+                    if self.loop is not None and errors is not None:
+                        self.phases[j], self.freqs[j] = nco_cycle(self.phases[j], self.freqs[j], False, errors[j],
+                                                                  *self.loop)
+                errors = None
+
             # derotate
+            if b == 0:
+                symbol_start = list(self.phases)
             y = []
             for j in range(self.active):
                 flag, x = streams[j][index]
                 if flag != (within == 0):
                     raise AlignmentError(f"lane {j} frame flag at frame {frame} symbol {symbol} bin {b}")
-                y.append(derotate(x, self.phases[j]))
+                y.append(derotate(x, symbol_phase(symbol_start[j], self.freqs[j], b)))
 
             # training symbols
             if symbol < self.n_train:
@@ -340,7 +370,8 @@ class Receiver:
                     expected = pilot_expected(self.channel[b][j], self.active)
                     accumulators[j] += pilot_error(y[j], expected)
                 if b == last_pilot:
-                    self.phase_errors.append((frame, symbol, [pilot_output(acc) for acc in accumulators]))
+                    errors = [pilot_output(acc) for acc in accumulators]
+                    self.phase_errors.append((frame, symbol, errors))
                     accumulators = [0] * self.active
 
             # demap and header

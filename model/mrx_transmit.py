@@ -105,9 +105,15 @@ class Transmitter:
         self.pilots = set(range(pilot_offset, BINS, max(pilot_spacing, 4)))
         self.noise = math.sqrt(10 ** (-snr_db / 10) / 2)
         self.rotation = [1.0] * channel.order
+        self.drift = [0.0] * channel.order
+        self.data_bins = 0
 
-    def set_rotation(self, angles):
+    # A drift adds an angle growing by the given step from one data bin to
+    # the next, counted over every data symbol this transmitter sends.
+    def set_rotation(self, angles, drift=None):
         self.rotation = [cmath.exp(1j * angle) for angle in angles]
+        if drift is not None:
+            self.drift = list(drift)
 
     def symbol_values(self, symbol, headers, modulations, sent):
         streams = self.channel.order
@@ -147,8 +153,12 @@ class Transmitter:
                     r = sum(h[j][i] * values[b][i] for i in range(antennas))
                     if data:
                         r = r * self.rotation[j]
+                        if self.drift[j]:
+                            r = r * cmath.exp(1j * self.drift[j] * (self.data_bins + b))
                         r += complex(self.rng.gauss(0.0, self.noise), self.rng.gauss(0.0, self.noise))
                     samples[j].append(quantise(r))
+            if data:
+                self.data_bins += BINS
 
             for j in range(antennas):
                 for n in range(BINS // 2):

@@ -3,14 +3,15 @@
 # ----------------------------------------------------------------------------
 
 import random
+from pathlib import Path
 
 import pytest
 
-from gen_cases import Case, check_case, write_case
-from mrx_model import (BINS, COSINE, SINE, Receiver, cmul, column_multiply, combine,
+from gen_cases import Case, check_case, lane_words, loop, receive, write_case
+from mrx_model import (BINS, COSINE, PHASOR_LAG, SINE, Receiver, cmul, column_multiply, combine,
                        decode_header, demap, derotate, header_bits, invert, llr_word,
                        nco_cycle, pilot_error, pilot_expected, pilot_output, rnd, sat,
-                       signed, training_estimate)
+                       signed, symbol_phase, training_estimate)
 from mrx_transmit import (LineOfSightChannel, Transmitter, gray_level, header_symbols,
                           header_word, qam_symbol)
 
@@ -90,6 +91,11 @@ def test_derotator_and_nco():
     assert nco_cycle(0xFFFFFF, 2, pop=True) == (1, 2)
     assert nco_cycle(0, 0x100, pop=True, error=1, kp_shift=3, ki_shift=8) == (0x120, 0x101)
     assert nco_cycle(0, 0x100, pop=False, error=-1, kp_shift=3, ki_shift=8) == (0xFFFFE0, 0xFF)
+
+    assert symbol_phase(100, 10, 0) == 100
+    assert symbol_phase(100, 10, PHASOR_LAG) == 100
+    assert symbol_phase(100, 10, PHASOR_LAG + 3) == 130
+    assert symbol_phase(0, -1 & 0xFFFFFF, PHASOR_LAG + 1) == 0xFFFFFF
 
 
 def test_column_multiply_and_combiner():
@@ -246,3 +252,47 @@ def test_check_case_detects_corruption(tmp_path):
     path.write_text("\n".join(lines) + "\n")
     problems = check_case(directory)
     assert len(problems) == 1 and problems[0].startswith("expect2.hex line 100:")
+
+
+def test_loop_case_tracks_the_rotation():
+    case = Case(name="small_loop", seed=459, frame_len=12, n_train=4,
+                headers=[[header_word(1, 8)] * 4], modulations=[[1] * 4],
+                last_symbols=12, expect_symbols=8, pilot_offset=11, pilot_spacing=2,
+                loop=(1, 12), angles=(6, -8, 10, -12), drifts=(12, -24, 30, -36))
+    sent = {}
+    receiver, outputs = receive(case.registers(), lane_words(case, sent))
+    assert receiver.pilots == range(11, BINS, 4)
+    first = receiver.phase_errors[0][2]
+    last = receiver.phase_errors[-1][2]
+    assert all(abs(error) > 2000 for error in first)
+    assert all(abs(error) < abs(before) / 4 for error, before in zip(last, first))
+
+    # the last symbol is received without a wrong hard decision
+    wrong = 0
+    data_symbols = case.frame_len - case.n_train
+    for (symbol, b, i), bits in sent.items():
+        if symbol == case.frame_len - 1:
+            word = outputs[i][(data_symbols - 1) * BINS + b]
+            llrs = [signed(word >> (5 * k), 5) for k in range(2)]
+            wrong += sum((llr < 0) != bool(bit) or llr == 0 for llr, bit in zip(llrs, bits))
+    assert wrong == 0
+
+
+def test_loop_case_shares_the_modulations_training():
+    case = loop()
+    lanes = lane_words(case)
+    cases = Path(__file__).resolve().parent.parent / "tests" / "cases"
+    for j in range(4):
+        stored = (cases / "modulations" / f"lane{j}.hex").read_text().split()[:case.n_train * BINS // 2]
+        assert [int(word, 16) for word in stored] == lanes[j][:case.n_train * BINS // 2]
+
+
+def test_loop_case_depends_on_the_lag(tmp_path, monkeypatch):
+    case = loop()
+    directory = tmp_path / case.name
+    write_case(case, directory)
+    assert check_case(directory) == []
+
+    monkeypatch.setattr("mrx_model.PHASOR_LAG", PHASOR_LAG + 1)
+    problems = check_case(directory)
+    assert problems and all(problem.startswith("expect") for problem in problems)

@@ -9,7 +9,7 @@ BENCH_CELLS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT
 BENCH_TB      = tb/mrx_tb.sv $(wildcard tb/*.svh)
 BENCH_PERIOD := 0.941
 BENCH_RUNS   := workload:1 modulations:2 twobytwo:3 lane_fabric_reset:4 core_reset:5 \
-                overflow:6 phase_loop:7
+                overflow:6 phase_loop:7 link_header:9
 
 # The testbench tasks are inlined into its processes, so the C++ is built
 # at -O1 as the sign-off build does; higher levels take minutes longer.
@@ -30,9 +30,9 @@ $(BENCH_DIR)/obj/mrx_tb: $(BENCH_RTL) $(BENCH_TB) tb/bench.mk
 	$(BENCH_VERILATOR) $(BENCH_RTL) $(BENCH_CELLS) tb/mrx_tb.sv > $(BENCH_DIR)/build.log 2>&1
 
 # Each run prints its last line; the target fails if any run does not pass.
-bench: $(BENCH_DIR)/obj/mrx_tb
+define bench_recipe
 	@failed=0; \
-	for run in $(BENCH_RUNS); do \
+	for run in $(1); do \
 	  test=$${run%%:*}; seed=$${run##*:}; \
 	  start=$$(date +%s.%N); \
 	  $(BENCH_DIR)/obj/mrx_tb +test=$$test +seed=$$seed +period_ns=$(BENCH_PERIOD) \
@@ -42,6 +42,10 @@ bench: $(BENCH_DIR)/obj/mrx_tb
 	  [ "$$last" = "BENCH PASS" ] || failed=1; \
 	done; \
 	exit $$failed
+endef
+
+bench: $(BENCH_DIR)/obj/mrx_tb
+	$(call bench_recipe,$(BENCH_RUNS))
 
 # The including Makefile keeps its own default goal.
 .DEFAULT_GOAL :=

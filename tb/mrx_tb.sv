@@ -471,12 +471,14 @@ module mrx_tb;
     end
   endtask
 
+  int suffix_minimum = 16 * BINS;
+
   task automatic compare_suffix_body(input string what);
     for (int s = 0; s < streams; s++) begin
       if (!active_streams[s]) begin
         continue;
       end
-      if (received[s].size() < expect_lines || received[s].size() < 16 * BINS) begin
+      if (received[s].size() < expect_lines || received[s].size() < suffix_minimum) begin
         error($sformatf("%s: stream %0d received %0d words, expected at least %0d", what, s, received[s].size(), expect_lines));
         continue;
       end

@@ -149,6 +149,7 @@
       "core_reset":        watchdog_ns = 150_000.0;
       "overflow":          watchdog_ns = 100_000.0;
       "phase_loop":        watchdog_ns = 150_000.0;
+      "link_header":       watchdog_ns = 200_000.0;
       default:             fatal({"unknown test ", test_name});
     endcase
     if (test_name == "phase_loop") begin
@@ -162,6 +163,7 @@
       "lane_fabric_reset": run_lane_fabric_reset();
       "core_reset":        run_core_reset();
       "overflow":          run_overflow();
+      "link_header":       run_link_header();
       default:             run_phase_loop();
     endcase
     finish();
@@ -255,14 +257,34 @@
 
   // While the core is in reset the fabric registers keep their values, the
   // status reads zero and a debug access ends with an ERROR at once. The row
-  // of the channel store in row_before must survive the reset.
-  task automatic core_reset_pulse();
+  // of the channel store in row_before must survive the reset. With
+  // during_access set the reset starts in the first wait state of a debug
+  // read, before its request reaches the core: the read must end with ERROR
+  // and leave DBG_DATA, which holds row_before.
+  task automatic core_reset_pulse(input bit during_access = 1'b0);
     logic [127:0] data;
     logic         resp;
     int           waits;
 
-    @(posedge clk_core);
-    rst_core_n <= 1'b0;
+    if (during_access) begin
+      bus_error_allowed = 1'b1;
+      fork
+        debug_read(1'b1, row_macro, row_index ^ 1, data, resp, waits);
+        begin
+          wait (bus_active && bus_data_phase == 0);
+          @(posedge clk_core);
+          rst_core_n <= 1'b0;
+        end
+      join
+      bus_error_allowed = 1'b0;
+      if (resp !== 1'b1 || data !== row_before) begin
+        error($sformatf("debug read cut by a core reset: response %b after %0d wait states, DBG_DATA %032h, before %032h",
+                        resp, waits, data, row_before));
+      end
+    end else begin
+      @(posedge clk_core);
+      rst_core_n <= 1'b0;
+    end
     core_reset_window = 1'b1;
     expect_silence(16);
     link_known = 1'b0;
@@ -520,9 +542,10 @@
   // modulations: every modulation and scale, and one bad header
   // --------------------------------------------------------------------------
 
+  // FRAME is written with N_TRAIN 7, which must be taken as 4.
   task automatic run_modulations();
     load_case("modulations");
-    configure_case(0);
+    configure(case_frame | 32'h0000_0700, case_pilot, case_loop, case_noise, case_ctrl);
     clear_events_after_valid = 1'b1;
     program_full();
     traffic_start();
@@ -535,6 +558,34 @@
     events_expect(32'h2000, "after clearing the other event bits");
     ahb_write(REG_EVENTS, 32'h0000_2000);
     events_expect(32'h0, "after clearing HDR_ERR of stream 1");
+
+    loop_frame();
+  endtask
+
+  // One more frame on the same link, from the case loop: its training
+  // words equal those of modulations, so the channel store and the
+  // coefficients stay as they are. LOOP_EN is loaded in its training, where
+  // no pilot falls, so the loop runs from the first data symbol with the
+  // NCOs at zero. Symbols are FRAME_GAP - 1 lane cycles apart, so every loop
+  // update takes effect between two symbols, and every LLR must equal the
+  // model's.
+  task automatic loop_frame();
+    load_case("loop");
+    received_clear();
+    configure_write(REG_LOOP, case_loop);
+    symbol_gap_cycles = frame_gap_cycles - 1;
+    program_full();
+    traffic_start();
+    wait_sent(0, SYMBOL_WORDS);
+    configure_write(REG_CTRL, ctrl_in_use | CTRL_LOOP_EN);
+    if (lane_sent[0] >= n_train * SYMBOL_WORDS) begin
+      error("LOOP_EN was loaded after the training of the loop frame");
+    end
+    traffic_wait();
+    suffix_minimum = expect_lines;
+    compare_suffix("loop frame against the model");
+    suffix_minimum = 16 * BINS;
+    events_expect(32'h0, "after the loop frame");
   endtask
 
   // --------------------------------------------------------------------------
@@ -727,7 +778,7 @@
     wait_link_up("first link-up");
     wait_sent(0, 5 * SYMBOL_WORDS + random_range(0, SYMBOL_WORDS - 1));
     debug_read(1'b1, row_macro, row_index, row_before, resp, waits);
-    core_reset_pulse();
+    core_reset_pulse(1'b1);
     events_clear();
 
     // One more update, so the second reset meets the other parity
@@ -832,6 +883,21 @@
     end
     ahb_expect(REG_DBG_CTRL, debug_command(1'b0, 1'b1, 5, row), "DBG_CTRL after a read");
 
+    // Two debug reads back to back: the second DBG_CTRL write is held until
+    // the first access has closed, and DBG_DATA then holds the second word.
+    bus_clear();
+    bus_add(1'b1, REG_DBG_CTRL, debug_command(1'b0, 1'b1, 2, row));
+    bus_add(1'b1, REG_DBG_CTRL, debug_command(1'b0, 1'b1, 4, row));
+    bus_add(1'b0, REG_DBG_DATA0);
+    bus_add(1'b0, REG_DBG_DATA1);
+    bus_add(1'b0, REG_DBG_DATA2);
+    bus_add(1'b0, REG_DBG_DATA3);
+    bus_run();
+    data = {bus_rdata[5], bus_rdata[4], bus_rdata[3], bus_rdata[2]};
+    if (data !== pattern[14]) begin
+      error($sformatf("second of two debug reads back to back gives %032h, written %032h", data, pattern[14]));
+    end
+
     debug_write(1'b0, 12, row, pattern[15], resp, waits);
     debug_read(1'b0, 0, row, data, resp, waits);
     if (data[63:0] !== pattern[15][63:0]) begin
@@ -889,7 +955,8 @@
   // pass is requested in idle with a new SIGMA2, and the coefficients read
   // back must equal the bench's own inversion. The case channels alone
   // reach only a narrow range of the engine's values. SIGMA2 stays below
-  // 256, so that small channels give small pivots.
+  // 16, so that small channels give small pivots and a zero channel a zero
+  // pivot, which the divider must take as one.
   localparam int ENGINE_SAMPLES = 24;
 
   int engine_h_i [4][4];
@@ -1021,7 +1088,7 @@
 
     poll_until(ENGINE_BUSY, 1'b0, 1_000.0, "engine idle before the requested pass");
     passes_before = passes_seen;
-    sigma2 = random_range(0, 255);
+    sigma2 = random_range(0, 15);
     for (int k = 0; k < ENGINE_SAMPLES; k++) begin
       sample_bins[k] = k * (BINS / ENGINE_SAMPLES) + random_range(0, BINS / ENGINE_SAMPLES - 1);
       engine_channel((k % 8 < 5) ? 0 : k % 8 - 4);
@@ -1471,4 +1538,118 @@
     check_settled(offset, 2, KICK_SYMBOL - 1, 8.0, "loop on, before any step");
     check_settled(offset, DRIFT_SYMBOL - 4, DRIFT_SYMBOL - 1, 12.0, "settled after a 45 degree step");
     check_settled(offset, DRIFT_SYMBOL + 12, LOOP_SYMBOLS - 1, 8.0, "settled on a 4 degree per symbol frequency offset");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // link_header: modulation and scale in force after a link-up
+  // --------------------------------------------------------------------------
+
+  // A link with N_TRAIN 0 takes its pass at link-up. The lanes wait for
+  // COEF_VALID and then send data symbols of one frame of the loaded case.
+  task automatic header_link(input int frame, input int data_symbols, input string what);
+    realtime deadline;
+
+    deadline = $realtime + 80_000.0;
+    poll();
+    while (!status_seen[COEF_VALID] && $realtime < deadline) begin
+      #2000;
+      poll();
+    end
+    if (!status_seen[COEF_VALID] || passes_seen != passes_at_link + 1) begin
+      error($sformatf("%s: pass queued at the link-up with N_TRAIN 0 gives STATUS 0x%08h, PASSES %0d",
+                      what, status_seen, passes_seen));
+    end
+    program_clear();
+    program_add_all(frame_start[frame] + n_train * SYMBOL_WORDS, data_symbols * SYMBOL_WORDS, frame_gap_cycles);
+    traffic_start();
+    wait_link_up(what);
+    traffic_wait();
+  endtask
+
+  // Received words against the expected words of a frame's first data symbols
+  task automatic header_compare(input int frame, input int s, input int count, input string what);
+    int first;
+    int wrong;
+
+    if (received[s].size() != count) begin
+      error($sformatf("%s: stream %0d received %0d words, expected %0d", what, s, received[s].size(), count));
+    end
+    first = expect_lines - (frames - frame) * (frame_len - n_train) * BINS;
+    wrong = 0;
+    for (int i = 0; i < received[s].size(); i++) begin
+      if (received[s][i] !== expect_word(s, first + i)) begin
+        wrong++;
+        if (wrong <= 4) begin
+          error($sformatf("%s: stream %0d bin %0d is %010h, expected %010h", what, s, i, received[s][i],
+                          expect_word(s, first + i)));
+        end
+      end
+    end
+    info($sformatf("%s: stream %0d, %0d words compared, %0d differ", what, s, received[s].size(), wrong));
+  endtask
+
+  // After a link-up the modulation is QPSK and the scale 8 until the first
+  // good header, and with N_TRAIN 0 and lanes that wait for COEF_VALID every
+  // header is decoded. One training sequence of the case modulations fills
+  // the channel store, and a core reset ends the pass that it queues. The
+  // first link then receives two data symbols of frame 21, whose headers are
+  // all good, and the second, after LINK_EN 0 then 1, those of frame 20,
+  // where stream 1 has a wrong CHECK field. Streams 0, 2 and 3 must give the
+  // expected words of both frames, and stream 1 must be demapped as QPSK in
+  // the second link.
+  task automatic run_link_header();
+    localparam int DATA_SYMBOLS = 2;
+    logic resp;
+    int   waits;
+    int   wide;
+
+    load_case("modulations");
+    configure(case_frame, case_pilot, case_loop, case_noise, case_ctrl);
+    program_head(n_train);
+    traffic_start();
+    wait_link_up("link-up for the training");
+    traffic_wait();
+
+    frame_in_use = {case_frame[31:11], 3'd0, case_frame[7:0]};
+    configure_write(REG_FRAME, frame_in_use);
+    row_macro = random_range(0, 5);
+    row_index = random_range(0, 255);
+    debug_read(1'b1, row_macro, row_index, row_before, resp, waits);
+    core_reset_pulse();
+    events_clear();
+
+    restart_link_count();
+    header_link(frames - 1, DATA_SYMBOLS, "first link with N_TRAIN 0");
+    for (int s = 0; s < streams; s++) begin
+      header_compare(frames - 1, s, DATA_SYMBOLS * BINS, "first link, good headers");
+    end
+    events_expect(32'h0, "after the first link");
+
+    link_down();
+    #200;
+    link_up();
+    header_link(frames - 2, DATA_SYMBOLS, "second link with N_TRAIN 0");
+    for (int s = 0; s < streams; s++) begin
+      if (s != 1) begin
+        header_compare(frames - 2, s, DATA_SYMBOLS * BINS, "second link, good headers");
+      end
+    end
+    if (received[1].size() != DATA_SYMBOLS * BINS) begin
+      error($sformatf("second link: stream 1 received %0d words", received[1].size()));
+    end
+    wide = 0;
+    for (int i = 8; i < received[1].size(); i++) begin
+      if (received[1][i][39:10] != 30'd0) begin
+        wide++;
+        if (wide == 1) begin
+          info($sformatf("second link, stream 1, bin %0d: %010h", i, received[1][i]));
+        end
+      end
+    end
+    info($sformatf("second link, stream 1 after a bad first header: %0d of %0d words use LLR slots above QPSK",
+                   wide, received[1].size() - 8));
+    if (wide != 0) begin
+      error($sformatf("second link: stream 1 is not demapped as QPSK after a bad first header (%0d words)", wide));
+    end
+    events_expect(32'h2000, "after the second link, with a bad header on stream 1");
   endtask
