@@ -597,7 +597,9 @@ module mrx_bin_seq (
   // ==========================================================================
 
   assign gate_lane   = lane_mask & {LANES{link_live | draining}};
-  assign gate_stream = link_live | draining;
+  // The stream gates open in the cycle of link_start, so that the link-up
+  // marker that leaves with it finds the combiner's clock running.
+  assign gate_stream = link_live | draining | link_start;
   assign gate_store  = link_live | draining | pass_wanted | pass_req | pass_handoff | engine_busy;
   assign gate_engine = draining | pass_wanted | pass_req | pass_handoff | engine_busy;
   assign gate_seq    = link_live | draining | link_pending | gate_engine;

@@ -268,26 +268,51 @@ module mrx_top #(
 
   // A debug access opens its store's gate for as long as dbg_valid is held.
   // The load and pass pulses open the sequencer's gate, and reach the
-  // sequencer one cycle later, once its clock runs.
+  // sequencer one cycle later, once its clock runs. Each gate has an enable
+  // flop of its own, placed beside it, so equal enables (lanes 0 and 1, pilot
+  // and combiner) are kept apart through synthesis.
+  for (genvar j = 0; j < 4; j++) begin : g_lane_enable
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      if (!core_rst_sync_n) gate_enable_lane[j] <= 1'b1;
+      else                  gate_enable_lane[j] <= gate_lane[j];
+    end
+  end
+
+  (* keep *)
   always_ff @(posedge clk_core) begin
-    if (!core_rst_sync_n) begin
-      gate_enable_lane   <= '1;
-      gate_enable_coef   <= 1'b1;
-      gate_enable_chan   <= 1'b1;
-      gate_enable_engine <= 1'b1;
-      gate_enable_pilot  <= 1'b1;
-      gate_enable_comb   <= 1'b1;
-      gate_enable_seq    <= 1'b1;
-    end
-    else begin
-      gate_enable_lane   <= gate_lane;
-      gate_enable_coef   <= gate_store | (dbg_valid & ~dbg_store);
-      gate_enable_chan   <= gate_store | (dbg_valid & dbg_store);
-      gate_enable_engine <= gate_engine;
-      gate_enable_pilot  <= gate_stream;
-      gate_enable_comb   <= gate_stream;
-      gate_enable_seq    <= gate_seq | cfg_load | cfg_pass_req | cfg_load_q | cfg_pass_req_q;
-    end
+    if (!core_rst_sync_n) gate_enable_coef <= 1'b1;
+    else                  gate_enable_coef <= gate_store | (dbg_valid & ~dbg_store);
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_sync_n) gate_enable_chan <= 1'b1;
+    else                  gate_enable_chan <= gate_store | (dbg_valid & dbg_store);
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_sync_n) gate_enable_engine <= 1'b1;
+    else                  gate_enable_engine <= gate_engine;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_sync_n) gate_enable_pilot <= 1'b1;
+    else                  gate_enable_pilot <= gate_stream;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_sync_n) gate_enable_comb <= 1'b1;
+    else                  gate_enable_comb <= gate_stream;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_sync_n) gate_enable_seq <= 1'b1;
+    else                  gate_enable_seq <= gate_seq | cfg_load | cfg_pass_req | cfg_load_q | cfg_pass_req_q;
   end
 
   always_ff @(posedge clk_core) begin
