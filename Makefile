@@ -12,8 +12,11 @@ SHELL       := /bin/bash
 # ============================================================================
 
 BLOCK    ?= mrx_lane
-VT       ?= R
-INV_MACS ?=
+VT        ?= R
+REPAIR_VT ?= L
+INV_MACS  ?=
+THREADS   ?= 4
+export THREADS REPAIR_VT
 
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -21,7 +24,9 @@ OPENROAD := openroad -no_init -no_splash -exit
 YOSYS    := TMPDIR=/tmp yosys -q
 STAMP    := tclsh flow/lib/stamp.tcl
 
-RTL_FILES     := $(sort $(wildcard rtl/*/*.sv))
+RTL_DIRS_mrx_lane := rtl/common rtl/lane
+RTL_DIRS_mrx_top  := rtl/common rtl/lane rtl/top
+BLOCK_RTL      = $(sort $(foreach dir,$(RTL_DIRS_$(1)),$(wildcard $(dir)/*.sv)))
 BLOCK_SDC      = constraints/common.sdc $(sort $(wildcard constraints/$(1).sdc constraints/$(1).*.sdc))
 SYNTH_INPUTS  := flow/synth/synth.tcl flow/lib/platform.tcl
 FLOOR_INPUTS  := flow/lib/platform.tcl flow/lib/corners.tcl flow/lib/checks.tcl \
@@ -30,16 +35,18 @@ PLACE_INPUTS  := flow/lib/global_place.tcl flow/lib/stitch.tcl flow/lib/place.tc
                  flow/lib/platform.tcl flow/lib/corners.tcl flow/lib/checks.tcl flow/lib/rc.tcl \
                  flow/lib/report.tcl flow/lib/save.tcl
 VIEW_INPUTS   := flow/lib/views.tcl flow/lib/platform.tcl flow/lib/corners.tcl \
-                 flow/lib/checks.tcl flow/lib/rc.tcl
+                 flow/lib/checks.tcl flow/lib/rc.tcl flow/lib/clock_tree.tcl
 CLOCK_INPUTS  := flow/lib/platform.tcl flow/lib/corners.tcl flow/lib/checks.tcl \
                  flow/lib/rc.tcl flow/lib/report.tcl flow/lib/save.tcl
+ROUTE_INPUTS  := flow/lib/global_route.tcl flow/lib/detail_route.tcl $(CLOCK_INPUTS)
+FINAL_INPUTS  := flow/lib/fill.tcl flow/lib/final.tcl $(CLOCK_INPUTS)
 
 .DELETE_ON_ERROR:
 .SECONDARY:
 FORCE:
 
 .DEFAULT_GOAL := place
-.PHONY: FORCE synth floorplan place clock views ci ci-flow check-floorplan check-floorplan-bad clean
+.PHONY: FORCE synth floorplan place clock route final gds views ci ci-flow check-floorplan check-floorplan-bad clean
 
 # ============================================================================
 # Stages
@@ -53,18 +60,20 @@ synth:     build/$(BLOCK)/1_synth.v
 floorplan: build/$(BLOCK)/2_floorplan.odb
 place:     build/$(BLOCK)/3_place.odb
 clock:     build/$(BLOCK)/4_clock.odb
+route:     build/$(BLOCK)/5_route.odb
+final:     build/$(BLOCK)/6_final.gds
 
 build/%/stamps/synth: FORCE
-	@$(STAMP) $@ $(RTL_FILES) $(SYNTH_INPUTS) VT=$(VT) INV_MACS=$(INV_MACS)
+	@$(STAMP) $@ $(call BLOCK_RTL,$*) $(SYNTH_INPUTS) VT=$(VT) INV_MACS=$(INV_MACS)
 
 build/%/1_synth.v: build/%/stamps/synth
 	@mkdir -p build/$*/logs
-	BLOCK=$* VT=$(VT) INV_MACS=$(INV_MACS) $(YOSYS) -l build/$*/logs/1_synth.log -c flow/synth/synth.tcl
+	BLOCK=$* VT=$(VT) REPAIR_VT= INV_MACS=$(INV_MACS) $(YOSYS) -l build/$*/logs/1_synth.log -c flow/synth/synth.tcl
 	@cat build/$*/reports/1_synth_units.rpt
 
 build/%/stamps/floorplan: build/%/1_synth.v FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) flow/$*/floorplan.tcl flow/$*/setup.tcl:Constraints \
-	  flow/$*/setup.tcl:Floorplan $(FLOOR_INPUTS) $(call BLOCK_SDC,$*) VT=$(VT)
+	  flow/$*/setup.tcl:Floorplan $(FLOOR_INPUTS) $(call BLOCK_SDC,$*) VT=$(VT) REPAIR_VT=$(REPAIR_VT)
 
 build/%/2_floorplan.odb: build/%/stamps/floorplan
 	$(OPENROAD) flow/$*/floorplan.tcl 2>&1 | tee build/$*/logs/2_floorplan.log
@@ -86,13 +95,68 @@ build/%/stamps/clock: build/%/3_place.odb FORCE
 build/%/4_clock.odb: build/%/stamps/clock
 	$(OPENROAD) flow/$*/clock.tcl 2>&1 | tee build/$*/logs/4_clock.log
 
+# The top builds its trees and repairs timing in stages of their own.
+build/mrx_top/4_1_tree.odb: build/mrx_top/stamps/clock
+	$(OPENROAD) flow/mrx_top/clock.tcl 2>&1 | tee build/mrx_top/logs/4_1_tree.log
+
+build/mrx_top/stamps/clock_repair: build/mrx_top/4_1_tree.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) flow/mrx_top/clock_repair.tcl flow/mrx_top/setup.tcl:Constraints \
+	  flow/mrx_top/setup.tcl:Clocks $(CLOCK_INPUTS) flow/lib/clock_tree.tcl $(call BLOCK_SDC,mrx_top) VT=$(VT)
+
+build/mrx_top/4_clock.odb: build/mrx_top/stamps/clock_repair
+	$(OPENROAD) flow/mrx_top/clock_repair.tcl 2>&1 | tee build/mrx_top/logs/4_clock.log
+
+build/%/stamps/route: build/%/4_clock.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) flow/$*/setup.tcl:Constraints flow/$*/setup.tcl:Floorplan \
+	  flow/$*/setup.tcl:Clocks flow/$*/setup.tcl:Routing $(ROUTE_INPUTS) $(call BLOCK_SDC,$*) VT=$(VT)
+
+build/%/5_1_grt.odb: build/%/stamps/route
+	BLOCK=$* $(OPENROAD) flow/lib/global_route.tcl 2>&1 | tee build/$*/logs/5_1_grt.log
+
+build/%/5_2_droute.odb: build/%/5_1_grt.odb
+	BLOCK=$* $(OPENROAD) flow/lib/detail_route.tcl 2>&1 | tee build/$*/logs/5_2_droute.log
+
+build/%/stamps/final: build/%/5_2_droute.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) flow/$*/setup.tcl:Constraints flow/$*/setup.tcl:Routing \
+	  $(FINAL_INPUTS) $(call BLOCK_SDC,$*) VT=$(VT)
+
+build/%/5_route.odb: build/%/stamps/final
+	BLOCK=$* $(OPENROAD) flow/lib/fill.tcl 2>&1 | tee build/$*/logs/5_route.log
+
+build/%/6_final.odb: build/%/5_route.odb
+	BLOCK=$* $(OPENROAD) flow/lib/final.tcl 2>&1 | tee build/$*/logs/6_final.log
+
+# The stream takes the kit's cells and the lanes' own GDS. The fakeram
+# macros have no layout in the kit and stay empty cells.
+GDS_CELLS = $(foreach vt,$(VT) $(REPAIR_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS  = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,$(VT) $(REPAIR_VT),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+            $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+
+build/mrx_top/6_final.gds: build/mrx_lane/6_final.gds
+build/mrx_top/6_final.gds: GDS_EXTRA = build/mrx_lane/6_final.gds
+build/mrx_top/6_final.gds: LEF_EXTRA = build/mrx_lane/views/mrx_lane.lef
+
+# KLayout finds the LEFs from the DEF's folder, so the technology file is
+# written beside the DEF with paths relative to it.
+build/%/6_final.gds: build/%/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output build/$*/klayout.lyt \
+	  --lef-files $(GDS_LEFS) $(LEF_EXTRA) --reference-dir build/$*
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$* -rd in_def=build/$*/6_final.def \
+	  -rd in_files="$(GDS_CELLS) $(GDS_EXTRA)" -rd seal_file="" -rd layer_map="" \
+	  -rd out_file=build/$*/6_final.partial.gds -rd tech_file=build/$*/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee build/$*/logs/6_gds.log
+	mv build/$*/6_final.partial.gds $@
+
 # ============================================================================
 # Lane views
 # ============================================================================
 
 # The top reads the lane through an abstract and a timing view a corner. They
 # are written from the lane's last database so far.
-LANE_STAGE := 4_clock
+LANE_STAGE ?= 6_final
 LANE_VIEWS := build/mrx_lane/views/mrx_lane.lef \
               $(foreach view,slow typical fast,build/mrx_lane/views/mrx_lane_$(view).lib)
 
@@ -102,7 +166,8 @@ build/mrx_lane/stamps/views: build/mrx_lane/$(LANE_STAGE).odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) flow/mrx_lane/setup.tcl:Constraints $(VIEW_INPUTS) \
 	  $(call BLOCK_SDC,mrx_lane) VT=$(VT)
 
-build/mrx_lane/views/mrx_lane_slow.lib build/mrx_lane/views/mrx_lane.lef &: build/mrx_lane/stamps/views
+build/mrx_lane/views/mrx_lane_slow.lib build/mrx_lane/views/mrx_lane.lef \
+build/mrx_lane/views/mrx_lane_slow.insertion &: build/mrx_lane/stamps/views
 	BLOCK=mrx_lane VIEW_STAGE=$(LANE_STAGE) CORNER=ss $(OPENROAD) flow/lib/views.tcl 2>&1 \
 	  | tee build/mrx_lane/logs/views_slow.log
 
@@ -114,7 +179,12 @@ build/mrx_lane/views/mrx_lane_fast.lib: build/mrx_lane/stamps/views
 	BLOCK=mrx_lane VIEW_STAGE=$(LANE_STAGE) CORNER=ff $(OPENROAD) flow/lib/views.tcl 2>&1 \
 	  | tee build/mrx_lane/logs/views_fast.log
 
-build/mrx_top/stamps/floorplan build/mrx_top/stamps/place: $(LANE_VIEWS)
+# The lane's abstract fixes the top's floorplan and placement. Its timing
+# views and insertion enter where the top's trees are built, so a lane that
+# changes only in timing reruns the top from its clock stage.
+build/mrx_top/stamps/floorplan build/mrx_top/stamps/place: build/mrx_lane/views/mrx_lane.lef
+build/mrx_top/stamps/clock: $(LANE_VIEWS) build/mrx_lane/views/mrx_lane_slow.insertion \
+  flow/lib/clock_tree.tcl
 
 # ============================================================================
 # Checks
@@ -138,6 +208,43 @@ check-floorplan-bad:
 	! BLOCK=mrx_lane DESIGN=tests/cases/floorplan_bad/mrx_lane.def \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee build/tests/floorplan_bad.log
 	grep -q "^FAIL pin_sides .*lane_valid" build/tests/floorplan_bad.log
+
+# ============================================================================
+# Scan and layout checks
+# ============================================================================
+
+# The shift simulation takes a level's database. At the top the lane chains
+# are shifted through the lane's own netlist, written from its database.
+SCAN_STAGE  ?= 3_place
+FINAL_STAGE ?= 6_final
+
+.PHONY: check-scan check-scan-bad check-final check-final-bad
+
+check-scan: build/$(BLOCK)/$(SCAN_STAGE).odb
+	python3 scripts/scan_shift.py --block $(BLOCK) --design $< --out build/$(BLOCK)/scan \
+	  $(if $(filter mrx_top,$(BLOCK)),--lane build/mrx_lane/$(LANE_STAGE).odb)
+
+# The case cuts chain 2 of a small lane netlist open. The target passes only
+# when the check fails, for that chain and no other.
+check-scan-bad:
+	@mkdir -p build/tests
+	! python3 scripts/scan_shift.py --block mrx_lane --design tests/cases/scan_broken/mrx_lane.v \
+	  --out build/tests/scan_broken 2>&1 | tee build/tests/scan_broken.log
+	grep -q "^FAIL chain 2 " build/tests/scan_broken.log
+	! grep -q "^FAIL chain [013] " build/tests/scan_broken.log
+
+check-final: build/$(BLOCK)/$(FINAL_STAGE).odb
+	BLOCK=$(BLOCK) DESIGN=$< $(OPENROAD) scripts/check_final.tcl
+
+# The case holds lanes 20 um apart and six SLVT cells of ten. The target
+# passes only when the check fails for exactly those two items.
+check-final-bad:
+	@mkdir -p build/tests
+	! BLOCK=mrx_top DESIGN=tests/cases/final_bad/mrx_top.def BLOCK_LEFS=tests/cases/final_bad/mrx_lane.lef \
+	  $(OPENROAD) scripts/check_final.tcl 2>&1 | tee build/tests/final_bad.log
+	grep -q "^FAIL lane_channels " build/tests/final_bad.log
+	grep -q "^FAIL slvt_share " build/tests/final_bad.log
+	test "$$(grep -c '^FAIL' build/tests/final_bad.log)" -eq 2
 
 # A stage's layout as a PNG, drawn by KLayout from a DEF of the database.
 # The picture shows the database as it stands and never rebuilds it.

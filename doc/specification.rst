@@ -407,7 +407,31 @@ branch, placed beside the gate; the long hop from the control logic to that
 flop has a full cycle. Every gate's test enable is scan_en. Each lane gates
 clk_lane ahead of its FIFO write side. clk_fab is not gated.
 
-6.2 Resets
+6.2 Clock trees
+---------------
+
+The core clock's trunk is built by the flow as a fixed structure. A root
+buffer at the clk_core pin drives two channel buffers in the south trunk
+channel, which stand symmetric about the root. Each drives a riser buffer
+midway up its riser, and each riser buffer drives two leaf buffers, midway
+between the first and second and between the third and fourth lane. The west
+riser runs in the lane channel, and the east riser mirrors it about the
+root. Every gate input is therefore four buffers from the root. The lane
+gates stand beside their lane's clk_core pin on the west leaves. Each other
+gate stands at the middle of its own registers and hangs on the nearest
+leaf, so that its region tree starts among its sinks. The always-on branch
+starts from a buffer at the middle of its registers on the nearest leaf, and
+each enable flop sits beside its gate.
+
+The region trees, the always-on tree and clk_fab are built by the tree
+builder from the gate outputs. The SRAMs' clock pins are then joined to the
+leaf net of the nearest register of their region, because the tree builder
+would give them a macro subtree of their own that is clocked well before the
+registers beside them. Each tree whose mean insertion falls short of the
+latest by more than 10 ps gets delay buffers between its gate and its tree.
+A lane counts with its own insertion, which the lane's slow view records.
+
+6.3 Resets
 ----------
 
 Each clock domain has its own asynchronous reset input, synchronised in its
@@ -439,7 +463,7 @@ Fabric     Registers return to their reset values. The core keeps its last
 No port accepts a transfer while the logic behind it is in reset. Lane words
 are dropped while either side of that lane's FIFO is in reset.
 
-6.3 Crossings
+6.4 Crossings
 -------------
 
 The clock-domain crossings and their schemes are listed below. Every
@@ -490,9 +514,11 @@ utilization give a core of 4,455 um2, laid out at the plan's 78:53 shape as
 81.648 x 55.620 um. With margins of 0.864 to 1.08 um for the rails and pins
 the die is 83.400 x 57.780 um. The antenna group (clk_lane, rst_lane_n,
 lane_data, lane_valid) is on the west edge and every other pin on the east
-edge, all on M5, with each clock pin in the middle of its edge. Signals route
-on M1 to M5, the supply straps run on M4 and M5, and the M5 straps are the
-supply pins.
+edge, with each clock pin in the middle of its edge. Signal pins are on M4,
+along the tracks that leave the edge, because a via under an M5 pin at the
+die's edge reaches outside the die and the router found no access to such a
+pin. Signals route on M1 to M5, the supply straps run on M4 and M5, and the
+M5 straps are the supply pins.
 
 8.2 Top level
 -------------

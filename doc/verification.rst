@@ -140,7 +140,7 @@ twobytwo            Case ``twobytwo`` in 2x2 mode, streams 0 and 1 bit-exact  R2
                     writes during the pass of the last training give
                     exactly one more pass (PASSES 3 after the traffic),
                     PASS_REQ reads zero.
-lane_fabric_reset   Three lanes reset alone during training, each with an     R1, R2, R3,   design 4.1, 4.4, 6.2,
+lane_fabric_reset   Three lanes reset alone during training, each with an     R1, R2, R3,   design 4.1, 4.4, 6.3,
                     access in the first fabric cycle after the release,       R4, R5, R6,   interface 1.5, 1.7,
                     LANE_RESET of that lane only, LINK_UP low, relink. A 2x2  S2, S3, S5    3.2, 3.3
                     link with N_TRAIN 4 until its streams are valid: 16
@@ -159,7 +159,7 @@ lane_fabric_reset   Three lanes reset alone during training, each with an     R1
                     while the streams are valid. The link returns after
                     LINK_EN 0 then 1.
 core_reset          Core reset in the data symbols of a frame and again       R1, R2, R4,   design 4.1, 4.3, 5.5,
-                    while the streams are valid, after update counts of both  R5, R9        6.2, interface 1.5,
+                    while the streams are valid, after update counts of both  R5, R9        6.3, interface 1.5,
                     parities. In reset: CORE_RESET set, STATUS bits 0 to 2                  1.7, 1.8, 3.2
                     and PASSES zero, the configuration registers kept, a
                     debug access ends with ERROR within 4 wait states and

@@ -37,8 +37,8 @@ signoff_step() {
 step model python3 -m pytest model -q
 
 # RTL and bench at both levels
-signoff_step lane_function signoff/mrx_lane.toml --only lock,design,bench
-signoff_step top_function signoff/mrx_top.toml --only lock,design,bench,mutants
+signoff_step lane_function signoff/mrx_lane.toml --only lock,design,bench,coverage -j 4
+signoff_step top_function signoff/mrx_top.toml --only lock,design,bench,coverage,mutants -j 4
 
 # Lane through global placement
 step lane_flow make ci-flow
@@ -50,6 +50,11 @@ signoff_step top_early signoff/mrx_top.toml --early build/mrx_top/1_synth.v
 # Floorplan and scan targets
 step floorplan make check-floorplan
 step floorplan_bad make check-floorplan-bad
+
+# Scan chains of the placed lane, and the own checks on their bad inputs
+step scan make check-scan BLOCK=mrx_lane
+step scan_bad make check-scan-bad
+step final_bad make check-final-bad
 
 echo
 if [ "$failed" -gt 0 ]; then

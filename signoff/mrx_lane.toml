@@ -80,12 +80,6 @@ from   = ["rst_lane_n"]
 modes  = ["func"]
 reason = "raw lane reset into its two-stage reset synchroniser"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_lane_n"]
-modes  = ["shift"]
-reason = "in shift every flop takes its scan input, so the raw reset reaches no flop"
-
 # Every synchroniser is cleared by a reset of its own side: core_rst_q and
 # the synchronised write-side reset on clk_core, the delayed write reset and
 # write_ready_n on clk_lane.
@@ -122,6 +116,15 @@ reason = "FIFO words, read only after the synchronised write pointer has passed 
 scheme = "qualified"
 from   = ["frame_gap_q[*]_reg"]
 reason = "frame gap, held while cfg_link is high and copied on the synchronised link edge"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the lane has no test-mode logic of its own; the port keeps the test group equal to the top's, and scan_en is the test enable of its clock gate"
 
 # ============================================================================
 # Scan

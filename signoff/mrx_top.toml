@@ -2,7 +2,7 @@
 # mrx_top.toml : sign-off configuration of the top level
 # ----------------------------------------------------------------------------
 
-include  = "signoff/mrx_top.limits.toml"
+include  = ["signoff/mrx_top.limits.toml", "signoff/mrx_top.bumps.toml"]
 design   = "designs/mrx_top.json"
 patience = 3
 
@@ -150,13 +150,3 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's chains are stitched in implementation, and the RTL drives their scan_out bits low"
-
-# ============================================================================
-# Power
-# ============================================================================
-
-# Bumps on M9 at a regular pitch feed both rails. The list is filled in from
-# the top floorplan once its outline and bump pitch are fixed.
-[power]
-sources.VDD = []
-sources.VSS = []

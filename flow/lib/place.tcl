@@ -36,6 +36,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 repair_design
 
+# Setup repair at placement, on estimated wires, takes the worst paths to
+# within a few picoseconds before the tree; the second repair_design fixes
+# the slew and capacitance that the new drivers leave.
+repair_timing -setup
+repair_design
+
 # ============================================================================
 # Detailed placement
 # ============================================================================

@@ -10,12 +10,17 @@ set lef_dir      $platform_dir/lef
 # Threshold flavours
 # ============================================================================
 
-# The first flavour gives the flops, ties, taps and clock buffers.
+# The first flavour gives the flops, ties, taps and clock buffers. Repair
+# may also swap cells to the flavours in REPAIR_VT, which synthesis leaves
+# out.
 set vt_flavors R
 if {[info exists ::env(VT)] && $::env(VT) ne ""} {
   set vt_flavors $::env(VT)
 }
 set vt_primary [lindex $vt_flavors 0]
+if {[info exists ::env(REPAIR_VT)]} {
+  lappend vt_flavors {*}$::env(REPAIR_VT)
+}
 
 # ============================================================================
 # Physical views

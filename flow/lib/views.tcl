@@ -10,6 +10,7 @@ file mkdir $view_dir
 
 source flow/lib/platform.tcl
 source flow/lib/checks.tcl
+source flow/lib/clock_tree.tcl
 source flow/$block/setup.tcl
 
 set_thread_count 4
@@ -26,12 +27,27 @@ read_db $build_dir/$stage.odb
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_constraints $sdc_files
-source flow/lib/rc.tcl
-estimate_parasitics -placement
+
+# A routed stage brings its extracted parasitics; an earlier one is estimated.
+if {$stage eq "6_final"} {
+  read_spef $build_dir/$stage.spef
+} else {
+  source flow/lib/rc.tcl
+  estimate_parasitics -placement
+}
 
 set view_name [dict get {ss slow tt typical ff fast} $::env(CORNER)]
 write_timing_model -library_name ${block}_$view_name -cell_name $block \
   $view_dir/${block}_$view_name.lib
+
+# Mean insertion of clk_core inside the block, for the top's balance
+set sinks   [tree_sinks [[[ord::get_db_block] findBTerm clk_core] getNet]]
+set channel [open $view_dir/${block}_$view_name.insertion w]
+puts $channel [format "clk_core mean %.1f min %.1f max %.1f ps over %d sinks" \
+  [mean [lmap sink $sinks {arrival $sink}]] \
+  [tcl::mathfunc::min {*}[lmap sink $sinks {arrival $sink}]] \
+  [tcl::mathfunc::max {*}[lmap sink $sinks {arrival $sink}]] [llength $sinks]]
+close $channel
 
 if {$::env(CORNER) eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$block.lef

@@ -20,8 +20,8 @@ set placement_growth 1.01
 set aspect_ratio     [expr {53.0 / 78.0}]
 
 # Core width steps by 0.432 um (sites, M1 and M5 tracks) and height by two
-# rows. The east margin is 24 nm wider than the west so that a pin on the
-# east edge sits on an M5 track.
+# rows. The east margin is 24 nm wider than the west, which puts the die's
+# east edge on the M5 track grid.
 set width_step       0.432
 set height_step      0.54
 set margin_west      0.864
@@ -34,8 +34,10 @@ set clock_layers     M4-M5
 
 # Each edge lists its ports from south to north. The clock pin goes to the
 # middle of its edge, and every port not named on the west edge goes east.
-set pin_layer        M5
-set pin_size         {0.024 0.096}
+# Pins are on M4, along the tracks that leave the edge. An M5 pin on the
+# west edge had no access, since a via there reaches outside the die.
+set pin_layer        M4
+set pin_size         {0.096 0.024}
 set west_clock       clk_lane
 set west_ports       {lane_data* lane_valid rst_lane_n}
 set east_clock       clk_core
@@ -87,3 +89,21 @@ set clock_buffers     [list BUFx4_ASAP7_75t_$vt_primary BUFx8_ASAP7_75t_$vt_prim
 # Flat timing across the levels reads hold inside a lane a few picoseconds
 # worse than the lane alone, so hold is repaired with 10 ps to spare.
 set hold_margin       10
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Every layer gives up a quarter of its tracks to the global router, as in
+# the kit's own flow, and diodes go in with 20% of margin on the ratio.
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
+set antenna_margin    20
+
+# Fill and decap, widest first, in every flavour: a filler must carry the
+# implant of the cells beside it.
+set fill_cells {}
+foreach vt $vt_flavors {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

@@ -94,3 +94,57 @@ set place_arguments       {}
 # bit 16. Lane j's chains pass through on bits 4j to 4j+3.
 set scan_chains           {clk_fab {16} clk_core {17 18 19 20 21 22 23 24 25 26 27 28 29 30 31}}
 set scan_band             2.16
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+# Trunk: root, two channel buffers, two riser buffers, four leaves
+set trunk_root_buffer  BUFx16f_ASAP7_75t_$vt_primary
+set trunk_buffer       BUFx16f_ASAP7_75t_$vt_primary
+set trunk_leaf_buffer  BUFx12f_ASAP7_75t_$vt_primary
+
+# Gates other than the lanes' and their enable flops. A region gate drives
+# the root of a large tree and a lane gate the lane's pin, so both are
+# sized up from the RTL's ICGx1.
+set region_gates {
+  u_gate_pilot.u_icg  gate_enable_pilot_reg
+  u_gate_comb.u_icg   gate_enable_comb_reg
+  u_gate_coef.u_icg   gate_enable_coef_reg
+  u_gate_chan.u_icg   gate_enable_chan_reg
+  u_gate_engine.u_icg gate_enable_engine_reg
+  u_gate_seq.u_icg    gate_enable_seq_reg
+}
+set region_gate_cell   ICGx4_ASAP7_75t_$vt_primary
+set lane_gate_cell     ICGx2_ASAP7_75t_$vt_primary
+set gate_offset        3.0
+set row_height         0.54
+
+# Region trees
+set clock_root_buffer  BUFx12f_ASAP7_75t_$vt_primary
+set clock_buffers      [list BUFx4_ASAP7_75t_$vt_primary BUFx8_ASAP7_75t_$vt_primary \
+                             BUFx12f_ASAP7_75t_$vt_primary]
+
+# Regions that arrive early get one buffer a round until all are within the
+# tolerance of the latest.
+set balance_buffer     BUFx2_ASAP7_75t_$vt_primary
+set balance_tolerance  10.0
+set balance_limit      12
+
+set hold_margin        10
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set antenna_margin    20
+
+# Fill and decap, widest first, in every flavour: a filler must carry the
+# implant of the cells beside it.
+set fill_cells {}
+foreach vt $vt_flavors {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
