@@ -46,7 +46,7 @@ FINAL_INPUTS  := flow/lib/fill.tcl flow/lib/final.tcl $(CLOCK_INPUTS)
 FORCE:
 
 .DEFAULT_GOAL := place
-.PHONY: FORCE synth floorplan place clock route final gds views ci ci-flow check-floorplan check-floorplan-bad clean
+.PHONY: FORCE synth floorplan place clock route final gds views ci signoff ci-flow check-floorplan check-floorplan-bad clean
 
 # ============================================================================
 # Stages
@@ -192,6 +192,11 @@ build/mrx_top/stamps/clock: $(LANE_VIEWS) build/mrx_lane/views/mrx_lane_slow.ins
 
 ci:
 	bash scripts/ci.sh
+
+# Every level from RTL to GDS, both sign-off runs and the own checks. It
+# takes hours and runs outside CI.
+signoff:
+	bash scripts/signoff.sh
 
 # The lane through placement, and the top's netlist for its early sign-off
 # run. Each stage stops on a constraint that matches nothing, an

@@ -19,4 +19,8 @@ Run   Design                       Stage      WNS (ps)  TNS (ps)   Hold (ps) Ove
 004   mrx_top                      placement  -156.8    -22,521    +33.4     --       --    --         6f5742d
 005   mrx_lane                     placement  -17.4     -54.7      +20.3     --       --    2,570      ff3e0d2
 005   mrx_top                      placement  -44.1     -554.3     +30.1     --       --    11,847     ff3e0d2
+006   mrx_lane, LVT in repair      placement  0.0       0.0        +20.3     --       --    --         8acc742
+006   mrx_top, LVT in repair       placement  -1.5      -1.9       +26.2     --       --    --         8acc742
+006   mrx_top                      clock tree 0.0       0.0        +5.5      --       --    --         8acc742
+007   mrx_lane                     sign-off   +13.5     0.0        +3.7      0        0     2,679      8acc742
 ===== ============================ ========== ========= ========== ========= ======== ===== ========== ============
