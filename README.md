@@ -13,92 +13,157 @@ AHB-Lite control.
 
 ![Placed top level](doc/images/mrx_top_placed.png)
 
-The design is not signed off. It is at the trial-netlist stage: full RTL,
-testbench and model, both levels synthesized, scan chains stitched, and both
-levels placed on the designed floorplan with timing at the slow corner.
-Clock trees, routing, GDS and whole sign-off runs come next.
+The design is not signed off. The RTL, testbench and model are complete,
+and both levels are synthesized with their scan chains stitched. The lane is
+routed and streamed to GDS, and its whole sign-off run gives SIGNOFF PASS
+(run 007). The top is placed and its clock trees are built, but its trunk
+does not yet meet its targets, and its routing, GDS and sign-off run come
+next.
 
 ## Targets and results
 
 The table below compares the specification's targets with what has been
-measured so far. Each figure names the run that produced it; runs are listed
-in `runs/runs.rst`.
+measured so far. Each figure names the run record in `runs/`, the section of
+the verification plan or the report that gives it.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| LLR throughput, 4x4 256-QAM workload | >= 34.0 Gb/s | 34.006 Gb/s | bench `workload`, run 003 |
-| Phase loop, last pilot write to new phasor | <= 24 cycles | 24 cycles | bench `phase_loop`, run 003 |
-| Lane placed WNS at SS, scan flops and 5% OCV in | >= -47 ps | -17.4 ps (TNS -54.7 ps) | run 005 |
-| Top placed WNS at SS, scan flops and 5% OCV in | >= -47 ps | -44.1 ps (TNS -554 ps) | run 005 |
-| Lane utilization at placement | 58% +- 2 | 56.6% | run 005 |
-| Top utilization at placement | 52% +- 2 | 51.8% | run 005 |
-| Channels between lanes | <= 12 um | 2.16 um | run 005 |
-| Scan chains | <= 1,000 flops, one clock each | 15 + 1 at the top, 4 per lane, longest 833 | run 005 |
+| LLR throughput, 4x4 256-QAM workload | >= 34.0 Gb/s | 34.006 Gb/s | bench `workload`, runs 003 and 007 |
+| Phase loop, last pilot write to new phasor | <= 24 cycles | 24 cycles | bench `phase_loop`, runs 003 and 007, verification plan 4 |
+| Lane setup slack at SS, routed, extracted, 5% OCV | >= 0 ps | +13.5 ps | run 007 |
+| Lane hold slack at FF, routed, extracted | >= 0 ps | +3.7 ps | run 007 |
+| Lane routing and DRC markers beyond the kit's stock ones | 0 | 0 | run 007 |
+| Lane clock insertion | <= 595 ps | 231 ps (clk_lane) | run 007 |
+| Lane clock skew | <= 80 ps | 19.8 ps | run 007 |
+| Lane static IR drop, its share of the limit | <= 0.8% per rail | 0.16% | run 007 |
+| Top placed WNS at SS, scan flops and 5% OCV in | >= -47 ps | -1.5 ps (TNS -1.9 ps) | run 006 |
+| Trunk, root to every regional gate output | <= 220 ps | 302.9 ps | top `4_clock.gates.rpt`, run 006 tree |
+| Spread of the regional gate outputs | <= 15 ps | 41.5 ps | top `4_clock.gates.rpt`, run 006 tree |
+| Lane utilization | 58% +- 2 | 59.0% by the own check, 59.5% in the sign-off run | verification plan 8.4, run 007 |
+| Top utilization at placement | 52% +- 2 | 51.8% | run 005, verification plan 8.4 |
+| Channels between lanes | <= 12 um | 2.17 um at placement | verification plan 8.4 |
+| Scan chains | <= 1,000 flops, one clock each | 15 + 1 at the top, 4 per lane, longest 833, every chain shifted | run 005, verification plan 8.4 |
+| SLVT share | <= 25% | 0% (lane 0 of 18,411 cells at 6_final, top 0 of 81,300 placed) | verification plan 8.4 |
+| Idle power against workload, standard cells at TT | <= 15% | 2.89% | verification plan 10.2 |
+| Control outputs known after reset, four-state | every one | 86 of 86 | verification plan 9.4 |
 | Cells, lane (synthesis) | 24,000 planned | 17,995 | run 001 |
-| Cells, top (synthesis) | 20,000 planned | 77,326 | run 001 |
-| Cells, design (synthesis) | about 116,000 | 149,306 | run 001 |
-| SLVT share | <= 25% | 0 of 18,283 lane and 91,904 top cells (RVT only) | DEF of run 005 |
+| Cells, top (synthesis) | 20,000 planned | 79,813 | run 006 |
+| Cells, design (synthesis) | about 116,000 | 151,793 (four lanes of 17,995 and the top) | runs 006 and 007 |
 
-Timing at placement uses ideal clocks and estimated wires, and the SRAM
-timing rests on typical-only views derated by 10%, so the top's figures are
-estimates. Runs 001 to 005 were made at the commits their records name; the
-placement figures come from the flow at the commit that adds run 005.
+Timing at placement and at the top's clock stage uses estimated wires, and
+the SRAM timing rests on typical-only views derated by 10%, so the top's
+figures are estimates, and so is the idle power ratio, which leaves out the
+top's wires. The trunk figures come from the flow's own report of the top's
+clock stage of run 006.
 
-The top level is 57,000 cells over its planned size, almost all in the
-inversion engine (44,440 cells against 8,000). Run 001 gives the reasons and
-the corrected planned sizes. INV_MACS is 1, the setting nearest the planned
-total.
+The top level is about 60,000 cells over its planned size, almost all in the
+inversion engine (44,440 cells against 8,000 in run 001). Run 001 gives the
+reasons and the corrected planned sizes. INV_MACS is 1, the setting nearest
+the planned total.
 
 ## What is open
 
 Every open item stands in `signoff/pending` with its figure. The main ones
-are the top level's size check, the clock trees, routing and GDS of both
-levels, and every layout and timing check of a whole sign-off run, which
-have not been run yet.
+are the top level's size, the top's clock trunk, routing and GDS, and every
+check of a whole sign-off run at the top. The project's own checks have run
+on the lane's final database and on the top's placed or clock-stage one. Flat
+timing and the full clock report need the top's final database and have not
+been run.
 
 ## Layout of the repository
 
 | Path | Contents |
 |---|---|
-| `doc/` | specification, interface, verification plan, review record |
+| `doc/` | specification, interface, verification plan, review record, layout pictures |
 | `rtl/` | SystemVerilog: `common/` wrappers, `lane/`, `top/` |
 | `sim/` | simulation models of the SRAM macros |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench, four-state reset testbench |
 | `model/` | bit-accurate Python model and case generator |
-| `tests/cases/` | generated bench cases and the floorplan check's bad input |
+| `tests/cases/` | generated bench cases and the bad inputs of the project's own checks |
 | `constraints/` | SDC per level and mode |
-| `flow/` | implementation scripts: library, synthesis, one folder per level |
-| `designs/`, `signoff/` | sign-off configuration and the specification's limits |
-| `scripts/` | floorplan check, CI steps, NCO table generator |
+| `flow/` | implementation scripts: `lib/` stages shared by both levels, `synth/`, and setup, floorplan and clock scripts per level |
+| `designs/`, `signoff/` | sign-off configuration, the specification's limits, supply bumps, pending list |
+| `scripts/` | CI and sign-off steps, the project's own checks (floorplan, scan shift, layout targets, loop latency, four-state reset, idle power, flat timing, clock report), NCO table and bump generators, layout pictures |
 | `runs/` | run table and records |
 
 ## Tools
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts at
-`$FLOW_HOME/platforms/asap7`, OpenROAD, Yosys with `read_slang`, OpenSTA,
-Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and the
-`signoff` command, which is the project's sign-off and is not part of this
-repository.
+`$FLOW_HOME/platforms/asap7` and that flow's `util/def2stream.py` and
+`util/generate_klayout_tech.py`, OpenROAD, Yosys with `read_slang`, OpenSTA
+(`sta`), Verilator, Icarus Verilog 13, KLayout, Tcl, Python 3 with pytest
+and the `klayout` module, and the `signoff` command. The `signoff` command
+is the project's sign-off; it is installed on the machine and is not part of
+this repository.
 
 ## Building and testing
 
-The test command is `make ci`; `.ci/run` installs what it needs and calls
-it. It runs the model's tests, `signoff run --only lock,design,bench` on both
-levels with mutants at the top, the lane through global placement with the
-top's synthesis, `signoff run --early` on both levels, and the floorplan
-check with its bad input.
+The test command is `make ci`; `.ci/run` installs pytest if it is missing,
+checks that the tools are present and calls it. `scripts/ci.sh` runs the
+steps below, logs each one under `build/ci/` and fails if any step fails.
 
-Other targets take `BLOCK=mrx_lane` or `BLOCK=mrx_top`:
+1. The model's tests (pytest).
+2. `signoff run --only lock,design,bench,coverage` on the lane, and the same
+   with mutants on the top.
+3. `make ci-flow`, the lane through placement and the top's synthesis.
+4. `signoff run --early` on the lane's global placement and on the top's
+   synthesized netlist.
+5. `make check-floorplan` and `make check-floorplan-bad`.
+6. `make check-scan BLOCK=mrx_lane`, `make check-scan-bad` and
+   `make check-final-bad`.
+7. The four-state reset simulation on the RTL and its self-test, and the
+   loop latency check's self-test.
+
+A sign-off step passes on SIGNOFF PARTIAL or OPEN and fails on FAIL or
+ERROR.
+
+Flow targets take `BLOCK=mrx_lane` (the default) or `BLOCK=mrx_top`, and
+write to `build/<block>/`:
 
 | Target | Result |
 |---|---|
-| `make synth` | `build/<block>/1_synth.v` and per-unit cell counts |
-| `make floorplan` | `build/<block>/2_floorplan.odb` |
-| `make place` | `build/<block>/3_place.odb` and timing reports |
-| `make clock` | `build/<block>/4_clock.odb` |
+| `make synth` | `1_synth.v` and per-unit cell counts |
+| `make floorplan` | `2_floorplan.odb` |
+| `make place` | `3_1_gplace.odb` (global placement), then `3_place.odb` and timing reports |
+| `make clock` | lane: `4_clock.odb`; top: `4_1_tree.odb` (trunk and trees), then `4_clock.odb` (repair) |
+| `make route` | `5_1_grt.odb` (global route), `5_2_droute.odb` (detailed route), then `5_route.odb` (fill) |
+| `make final` | `6_final.odb`, `.def`, `.v` and `.spef`, then `6_final.gds` |
 | `make views` | the lane's LEF and Liberty views for the top |
-| `make bench` | every testbench run in Verilator |
-| `make picture` | a PNG of a placed database |
+| `make picture` | a PNG of a database, drawn from its DEF |
+
+The GDS is streamed by KLayout with the flow's `def2stream.py`. The top's
+GDS takes in the lane's, and the fakeram macros, which have no layout in the
+kit, stay empty cells. `make views` writes the lane's views from its last
+stage (`LANE_STAGE`, 6_final by default), one corner per OpenROAD session,
+with a `.insertion` file beside each Liberty view that gives the lane's
+clk_core insertion. The top's floorplan and placement wait on the lane's LEF,
+and its clock stage on the timing views and the insertion.
+
+The main settings are given below.
+
+| Setting | Default | Meaning |
+|---|---|---|
+| `THREADS` | 4 | threads of each flow stage |
+| `VT` | R | the flavour that synthesis maps to (RVT) |
+| `REPAIR_VT` | L | a flavour that repair may swap cells to, from the floorplan on (LVT) |
+| `INV_MACS` | the RTL's, 1 | complex MACs of the inversion engine, at the top's synthesis |
+
+A check that reads a level's database builds it first if it is out of date.
+
+| Target | Check |
+|---|---|
+| `make bench` | the eight testbench runs in Verilator |
+| `make check-floorplan` | floorplan targets of the placed level |
+| `make check-scan` | scan shift through every chain of `SCAN_STAGE` (3_place by default) |
+| `make check-final` | utilization, lane channels and SLVT share of `FINAL_STAGE` (6_final by default) |
+| `make check-floorplan-bad`, `check-scan-bad`, `check-final-bad` | each check on its bad input in `tests/cases/`, passing only when the check fails as expected |
+
+`make signoff` builds both levels to GDS, runs the whole sign-off runs of
+the lane and then the top, and then the bench and every own check on the
+final databases, with a log per step in `build/signoff_checks/`. It takes
+hours and runs outside CI. The loop latency, four-state reset, idle power,
+flat timing and clock report checks are run as the verification plan gives
+(sections 4 and 9 to 11).
 
 A stage is redone when the content of its inputs changes. `build/` may be a
 link to a cache folder.
