@@ -20,6 +20,21 @@ routed and streamed to GDS, and its whole sign-off run gives SIGNOFF PASS
 does not yet meet its targets, and its routing, GDS and sign-off run come
 next.
 
+## RTL freeze and outline
+
+The RTL is frozen at commit 0b2aff4, the last change that the runs of this
+pass called for (the stream gates opened at link_start, and one enable flop
+kept for each clock gate). Later RTL changes need a reason from a report, a
+review or a failing test.
+
+The utilization targets give the outlines below, which can now join the
+limits.
+
+| Level | Die (um) | Core (um) | Utilization | Run |
+|---|---|---|---|---|
+| `mrx_lane` | 83.400 x 57.780 | 81.648 x 55.620 | 59.5% routed (target 58% +- 2) | run 007 |
+| `mrx_top` | 306.720 x 244.080 | 302.400 x 239.760 | 51.8% placed (target 52% +- 2) | run 006 |
+
 ## Targets and results
 
 The table below compares the specification's targets with what has been
