@@ -46,5 +46,13 @@ Lines, branches        100%, 100%         90%
 Mutants                86.7%, 90% control 85%, 70%
 ====================== ================== =========================================
 
+The worst paths of the run (``timing/func/SS/setup.rpt`` and
+``timing/func/FF/hold.rpt`` of the sign-off output) are these:
+
+.. code-block:: text
+
+   setup, SS: u_column_mult.y_imag[11]_reg -> u_column_mult.imag_sum[36]_reg   +0.0135 ns
+   hold, FF:  scan_in[3] -> u_fifo.memory[12][4]_reg                            +0.0037 ns
+
 All figures rest partly on the fakeram views only through the top's bench,
 since the lane holds no SRAM. The layout is ``doc/images/mrx_lane_final.png``.
