@@ -251,6 +251,58 @@ check-final-bad:
 	grep -q "^FAIL slvt_share " build/tests/final_bad.log
 	test "$$(grep -c '^FAIL' build/tests/final_bad.log)" -eq 2
 
+# ============================================================================
+# Flat timing and clock report
+# ============================================================================
+
+STA := sta -no_init -no_splash -exit
+
+.PHONY: flat-timing check-flat-bad clock-report check-clock-bad
+
+# One session a mode and corner, setup at SS and hold at FF. Each reads both
+# levels' final netlists and SPEF from build/ and needs no rebuild.
+FLAT_SESSIONS := func-ss func-ff shift-ss shift-ff
+
+flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
+
+flat-timing-%:
+	@mkdir -p build/flat_timing
+	MODE=$(firstword $(subst -, ,$*)) CORNER=$(lastword $(subst -, ,$*)) \
+	  $(STA) scripts/flat_timing.tcl 2>&1 | tee build/flat_timing/$*.log
+
+# Two faults in one session: lane 2 reads a copy of the lane SPEF cut after
+# its first 200 nets, and the case's SDC runs clk_core at 700 ps. The target
+# passes only when the check fails for both and the other lanes annotate.
+check-flat-bad:
+	@mkdir -p build/tests/flat_bad
+	awk '/^\*D_NET/ { if (++nets > 200) exit } { print }' build/mrx_lane/6_final.spef \
+	  > build/tests/flat_bad/mrx_lane_cut.spef
+	! MODE=func CORNER=ss SDC=tests/cases/flat_bad/mrx_top.tight.sdc REPORT_DIR=build/tests/flat_bad \
+	  LANE_SPEF="build/mrx_lane/6_final.spef build/mrx_lane/6_final.spef build/tests/flat_bad/mrx_lane_cut.spef build/mrx_lane/6_final.spef" \
+	  $(STA) scripts/flat_timing.tcl 2>&1 | tee build/tests/flat_bad.log
+	grep -q "^FAIL annotation u_lane2:" build/tests/flat_bad.log
+	grep -q "^PASS annotation u_lane0:" build/tests/flat_bad.log
+	grep -q "^FAIL overall setup -" build/tests/flat_bad.log
+
+# The lane's own trees from its final database, and every tree of the design
+# from the flat load at SS
+clock-report:
+	@mkdir -p build/clock_report
+	DESIGN=build/mrx_lane/6_final.odb REPORT=build/clock_report/mrx_lane.rpt \
+	  $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee build/clock_report/mrx_lane.log
+	DESIGN=flat REPORT=build/clock_report/flat.rpt \
+	  $(STA) scripts/clock_report.tcl 2>&1 | tee build/clock_report/flat.log
+
+# The case has clk_lane on its registers with no tree and one clk_core
+# register behind six extra buffers. The target passes only when the report
+# fails for both.
+check-clock-bad:
+	@mkdir -p build/tests
+	! DESIGN=tests/cases/clock_bad/mrx_lane.def SDC=tests/cases/clock_bad/clocks.sdc \
+	  REPORT=build/tests/clock_bad.rpt $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee build/tests/clock_bad.log
+	grep -q "^FAIL tree clk_lane: no built tree" build/tests/clock_bad.log
+	grep -q "^FAIL skew clk_core in mrx_lane" build/tests/clock_bad.log
+
 # A stage's layout as a PNG, drawn by KLayout from a DEF of the database.
 # The picture shows the database as it stands and never rebuilds it.
 STAGE ?= 3_place

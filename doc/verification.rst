@@ -1017,6 +1017,73 @@ check-clock-bad     ``tests/cases/clock_bad``: a small lane layout    no built t
 11.5 Results
 ------------
 
-Flat timing and the full clock report need the final netlists and
-parasitics of both levels. The top has no final database yet, so neither has
-been run on the design, and both stand in the pending list.
+The top's routed database does not exist yet, so no run below is on the
+final netlists of both levels. The figures on the lane's final database rest
+on its extracted SPEF. The top's figures rest on placement estimates of its
+clock-tree database, and are estimates.
+
+The clock report of the lane's final database (``build/mrx_lane/6_final.odb``
+and its SPEF) is given below.
+
+================================= =========== ========== =======
+Figure                            Measured    Limit      Result
+================================= =========== ========== =======
+clk_core insertion                193.0 ps    595 ps     pass
+clk_lane insertion                260.7 ps    595 ps     pass
+clk_core skew                     22.1 ps     80 ps      pass
+clk_lane skew                     14.5 ps     80 ps      pass
+clk_core path skew                39.3 ps     --         --
+clk_lane path skew                187.3 ps    --         --
+================================= =========== ========== =======
+
+The clk_lane path skew is the clock gate check from ``u_fifo.gate_open_reg``
+to the FIFO write gate, whose clock pin sits early in the tree.
+
+The clock report of the top's clock-tree database (``build/mrx_top/4_clock.odb``,
+placement estimates) is given below. The lane items fail there, since the
+lanes are Liberty views.
+
+================================= =========== ========== =======
+Figure                            Measured    Limit      Result
+================================= =========== ========== =======
+Trunk insertion                   302.9 ps    220 ps     fail
+Gate spread (261.4 to 302.9 ps)   41.5 ps     15 ps      fail
+clk_core insertion at the top     738.2 ps    595 ps     fail
+clk_fab insertion                 173.5 ps    595 ps     pass
+clk_core skew at the top          215.5 ps    80 ps      fail
+clk_fab skew                      12.4 ps     80 ps      pass
+Always-on mean, region means      619.5 ps,   --         --
+                                  600.9 ps
+================================= =========== ========== =======
+
+The latest clk_core register is ``gate_enable_lane[0]_reg`` on the always-on
+branch, whose leaf drives it through a long-wire buffer. The gate latencies
+equal the flow's own gate report of the same database within 0.2 ps.
+
+Flat timing was run on the lane's final netlist and SPEF with the top's
+netlist and placement-estimated SPEF of its clock-tree database, written by
+``write_verilog`` and ``estimate_parasitics -spef_file``. Every net was
+annotated. The worst slacks are given below in ps.
+
+================== ========== ========== ========== ==========
+Category           func SS    func FF    shift SS   shift FF
+================== ========== ========== ========== ==========
+lane_to_top        72.1       -27.5      none       none
+top_to_lane        -29.6      18.8       9,730.4    none
+inside_u_lane<j>   13.4       7.1        9,522.8    20.3
+inside_top         -252.0     -119.7     6,423.4    -6.5
+================== ========== ========== ========== ==========
+
+In shift, 19,918 register clock pins have no rising clock arrival, so the
+shift sessions fail on the load and on the missing categories. With
+scan_en held at 1 by case analysis, OpenSTA passes no rising edge through
+the kit's clock gates (ICGx) from CLK to GCLK, and every gated register of
+the top and of the lanes is left without a clock. The lane alone shows the
+same at its FIFO write gate in its shift SDC, and not when only test_mode is
+held.
+
+On the same flat load the clock report gives 262.5 ps of insertion for
+each clk_lane, the same skews inside each lane as the lane alone, and
+144.2 ps of skew across levels against 100 ps. The lanes' clk_core
+registers average 606.2 to 621.8 ps, and the always-on branch 619.5 ps
+against 605.6 ps over the ten region means.

@@ -58,6 +58,7 @@ step final_bad make check-final-bad
 step reset_four_state scripts/reset_four_state.sh --out build/ci/reset_four_state
 step reset_four_state_bad scripts/reset_four_state.sh --out build/ci/reset_four_state_bad --self-test
 step loop_latency_bad scripts/loop_latency.sh --self-test
+step clock_bad make check-clock-bad
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -59,14 +59,10 @@ step scan_lane make check-scan BLOCK=mrx_lane SCAN_STAGE=6_final
 step scan_top make check-scan BLOCK=mrx_top SCAN_STAGE=6_final
 step final_lane make check-final BLOCK=mrx_lane
 step final_top make check-final BLOCK=mrx_top
-for mode in func shift; do
-    for corner in ss ff; do
-        step "flat_${mode}_$corner" env MODE=$mode CORNER=$corner REPORT_DIR="$out/flat_${mode}_$corner" \
-            openroad -no_init -no_splash -exit scripts/flat_timing.tcl
-    done
+for session in func-ss func-ff shift-ss shift-ff; do
+    step "flat_$session" make "flat-timing-$session"
 done
-step clock_report env REPORT="$out/clock_report/clock.rpt" \
-    openroad -no_init -no_splash -exit scripts/clock_report.tcl
+step clock_report make clock-report
 step idle_power scripts/idle_power.sh --out "$out/idle_power" \
     --spef-top build/mrx_top/6_final.spef --spef-lane build/mrx_lane/6_final.spef \
     build/mrx_top/6_final.odb build/mrx_lane/6_final.odb
