@@ -21,6 +21,7 @@ Run   Design                       Stage      WNS (ps)  TNS (ps)   Hold (ps) Ove
 005   mrx_top                      placement  -44.1     -554.3     +30.1     --       --    11,847     ff3e0d2
 006   mrx_lane, LVT in repair      placement  0.0       0.0        +20.3     --       --    --         8acc742
 006   mrx_top, LVT in repair       placement  -1.5      -1.9       +26.2     --       --    --         8acc742
-006   mrx_top                      clock tree 0.0       0.0        +5.5      --       --    --         8acc742
 007   mrx_lane                     sign-off   +13.5     0.0        +3.7      0        0     2,679      8acc742
+008   mrx_top                      clock tree 0.0       0.0        +5.5      --       --    --         8acc742
+008   mrx_top                      global rt. -9.9      -31.1      -1.5      0        --    --         8acc742
 ===== ============================ ========== ========= ========== ========= ======== ===== ========== ============

@@ -52,8 +52,8 @@ the verification plan or the report that gives it.
 | Lane clock skew | <= 80 ps | 19.8 ps | run 007 |
 | Lane static IR drop, its share of the limit | <= 0.8% per rail | 0.16% | run 007 |
 | Top placed WNS at SS, scan flops and 5% OCV in | >= -47 ps | -1.5 ps (TNS -1.9 ps) | run 006 |
-| Trunk, root to every regional gate output | <= 220 ps | 302.9 ps | top `4_clock.gates.rpt`, run 006 tree |
-| Spread of the regional gate outputs | <= 15 ps | 41.5 ps | top `4_clock.gates.rpt`, run 006 tree |
+| Trunk, root to every regional gate output | <= 220 ps | 302.9 ps | top `4_clock.gates.rpt`, run 008 |
+| Spread of the regional gate outputs | <= 15 ps | 41.5 ps | top `4_clock.gates.rpt`, run 008 |
 | Lane utilization | 58% +- 2 | 59.0% by the own check, 59.5% in the sign-off run | verification plan 8.4, run 007 |
 | Top utilization at placement | 52% +- 2 | 51.8% | run 005, verification plan 8.4 |
 | Channels between lanes | <= 12 um | 2.17 um at placement | verification plan 8.4 |
@@ -69,7 +69,7 @@ Timing at placement and at the top's clock stage uses estimated wires, and
 the SRAM timing rests on typical-only views derated by 10%, so the top's
 figures are estimates, and so is the idle power ratio, which leaves out the
 top's wires. The trunk figures come from the flow's own report of the top's
-clock stage of run 006.
+clock stage of run 008.
 
 The top level is about 60,000 cells over its planned size, almost all in the
 inversion engine (44,440 cells against 8,000 in run 001). Run 001 gives the
