@@ -53,3 +53,38 @@ Stage     WNS (ps)  TNS (ps)   Hold (ps)  Overflow Cells (without taps)
 Repair after the trees inserted 1,583 hold buffers, and repair at global
 routing 120 more; setup repair swapped 153 cells to LVT. Global routing
 ended with no overflow and no antenna violation.
+
+Detailed routing on 10 threads began with 32,729 violations after its first
+pass and ended with none after its sixth, in 58 minutes. No net
+broke an antenna rule. Fill and decap then went in, and the final stage
+extracted the routed wires with the kit's rules and streamed the GDS.
+
+On the extracted wires, with the same parasitics at both corners, the top
+misses setup and hold (``build/mrx_top/reports/6_final.summary.rpt``):
+
+========= ========= ========== ========== ========================
+Stage     WNS (ps)  TNS (ps)   Hold (ps)  Cells (with fill)
+========= ========= ========== ========== ========================
+5_route   -6.4      -12.3      +7.8       241,581
+6_final   -39.4     -2,555.0   -29.1      241,581
+========= ========= ========== ========== ========================
+
+The worst paths are these:
+
+.. code-block:: text
+
+   setup, SS: u_inv_engine.slot_g[1].u_slot.read_column[0]_reg
+                -> u_inv_engine.datapath_g[0].u_datapath.operand_entry[29]_reg   -39.4 ps
+   setup, SS: u_cfg_sync.dbg_buffer[54]_reg -> u_chan_store.pilot_partial[221]_reg   -39.2 ps
+   setup, SS: u_chan_store.write_debug[0]_reg -> u_chan_store.pilot_partial[181]_reg -38.7 ps
+   hold, FF:  lane2_data[22] -> u_lane2 (lane input)                             -29.1 ps
+   hold, FF:  u_demap.llr_data[81]_reg
+                -> u_inv_engine.datapath_g[0].u_datapath.product_imag[279]_reg   -18.2 ps
+
+The hold misses at the lane inputs run from the die's west ports straight to
+the lane pins over 2 um of wire, where the lane's view asks for more hold
+than the port's zero minimum delay gives. The setup misses are the engine's
+operand select and the channel store's debug and pilot paths, which lost
+30 to 40 ps between the estimated and the extracted wires. Both are for the
+ECO stage on the routed database. The top's whole sign-off run has not been
+made yet.

@@ -11,14 +11,14 @@ the 16 SRAMs, the sequencer, the channel and coefficient stores, the
 inversion engine, the pilot detectors, the combiner, the demapper and the
 AHB-Lite control.
 
-![Placed top level](doc/images/mrx_top_placed.png)
+![Routed top level](doc/images/mrx_top_final.png)
 
 The design is not signed off. The RTL, testbench and model are complete,
 and both levels are synthesized with their scan chains stitched. The lane is
 routed and streamed to GDS, and its whole sign-off run gives SIGNOFF PASS
-(run 007). The top is placed and its clock trees are built, but its trunk
-does not yet meet its targets, and its routing, GDS and sign-off run come
-next.
+(run 007). The top is routed with no violation and streamed to GDS (run
+008), but its trunk misses its targets, its extracted timing misses setup by
+39.4 ps and hold by 29.1 ps, and its whole sign-off run has not been made.
 
 ## RTL freeze and outline
 
@@ -79,11 +79,13 @@ the planned total.
 ## What is open
 
 Every open item stands in `signoff/pending` with its figure. The main ones
-are the top level's size, the top's clock trunk, routing and GDS, and every
-check of a whole sign-off run at the top. The project's own checks have run
-on the lane's final database and on the top's placed or clock-stage one. Flat
-timing and the full clock report need the top's final database and have not
-been run.
+are the top level's size, the top's clock trunk and insertion, the top's
+extracted setup and hold misses (run 008), which are for an ECO stage on
+the routed database, and every check of a whole sign-off run at the top.
+The project's own checks have run on the lane's final database and on the
+top's placed or clock-stage one; flat timing, the clock report, the scan
+shift and the layout checks have not yet been run on the top's final
+database, and `make signoff` has not been run from a clean checkout.
 
 ## Layout of the repository
 
