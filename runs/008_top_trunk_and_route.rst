@@ -86,5 +86,12 @@ the lane pins over 2 um of wire, where the lane's view asks for more hold
 than the port's zero minimum delay gives. The setup misses are the engine's
 operand select and the channel store's debug and pilot paths, which lost
 30 to 40 ps between the estimated and the extracted wires. Both are for the
-ECO stage on the routed database. The top's whole sign-off run has not been
-made yet.
+ECO stage on the routed database.
+
+``signoff run signoff/mrx_top.toml --only timing`` on the routed top, with
+its own extraction, gave the same worst setup path (-39.4 ps at func SS, 184
+of 26,343 endpoints, TNS -2.555 ns) and hold -29.1 ps at lane2_data[22]
+(58 endpoints miss at FF). Its parasitics and corners checks passed. The
+electrical check found up to 134 pins over the 320 ps slew limit in shift,
+worst gate_enable_coef_reg/SE at 466 ps on the scan_en tree. The top's whole
+sign-off run has not been made yet.
