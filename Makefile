@@ -119,14 +119,25 @@ build/%/5_2_droute.odb: build/%/5_1_grt.odb
 # The top mends its last setup, hold and slew misses on the routed database,
 # and its fill follows that stage.
 build/mrx_top/stamps/eco: build/mrx_top/5_2_droute.odb FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) flow/mrx_top/eco.tcl flow/mrx_top/setup.tcl:Constraints \
-	  flow/mrx_top/setup.tcl:Routing $(CLOCK_INPUTS) $(call BLOCK_SDC,mrx_top) VT=$(VT) REPAIR_VT=$(REPAIR_VT)
+	@$(STAMP) $@ $(filter-out FORCE,$^) flow/mrx_top/eco.tcl flow/lib/eco_procs.tcl \
+	  flow/mrx_top/setup.tcl:Constraints flow/mrx_top/setup.tcl:Routing $(CLOCK_INPUTS) \
+	  $(call BLOCK_SDC,mrx_top) VT=$(VT) REPAIR_VT=$(REPAIR_VT)
 
 build/mrx_top/5_3_eco.odb: build/mrx_top/stamps/eco
 	$(OPENROAD) flow/mrx_top/eco.tcl 2>&1 | tee build/mrx_top/logs/5_3_eco.log
 
-build/mrx_top/stamps/final: build/mrx_top/5_3_eco.odb
-FILL_FROM_mrx_top := 5_3_eco
+# A second, small round mends what the first one's new wires left, and
+# routes only its own changes.
+build/mrx_top/stamps/patch: build/mrx_top/5_3_eco.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) flow/mrx_top/eco_patch.tcl flow/lib/eco_procs.tcl \
+	  flow/mrx_top/setup.tcl:Constraints flow/mrx_top/setup.tcl:Routing $(CLOCK_INPUTS) \
+	  $(call BLOCK_SDC,mrx_top) VT=$(VT) REPAIR_VT=$(REPAIR_VT)
+
+build/mrx_top/5_4_patch.odb: build/mrx_top/stamps/patch
+	$(OPENROAD) flow/mrx_top/eco_patch.tcl 2>&1 | tee build/mrx_top/logs/5_4_patch.log
+
+build/mrx_top/stamps/final: build/mrx_top/5_4_patch.odb
+FILL_FROM_mrx_top := 5_4_patch
 
 build/%/stamps/final: build/%/5_2_droute.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) flow/$*/setup.tcl:Constraints flow/$*/setup.tcl:Routing \

@@ -1,0 +1,224 @@
+# ----------------------------------------------------------------------------
+# eco_procs.tcl : procedures of the top's ECO stages on the routed database
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+# Every net first gets a placement estimate and then the routed wires'
+# extracted parasitics, which replace the estimate. A net that a repair
+# changes is estimated again from placement. On a routed database the
+# resizer would rebuild such a net from global routes instead, which the
+# routed nets no longer have (RSZ-0074 on the first try of the first stage).
+proc eco_read_parasitics {spef corners} {
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# ============================================================================
+# Reports and cells
+# ============================================================================
+
+proc report_eco {label} {
+  puts "eco $label:"
+  report_wns -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+}
+
+# A threshold twin has the same name but for its flavour letter.
+proc cell_base {master} {
+  regsub {_ASAP7_75t_[RLS]L?$} $master {} base
+  return $base
+}
+
+proc pin_point {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc slow_clock_pins {limit} {
+  set nets {}
+  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+    if {[get_property $pin slew_max] > $limit} {
+      dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  return $nets
+}
+
+proc larger_clock_buffer {driver ladder} {
+  set master [get_property $driver ref_name]
+  if {![regexp {^(BUFx\d+f?)_ASAP7_75t_(R|L)$} $master -> size flavour]} {
+    return {}
+  }
+  set step [lsearch $ladder $size]
+  if {$step < 0 || $step == [llength $ladder] - 1} {
+    return {}
+  }
+  return [lindex $ladder [expr {$step + 1}]]_ASAP7_75t_$flavour
+}
+
+proc net_driver {net} {
+  return [get_cells -of_objects [lindex [get_pins -of_objects $net -filter "direction==output"] 0]]
+}
+
+# Every combinational cell on a path short of the margin moves to the low
+# threshold twin. Flops, clock gates and the clock network keep theirs.
+proc swap_setup {margin rounds} {
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set cells {}
+    set ends [find_timing_paths -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+    if {[llength $ends] == 0} {
+      break
+    }
+    foreach path_end $ends {
+      foreach pin [[$path_end path] pins] {
+        # A port has no cell.
+        if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+          continue
+        }
+        set master [get_property $cell ref_name]
+        if {[regexp {^(DFF|SDF|ICG|DHL|DLL|fakeram|mrx_lane)} $master]} {
+          # The path's start: what lies before it is the clock network.
+          if {[get_property $pin direction] eq "output"} {
+            break
+          }
+          continue
+        }
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        if {[regexp {^(.*)_ASAP7_75t_R$} $master -> base]} {
+          dict set cells [get_full_name $cell] [list $cell ${base}_ASAP7_75t_L]
+        }
+      }
+    }
+    set swapped 0
+    dict for {name swap} $cells {
+      lassign $swap cell twin
+      set lib_cell [lindex [get_lib_cells -quiet */$twin] 0]
+      if {$lib_cell ne ""} {
+        replace_cell $cell $lib_cell
+        incr swapped
+      }
+    }
+    puts "swap round $round: [llength $ends] endpoints within the margin, $swapped cells swapped"
+    incr total $swapped
+    if {$swapped == 0} {
+      break
+    }
+  }
+  return $total
+}
+
+# ============================================================================
+# Snapshot and legalisation
+# ============================================================================
+
+# Each instance's master, location and orientation before the edits
+proc eco_snapshot {array_name} {
+  upvar #0 $array_name before
+  array set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+}
+
+# Old cells whose footprint held are locked, so that only new and resized
+# cells move. Cells that are new, resized or moved leave their nets' wires
+# wrong: the procedure returns those nets as a dictionary by name.
+proc eco_legalise {array_name} {
+  upvar #0 $array_name before
+  set db_block [ord::get_db_block]
+  set locked {}
+  set changed {}
+  foreach inst [$db_block getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)]} {
+      lappend changed $inst
+      continue
+    }
+    set old_master [lindex $before($name) 0]
+    set new_master [[$inst getMaster] getName]
+    if {[cell_base $old_master] ne [cell_base $new_master]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set nets {}
+  foreach inst [$db_block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lrange $before($name) 1 2] ne
+        [list [$inst getLocation] [$inst getOrient]]} {
+      lappend changed $inst
+    }
+  }
+  foreach inst [lsort -unique $changed] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  puts "eco: [llength [lsort -unique $changed]] new, resized or moved cells, [dict size $nets] nets changed"
+  return $nets
+}
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# The changed nets get new guides. The detailed router does not take the
+# other nets' wires as they stand: on this top it reached over a million
+# markers a third of the way into its first pass, once with every change of
+# the first stage (run 010) and once with the 84 cells of the second (run
+# 011). So every signal wire is destroyed and every net routed again from
+# its guides, which are the same as before for every net that no change
+# touched.
+proc eco_route_all {stage antenna_margin} {
+  set db_block [ord::get_db_block]
+  global_route -end_incremental
+  set destroyed 0
+  foreach net [$db_block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: $destroyed wires destroyed"
+  check_placement -verbose
+  global_connect
+
+  set route_arguments [list \
+    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
+    -droute_end_iter 64 -or_seed 1 -verbose 1 \
+    -output_drc $::report_dir/${stage}_drc.rpt]
+  detailed_route {*}$route_arguments
+
+  # Diodes where a net breaks the ratio, then the changed nets again
+  set rounds 0
+  while {[check_antennas -report_file $::report_dir/${stage}_antennas.rpt] > 0 && $rounds < 3} {
+    repair_antennas -ratio_margin $antenna_margin
+    detailed_route {*}$route_arguments
+    incr rounds
+  }
+
+  global_connect
+  check_supplies
+}

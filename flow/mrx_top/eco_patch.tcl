@@ -1,0 +1,254 @@
+# ----------------------------------------------------------------------------
+# eco_patch.tcl : a small second ECO round on the routed database
+# ----------------------------------------------------------------------------
+
+# The first ECO stage routes every net again, and the new wires leave a few
+# misses of their own (run 010: setup -5.9 ps, hold -13.3 ps at FF, 44 pins
+# over the slew limit, 9 port registers clocked early). This round mends
+# them on the first stage's routed database:
+#   1 setup by threshold swaps, which keep every cell's footprint and pins
+#   2 slew by swapping the slow nets' drivers to their low threshold twins,
+#     then repair_design for what is left, with scan_en and test_mode free
+#   3 port registers clocked early against the mean get a leaf buffer
+#   4 hold by delay buffers
+#   5 setup again by swaps
+# Only new, resized and moved cells are legalised. The changed nets get new
+# guides, and every net is routed again as in the first stage.
+
+set block      mrx_top
+set build_dir  build/$block
+set report_dir $build_dir/reports
+
+source flow/lib/platform.tcl
+source flow/lib/checks.tcl
+source flow/lib/report.tcl
+source flow/lib/save.tcl
+source flow/$block/setup.tcl
+source flow/lib/eco_procs.tcl
+
+set_thread_count $::env(THREADS)
+
+set corners {ss ff}
+source flow/lib/corners.tcl
+
+read_db $build_dir/5_3_eco.odb
+set ::clock_tree_built 1
+read_constraints $sdc_files
+source flow/lib/rc.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ============================================================================
+# Settings
+# ============================================================================
+
+# Margins over this stage's own extraction. On the first stage's database
+# sign-off read the worst setup path 6.9 ps worse than the extraction here
+# (-5.9 against +1.0 ps), and the worst hold path the same to 0.1 ps (run
+# 010). Flat timing read hold from the lanes' outputs 4.2 ps short where
+# the lanes' fast views left none, so hold keeps 6 ps.
+set patch_setup_margin  12.0
+set patch_swap_rounds   8
+set patch_hold_margin   6.0
+# Sign-off's slew limit is 320 ps at every corner.
+set patch_slew_limit    300.0
+set patch_slew_margin   8
+# Sign-off holds the registers on clk_core's port paths within 5% of the
+# period (47.05 ps) of their mean clock arrival at every corner.
+set patch_port_clock    clk_core
+set patch_port_window   35.0
+set patch_port_buffer   BUFx4_ASAP7_75t_$vt_primary
+
+set scan_ports          {scan_en test_mode}
+set scan_port_driver    BUFx4_ASAP7_75t_$vt_primary
+
+# ============================================================================
+# Parasitics of the routed wires
+# ============================================================================
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_4_patch.input.spef
+eco_read_parasitics $build_dir/5_4_patch.input.spef $corners
+report_eco "routed"
+
+set db_block [ord::get_db_block]
+eco_snapshot before
+global_route -start_incremental
+
+# ============================================================================
+# 1 Setup by threshold swaps
+# ============================================================================
+
+swap_setup $patch_setup_margin $patch_swap_rounds
+report_eco "after setup swaps"
+
+# ============================================================================
+# 2 Slew
+# ============================================================================
+
+# The pins over the limit at any loaded corner, by net
+proc slow_nets {limit} {
+  set nets {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $limit} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        dict lappend nets [get_full_name $net] $pin
+      }
+    }
+  }
+  return $nets
+}
+
+# In the functional mode scan_en and test_mode are constants, so their
+# trees' slews show only with the ports free.
+set scan_port_objects [get_ports $scan_ports]
+unset_case_analysis $scan_port_objects
+set_driving_cell -lib_cell $scan_port_driver -pin Y $scan_port_objects
+
+set slew_swaps 0
+dict for {name pins} [slow_nets $patch_slew_limit] {
+  set driver [net_driver [get_nets $name]]
+  if {$driver eq ""} {
+    continue
+  }
+  set master [get_property $driver ref_name]
+  set inst [sta::sta_to_db_inst $driver]
+  if {[$inst isDoNotTouch] || ![regexp {^(.*)_ASAP7_75t_R$} $master -> base]} {
+    continue
+  }
+  set twin [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_L] 0]
+  if {$twin ne ""} {
+    puts "slew: [llength $pins] pins of $name over the limit, driver [get_full_name $driver] $master to its twin"
+    replace_cell $driver $twin
+    incr slew_swaps
+  }
+}
+puts "slew: $slew_swaps drivers swapped"
+set left [slow_nets $patch_slew_limit]
+puts "slew: [dict size $left] nets left over $patch_slew_limit ps after the swaps"
+
+# Swaps keep the nets, so the extracted parasitics still hold. Buffers from
+# here on change nets, which are estimated again from placement.
+eco_read_parasitics $build_dir/5_4_patch.input.spef $corners
+if {[dict size $left] > 0} {
+  repair_design -slew_margin $patch_slew_margin
+}
+report_check_types -max_slew -max_capacitance -violators > $report_dir/5_4_patch.shift_drv.rpt
+set_case_analysis 0 $scan_port_objects
+report_eco "after slew repair"
+
+# ============================================================================
+# 3 Port registers clocked early
+# ============================================================================
+
+# A register on a port path whose clock comes more than the window before
+# the mean of all of them gets a buffer on its clock pin, which adds about
+# 20 ps at SS. Registers of one leaf net share one buffer.
+proc port_registers {clock_name} {
+  set cells {}
+  # A path's pins run from its endpoint back to its clock source.
+  foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [lindex [[$path_end path] pins] 0]
+    dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 20 -unique_paths_to_endpoint] {
+    foreach pin [[$path_end path] pins] {
+      if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+        continue
+      }
+      if {[regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+        dict set cells [get_full_name $cell] 1
+        break
+      }
+    }
+  }
+  # Flops only: the lanes' timing views and the SRAMs have clock pins too,
+  # but sign-off's mean counts the flops alone.
+  set clock_pins {}
+  foreach pin [all_registers -clock $clock_name -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {[dict exists $cells $name] && [regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+      dict set clock_pins $name $pin
+    }
+  }
+  return $clock_pins
+}
+
+set clock_pins [port_registers $patch_port_clock]
+set arrivals {}
+set sum 0.0
+dict for {name pin} $clock_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  dict set arrivals $name $arrival
+  set sum [expr {$sum + $arrival}]
+}
+set mean [expr {$sum / [dict size $arrivals]}]
+puts [format "port registers of %s: %d, mean clock arrival %.1f ps" \
+  $patch_port_clock [dict size $arrivals] $mean]
+
+set early {}
+dict for {name arrival} $arrivals {
+  if {$arrival < $mean - $patch_port_window} {
+    set pin [dict get $clock_pins $name]
+    dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+    puts [format "port register %s: clock at %.1f ps" $name $arrival]
+  }
+}
+set port_buffers 0
+dict for {name pins} $early {
+  set xs 0.0
+  set ys 0.0
+  foreach pin $pins {
+    lassign [pin_point $pin] x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  set count [llength $pins]
+  insert_buffer -buffer_cell $patch_port_buffer -net [get_nets $name] -load_pins $pins \
+    -location [list [expr {$xs / $count}] [expr {$ys / $count}]] \
+    -buffer_name patch_port_leaf -net_name patch_port_leaf_net
+  incr port_buffers
+}
+puts "port registers: $port_buffers leaf buffers"
+report_eco "after port registers"
+
+# ============================================================================
+# 4 Hold
+# ============================================================================
+
+# repair_timing takes the routed source for a routed design, so the check
+# answers no for the length of this call.
+rename design_is_routed patch_design_is_routed
+proc design_is_routed {args} {
+  return 0
+}
+repair_timing -hold -hold_margin $patch_hold_margin
+rename design_is_routed {}
+rename patch_design_is_routed design_is_routed
+report_eco "after hold repair"
+
+# ============================================================================
+# 5 Setup again
+# ============================================================================
+
+swap_setup $patch_setup_margin $patch_swap_rounds
+report_eco "after second swaps"
+
+# ============================================================================
+# Legalise and route the changes
+# ============================================================================
+
+eco_legalise before
+eco_route_all 5_4_patch $antenna_margin
+
+file delete $build_dir/5_4_patch.input.spef
+save_stage 5_4_patch

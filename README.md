@@ -160,18 +160,26 @@ write to `build/<block>/`:
 | `make floorplan` | `2_floorplan.odb` |
 | `make place` | `3_1_gplace.odb` (global placement), then `3_place.odb` and timing reports |
 | `make clock` | lane: `4_clock.odb`; top: `4_1_tree.odb` (trunk and trees), then `4_clock.odb` (repair) |
-| `make route` | `5_1_grt.odb` (global route), `5_2_droute.odb` (detailed route), at the top `5_3_eco.odb` (ECO on the routed database), then `5_route.odb` (fill) |
+| `make route` | `5_1_grt.odb` (global route), `5_2_droute.odb` (detailed route), at the top `5_3_eco.odb` and `5_4_patch.odb` (ECO rounds on the routed database), then `5_route.odb` (fill) |
 | `make final` | `6_final.odb`, `.def`, `.v` and `.spef`, then `6_final.gds` |
 | `make views` | the lane's LEF and Liberty views for the top |
 | `make picture` | a PNG of a database, drawn from its DEF |
 
-At the top, `flow/mrx_top/eco.tcl` mends the last misses on the routed
-database before fill. It extracts the routed wires, enlarges the drivers of
-clock nets with slow sinks, swaps the cells of late paths to LVT (same
-footprint and pins, so no wire changes), buffers clock sinks that are still
-slow, repairs slew with `scan_en` and `test_mode` free as in shift, and
-inserts hold buffers. Only the new and resized cells are legalized, and
-only the nets that they touch are routed again.
+At the top, two ECO stages mend the last misses on the routed database
+before fill. Both extract the routed wires first. `flow/mrx_top/eco.tcl`
+(`5_3_eco.odb`) enlarges the drivers of clock nets with slow sinks, swaps
+the cells of late paths to LVT (same footprint and pins, so no wire
+changes), buffers clock sinks that are still slow, repairs slew with
+`scan_en` and `test_mode` free as in shift, and inserts hold buffers; it
+then destroys every signal wire and routes every net again from its guides.
+`flow/mrx_top/eco_patch.tcl` (`5_4_patch.odb`) mends what those new wires
+leave: LVT swaps for setup and for slow nets' drivers, a leaf buffer for
+port registers clocked early against their mean, and hold buffers. In both,
+only the new and resized cells are legalized; the nets that they touch get
+new guides, and then every signal wire is destroyed and every net routed
+again, since the detailed router does not take this top's other wires as
+they stand (runs 010 and 011). Their shared procedures are in
+`flow/lib/eco_procs.tcl`.
 
 The GDS is streamed by KLayout with the flow's `def2stream.py`. The top's
 GDS takes in the lane's, and the fakeram macros, which have no layout in the
