@@ -809,7 +809,7 @@ configuration loads). The workload window ran from 50,290.8 ns to
 routed lane is the lane's final database, with its own SPEF file read at
 each of the four instances. The top with clock trees is the top's database
 after its trunk, region trees and balancing, before timing repair. The
-routed top is its final database after the ECO stage, with its own SPEF
+routed top is its final database after the ECO stages, with its own SPEF
 file.
 
 ========================================= ========== =========== ========= ============= ======= ======
@@ -819,6 +819,7 @@ Top and lane synthesized                  none       ideal       0.686     25.48
 Top synthesized, lane routed              lane       ideal       0.978     42.903        2.28%   pass
 Top with clock trees, lane routed         lane       propagated  1.643     56.928        2.89%   pass
 Top and lane routed (run 010)             both       propagated  2.237     62.987        3.55%   pass
+Top and lane routed (run 011)             both       propagated  2.241     63.008        3.56%   pass
 ========================================= ========== =========== ========= ============= ======= ======
 
 The ratio stays far below the limit because idle stops every region that the

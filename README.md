@@ -17,13 +17,15 @@ The design is not signed off. The RTL, testbench and model are complete,
 and both levels are synthesized with their scan chains stitched, routed and
 streamed to GDS. The lane's whole sign-off run gives SIGNOFF PASS (run 007).
 The top's first whole sign-off run (run 009) failed on slack, slew, clock
-slew, port skew and IR drop. An ECO stage on the routed database then took
-extracted setup from -39.4 to -5.9 ps and hold from -29.1 to -13.3 ps (run
-010). The top's second whole run (run 010, recorded in runs/signoff.csv)
-leaves open only items in signoff/pending: the remaining slack, slew and
-port skew misses, the IR drop and the size. The clock trunk misses its
-targets too, and flat timing finds a lane input path that the lane's
-timing view hides.
+slew, port skew and IR drop. Two ECO stages on the routed database then
+took extracted setup from -39.4 ps to a pass at every corner and hold from
+-29.1 to -13.3 ps, and brought clock slew and port skew within their
+limits (runs 010 and 011). The top's last whole run (run 011, recorded in
+runs/signoff.csv) leaves open only items in signoff/pending: one lane
+input's hold, 23 pins over the slew limit, the IR drop and the size. The
+clock trunk misses its targets too, and flat timing finds a lane input path
+that the lane's timing view hides; run 011 describes the constraint and RTL
+change that a trial found for it.
 
 ## RTL freeze and outline
 
@@ -57,22 +59,22 @@ the verification plan or the report that gives it.
 | Lane clock skew | <= 80 ps | 19.8 ps | run 007 |
 | Lane static IR drop, its share of the limit | <= 0.8% per rail | 0.16% | run 007 |
 | Top placed WNS at SS, scan flops and 5% OCV in | >= -47 ps | -1.5 ps (TNS -1.9 ps) | run 006 |
-| Top setup slack at SS, routed, extracted, 5% OCV | >= 0 ps | -5.9 ps (3 endpoints, TNS -12.3 ps) after the ECO, -39.4 ps before | runs 010 and 009 |
-| Top hold slack, routed, extracted | >= 0 ps | -13.3 ps at FF (31 endpoints) after the ECO, -29.1 ps before | runs 010 and 009 |
-| Top routing and DRC markers beyond the kit's stock ones | 0 | 0 | runs 009 and 010 |
-| Top static IR drop, its share of the limit | <= 1.7% per rail | 3.99% (VDD), 3.05% (VSS) | run 010 |
-| Trunk, root to every regional gate output | <= 220 ps | 294.6 ps | clock report, run 010 |
-| Spread of the regional gate outputs | <= 15 ps | 57.1 ps | clock report, run 010 |
-| Top clk_core insertion | <= 595 ps | 705.9 ps | clock report, run 010 |
-| Top clk_core skew, and across levels | <= 80 ps, <= 100 ps | 189.9 ps, 132.3 ps | clock report, run 010 |
-| Flat timing across the levels | >= 0 ps | setup -146.3 ps (lane1_valid into the lane), hold -8.2 ps | flat timing, run 010 |
+| Top setup slack at SS, routed, extracted, 5% OCV | >= 0 ps | passes at every corner after the second ECO round; -5.9 ps after the first, -39.4 ps before | runs 011, 010 and 009 |
+| Top hold slack, routed, extracted | >= 0 ps | -13.3 ps at FF (5 endpoints, lane1_data[1]) after the second ECO round, 31 endpoints after the first, -29.1 ps before | runs 011, 010 and 009 |
+| Top routing and DRC markers beyond the kit's stock ones | 0 | 0 | runs 009 to 011 |
+| Top static IR drop, its share of the limit | <= 1.7% per rail | 3.99% (VDD), 3.05% (VSS) | runs 010 and 011 |
+| Trunk, root to every regional gate output | <= 220 ps | 293.9 ps | clock report, run 011 |
+| Spread of the regional gate outputs | <= 15 ps | 56.4 ps | clock report, run 011 |
+| Top clk_core insertion | <= 595 ps | 712.4 ps | clock report, run 011 |
+| Top clk_core skew, and across levels | <= 80 ps, <= 100 ps | 198.0 ps, 138.5 ps | clock report, run 011 |
+| Flat timing across the levels | >= 0 ps | setup -146.1 ps (lane1_valid into the lane), hold -8.7 ps | flat timing, run 011 |
 | Lane utilization | 58% +- 2 | 59.0% by the own check, 59.5% in the sign-off run | verification plan 8.4, run 007 |
-| Top utilization | 52% +- 2 | 53.6% at 6_final | run 010, verification plan 8.4 |
+| Top utilization | 52% +- 2 | 53.6% at 6_final | run 011, verification plan 8.4 |
 | Channels between lanes | <= 12 um | 2.17 um at 6_final | run 010, verification plan 8.4 |
-| Scan chains | <= 1,000 flops, one clock each | 15 + 1 at the top, 4 per lane, longest 833, every chain shifted on both final databases | runs 005 and 010, verification plan 8.4 |
-| SLVT share | <= 25% | 0% (lane 0 of 18,411 cells, top 0 of 90,312, both at 6_final) | run 010, verification plan 8.4 |
-| Idle power against workload, standard cells at TT | <= 15% | 3.55% on both final databases with their SPEF | run 010, verification plan 10.2 |
-| Control outputs known after reset, four-state | every one | 86 of 86 on the RTL and on both final netlists | run 010, verification plan 9.4 |
+| Scan chains | <= 1,000 flops, one clock each | 15 + 1 at the top, 4 per lane, longest 833, every chain shifted on both final databases | runs 005, 010 and 011, verification plan 8.4 |
+| SLVT share | <= 25% | 0% (lane 0 of 18,411 cells at 6_final in run 010, top 0 of 90,396 in run 011) | runs 010 and 011, verification plan 8.4 |
+| Idle power against workload, standard cells at TT | <= 15% | 3.56% on both final databases with their SPEF | run 011, verification plan 10.2 |
+| Control outputs known after reset, four-state | every one | 86 of 86 on the RTL and on both final netlists | runs 010 and 011, verification plan 9.4 |
 | Line and branch coverage, top bench | >= 90% | 99.8% and 99.5% | run 009 |
 | Cells, lane (synthesis) | 24,000 planned | 17,995 | run 001 |
 | Cells, top (synthesis) | 20,000 planned | 79,813 | run 006 |
@@ -91,18 +93,26 @@ the planned total.
 ## What is open
 
 Every open item stands in `signoff/pending` with its figure. At the top
-these are its size, its IR drop, the remaining setup, hold, slew and port
-skew misses after the ECO stage (run 010), and the trunk, insertion and
-skew targets that the clock report measures. Flat timing finds the lane's
-input path from lane_valid 146 ps short at SS, although the lane's timing
-view passes the same pin with 199 ps to spare. The 8 bench runs take about
-45 s of CPU.
+these are its size, its IR drop, the hold miss on one lane input and the
+slew misses after the second ECO round (run 011), and the trunk, insertion
+and skew targets that the clock report measures. Flat timing finds the
+lane's input path from lane_valid 146 ps short at SS, although the top's
+run with the lanes' views passes the same pin with 199 ps to spare: the
+top's constraints count the lanes' input budget from the lane's clock pin,
+231 ps ahead of the registers that the budget is counted from, and the
+lane's write decode puts eight gates behind the pin. Run 011 records a
+trial of both fixes. The 8 bench runs take about 45 s of CPU.
 
-A clean checkout of commit 91d549d, built with `make signoff` on 6
-threads, reproduced the lane's final database and the top's routed
-database of the working build byte for byte, and reached both GDS files in
-4.5 hours. Its lane sign-off run gave SIGNOFF PASS with the figures of run
-007, and its top run was still going when run 010 was recorded.
+Every stage of `make signoff` has run from a clean checkout. A clean
+checkout of commit 91d549d, built with 6 threads, reproduced the lane's
+final database and the top's routed database of the working build byte for
+byte and reached both GDS files in 4.5 hours (run 010). The same build
+folder, brought to commit 1839c91, then ran the ECO stage, both sign-off
+runs and the own checks. Its ECO database and final netlist were the
+working build's byte for byte, and its top sign-off run and own checks gave
+the figures of run 010; `make signoff` ended with 11 steps passed and 5
+failed, the flat timing sessions and the clock report, whose misses stand
+in `signoff/pending` (run 011).
 
 ## Layout of the repository
 
