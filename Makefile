@@ -90,7 +90,8 @@ build/%/3_place.odb: build/%/3_1_gplace.odb
 
 build/%/stamps/clock: build/%/3_place.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) flow/$*/clock.tcl flow/$*/setup.tcl:Constraints \
-	  flow/$*/setup.tcl:Floorplan flow/$*/setup.tcl:Clocks $(CLOCK_INPUTS) $(call BLOCK_SDC,$*) VT=$(VT)
+	  flow/$*/setup.tcl:Floorplan flow/$*/setup.tcl:Clocks $(CLOCK_INPUTS) $(call BLOCK_SDC,$*) VT=$(VT) \
+	  $(if $(filter mrx_top,$*),flow/lib/clock_tree.tcl flow/lib/leaf_balance.tcl)
 
 build/%/4_clock.odb: build/%/stamps/clock
 	$(OPENROAD) flow/$*/clock.tcl 2>&1 | tee build/$*/logs/4_clock.log
@@ -108,7 +109,8 @@ build/mrx_top/4_clock.odb: build/mrx_top/stamps/clock_repair
 
 build/%/stamps/route: build/%/4_clock.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) flow/$*/setup.tcl:Constraints flow/$*/setup.tcl:Floorplan \
-	  flow/$*/setup.tcl:Clocks flow/$*/setup.tcl:Routing $(ROUTE_INPUTS) $(call BLOCK_SDC,$*) VT=$(VT)
+	  flow/$*/setup.tcl:Clocks flow/$*/setup.tcl:Routing $(ROUTE_INPUTS) $(call BLOCK_SDC,$*) VT=$(VT) \
+	  $(if $(wildcard flow/$*/route_clock.tcl),flow/$*/route_clock.tcl flow/lib/clock_tree.tcl flow/lib/leaf_balance.tcl)
 
 build/%/5_1_grt.odb: build/%/stamps/route
 	BLOCK=$* $(OPENROAD) flow/lib/global_route.tcl 2>&1 | tee build/$*/logs/5_1_grt.log

@@ -35,6 +35,11 @@ pin_access
 global_route -congestion_iterations 100 \
   -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 
+# A block may settle its clock trees on the routed wires before repair.
+if {[file exists flow/$block/route_clock.tcl]} {
+  source flow/$block/route_clock.tcl
+}
+
 # ============================================================================
 # Repair on routed wires
 # ============================================================================

@@ -11,6 +11,7 @@ source flow/lib/checks.tcl
 source flow/lib/report.tcl
 source flow/lib/save.tcl
 source flow/lib/clock_tree.tcl
+source flow/lib/leaf_balance.tcl
 source flow/$block/setup.tcl
 
 set_thread_count $::env(THREADS)
@@ -388,6 +389,8 @@ clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
+  -sink_clustering_max_diameter $sink_cluster_diameter \
+  -sink_clustering_size $sink_cluster_size \
   -apply_ndr none
 
 # Each SRAM takes a leaf buffer of its own, beside it, driven from the same
@@ -497,78 +500,25 @@ puts [format "balanced: target %.1f ps, %s" $target \
 
 # Within a tree, leaves far from its root arrive later than those near it,
 # and a region spread over the die, as the pilot stages are, spreads most.
-# Every leaf whose registers arrive more than the window before the latest
-# leaf gets small delay buffers ahead of its driver, where each drives one
-# buffer input and so adds a small, even step: as many as fit below the
-# mark at a first guess that errs long, then at the delay that the leaf's
-# own buffers measured, so that no leaf is moved past the latest one.
-proc delay_input {inst master name} {
-  set input [$inst findITerm A]
-  set net   [$input getNet]
-  set box   [$inst getBBox]
-  set cell  [add_buffer $name $master [expr {[$box xMin] / $::dbu}] [expr {[$box yMin] / $::dbu}]]
-  [$cell findITerm A] connect $net
-  $input disconnect
-  $input connect [[$cell findITerm Y] getNet]
-}
-
-proc leaf_arrival {leaf} {
-  set arrivals {}
-  foreach iterm [$leaf getITerms] {
-    if {![$iterm isOutputSignal] && ![tree_passes [$iterm getInst]] && \
-        ![[[$iterm getInst] getMaster] isBlock]} {
-      lappend arrivals [arrival $iterm]
-    }
-  }
-  return [expr {$arrivals eq {} ? {} : [mean $arrivals]}]
-}
-
+# Every leaf of the region trees and always-on branches is brought within
+# the window below the latest one (leaf_balance.tcl).
 set leaf_nets {}
 foreach net [concat $driver_outputs $always_on_nets] {
-  set sinks [tree_sinks $net]
-  if {[llength $sinks] == 1 && [[[[lindex $sinks 0] getInst] getMaster] getName] eq "mrx_lane"} {
-    continue
-  }
   foreach leaf [tree_leaves $net] {
     if {[leaf_arrival $leaf] ne {}} {
       lappend leaf_nets $leaf
     }
   }
 }
-set leaf_mark [expr {[tcl::mathfunc::max {*}[lmap leaf $leaf_nets {leaf_arrival $leaf}]] - $leaf_window}]
-set leaf_delay {}
-for {set round 0} {$round < $leaf_rounds} {incr round} {
-  set added {}
-  set before {}
-  foreach leaf $leaf_nets {
-    set name    [$leaf getName]
-    set arrival [leaf_arrival $leaf]
-    set delay   [expr {[dict exists $leaf_delay $name] ? [dict get $leaf_delay $name] : $leaf_delay_guess}]
-    set count   [expr {int(floor(($leaf_mark - $arrival) / $delay))}]
-    set driver [[net_driver_iterm $leaf] getInst]
-    for {set index 0} {$index < $count} {incr index} {
-      delay_input $driver $leaf_buffer ${name}_delay${round}_$index
-    }
-    if {$count > 0} {
-      dict set added $name $count
-      dict set before $name $arrival
-    }
-  }
-  puts [format "leaf balance %d: mark %.1f ps, %d of %d leaves, %d buffers" $round $leaf_mark \
-    [dict size $added] [llength $leaf_nets] [tcl::mathop::+ 0 {*}[dict values $added]]]
-  if {[dict size $added] == 0} {
-    break
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  dict for {name count} $added {
-    set gained [expr {[leaf_arrival [$db_block findNet $name]] - [dict get $before $name]}]
-    dict set leaf_delay $name [expr {max($gained / $count, 1.0)}]
-  }
+# The procedure's own trace is printed, since the session reports only
+# the line of the call.
+if {[catch {balance_leaves $leaf_nets [dict create window $leaf_window guess $leaf_delay_guess \
+  rounds $leaf_rounds buffer $leaf_buffer split $leaf_split_buffer tag delay \
+  before {} after {detailed_placement; estimate_parasitics -placement}]} leaf_result]} {
+  puts $::errorInfo
+  error $leaf_result
 }
-set leaf_arrivals [lmap leaf $leaf_nets {leaf_arrival $leaf}]
-puts [format "leaves: %.1f to %.1f ps over %d leaves" [tcl::mathfunc::min {*}$leaf_arrivals] \
-  [tcl::mathfunc::max {*}$leaf_arrivals] [llength $leaf_nets]]
+set leaf_mark [dict get $leaf_result mark]
 set latencies [tree_latencies [concat $driver_outputs $always_on_nets] $lane_insertion]
 
 # ============================================================================
@@ -577,10 +527,11 @@ set latencies [tree_latencies [concat $driver_outputs $always_on_nets] $lane_ins
 
 # Each enable flop takes its clock from its gate's leaf, the longest path it
 # can share with the registers behind the gate, through a chain of delay
-# cells beside the gate that brings it up to the mean of the region trees.
+# cells beside the gate that brings it up to the leaves' mark, the middle
+# of the window where the registers behind the gates arrive.
 # Each pass adds as many cells as fit in what is still short at the delay
-# that the flop's last cells took, so that no flop ends past the mean.
-set region_mean [mean [dict values $latencies]]
+# that the flop's last cells took, so that no flop ends past the target.
+set enable_target $leaf_mark
 
 # A leaf net is dont-touch, so it is opened while the first cell of a
 # chain goes in.
@@ -606,7 +557,7 @@ for {set pass 0} {$pass < $enable_delay_passes} {incr pass} {
     set flop_clock [[find_inst $flop] findITerm CLK]
     set arrival [arrival $flop_clock]
     dict set before $flop $arrival
-    set stages [expr {int(floor(($region_mean - $arrival) / [dict get $cell_delay $flop]))}]
+    set stages [expr {int(floor(($enable_target - $arrival) / [dict get $cell_delay $flop]))}]
     dict set added $flop [expr {max(0, $stages)}]
     lassign [pin_center [[find_inst $gate] findITerm CLK]] x y
     for {set stage 0} {$stage < $stages} {incr stage} {
@@ -625,8 +576,8 @@ for {set pass 0} {$pass < $enable_delay_passes} {incr pass} {
   }
 }
 foreach {gate flop site} $gate_places {
-  puts [format "enable %s: %.1f ps against a region mean of %.1f ps" $flop \
-    [arrival [[find_inst $flop] findITerm CLK]] $region_mean]
+  puts [format "enable %s: %.1f ps against a target of %.1f ps" $flop \
+    [arrival [[find_inst $flop] findITerm CLK]] $enable_target]
 }
 
 global_connect

@@ -117,11 +117,29 @@ set balance_buffer      BUFx2_ASAP7_75t_$trunk_vt
 set balance_delay_guess 30.0
 set balance_rounds      3
 
-# Leaves more than the window before the latest leaf get delay buffers.
+# The region trees cluster up to 16 registers within 30 um on a leaf.
+# Against the builder's own clustering this took the leaves of run 013's
+# placement from 414.7 to 511.0 ps to 410.9 to 492.2 ps, and a third fewer
+# leaf buffers.
+set sink_cluster_diameter 30
+set sink_cluster_size     16
+
+# Leaves are brought within the window below the latest leaf, nearest its
+# middle, by delay buffers. One BUFx2 ahead of a leaf buffer measured 24.6
+# to 25.0 ps at SS (run 013), and up to about 40 ps ahead of a large leaf,
+# so the first round's step errs long at 40 ps. A net that drives
+# registers and further buffers gives its registers a leaf buffer of their
+# own first.
 set leaf_buffer         BUFx2_ASAP7_75t_$trunk_vt
+set leaf_split_buffer   BUFx8_ASAP7_75t_$trunk_vt
 set leaf_window         30.0
-set leaf_delay_guess    22.0
+set leaf_delay_guess    40.0
 set leaf_rounds         4
+
+# After global routing the leaves are brought within the window again on
+# the routed wires' parasitics, before any repair there.
+set route_leaf_window   30.0
+set route_leaf_rounds   4
 
 set hold_margin        10
 
