@@ -30,8 +30,9 @@ HANDOFF_FILES = $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOF
                 $(HANDOFF_DIR)/$(1)/$(1).lef \
                 $(foreach view,$(HANDOFF_TIMING),$(HANDOFF_DIR)/$(1)/$(1)_$(view).lib)
 
-.PHONY: handoff
+.PHONY: handoff $(foreach level,$(HANDOFF_LEVELS),handoff-$(level))
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(call HANDOFF_FILES,$(level)))
+$(foreach level,$(HANDOFF_LEVELS),$(eval handoff-$(level): $(call HANDOFF_FILES,$(level))))
 
 # Each file waits on a stamp of its inputs' content, so that it is rewritten
 # when a database, a script or a constraint changes, or when HANDOFF_SOURCE

@@ -135,3 +135,19 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "chains are stitched in implementation, and the RTL drives scan_out low"
+
+# ============================================================================
+# Hand-off abstracts
+# ============================================================================
+
+# The abstract and timing views that the top is closed and signed off
+# against, and that chip integration takes, are committed in handoff/ and
+# must equal the ones that make handoff-mrx_lane builds from this run's
+# final database.
+[[rebuilt]]
+committed = "handoff/mrx_lane.lef"
+built     = "build/handoff/mrx_lane/mrx_lane.lef"
+
+[[rebuilt]]
+committed = "handoff/mrx_lane_*.lib"
+built     = "build/handoff/mrx_lane/mrx_lane_*.lib"

@@ -75,11 +75,14 @@ model = ["sim/fakeram_256x64.v"]
 name  = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
 
+# The lanes are timed and checked through the committed hand-off abstracts,
+# which the lane's own run compares with the ones built from its final
+# database.
 [[macro]]
 name = "mrx_lane"
-lef  = "build/mrx_lane/views/mrx_lane.lef"
+lef  = "handoff/mrx_lane.lef"
 gds  = "build/mrx_lane/6_final.gds"
-lib  = { slow = "build/mrx_lane/views/mrx_lane_slow.lib", typical = "build/mrx_lane/views/mrx_lane_typical.lib", fast = "build/mrx_lane/views/mrx_lane_fast.lib" }
+lib  = { slow = "handoff/mrx_lane_slow.lib", typical = "handoff/mrx_lane_typical.lib", fast = "handoff/mrx_lane_fast.lib" }
 
 # ============================================================================
 # Crossings
