@@ -65,6 +65,9 @@ proc leaf_is_mixed {net} {
 # A placed buffer at a point, its output on a new clock net
 proc leaf_new_buffer {name master x y} {
   set block [ord::get_db_block]
+  if {[$block findInst $name] ne "NULL" || [$block findNet ${name}_out] ne "NULL"} {
+    error "leaf balance: a cell or net named $name is already there"
+  }
   set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set net   [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
@@ -79,10 +82,10 @@ proc leaf_new_buffer {name master x y} {
 # the registers' wire itself, and a delay buffer ahead of it later sees a
 # short input wire: placed at the registers' centroid, one BUFx2 ahead of
 # it took 41 to 45 ps against 25 to 28 elsewhere.
-proc leaf_split {net master} {
+proc leaf_split {net master tag} {
   set registers [leaf_registers $net]
   set box    [[[leaf_driver $net] getInst] getBBox]
-  set name   [string map {[ _ ] _ . _ \\ {}} [$net getName]]_split
+  set name   [string map {[ _ ] _ . _ \\ {}} [$net getName]]_${tag}_split
   set buffer [leaf_new_buffer $name $master [$box xMin] [$box yMin]]
   set held   [$net isDoNotTouch]
   $net setDoNotTouch 0
@@ -150,7 +153,7 @@ proc balance_leaves {leaves options} {
   set kept {}
   foreach leaf $leaves arrival $arrivals {
     if {[leaf_is_mixed $leaf] && $mark - $arrival > $window / 2.0} {
-      lappend kept [leaf_split $leaf [dict get $options split]]
+      lappend kept [leaf_split $leaf [dict get $options split] $tag]
       incr split
     } else {
       lappend kept $leaf

@@ -513,7 +513,7 @@ foreach net [concat $driver_outputs $always_on_nets] {
 # The procedure's own trace is printed, since the session reports only
 # the line of the call.
 if {[catch {balance_leaves $leaf_nets [dict create window $leaf_window guess $leaf_delay_guess \
-  rounds $leaf_rounds buffer $leaf_buffer split $leaf_split_buffer tag delay \
+  rounds $leaf_rounds buffer $leaf_buffer split $leaf_split_buffer tag leaf \
   before {} after {detailed_placement; estimate_parasitics -placement}]} leaf_result]} {
   puts $::errorInfo
   error $leaf_result
