@@ -243,6 +243,16 @@ proc eco_route_changed {stage antenna_margin nets} {
     error "eco: $ordered kept wires were ordered by an extraction in this session, which the router misreads; extract with eco_extract"
   }
 
+  # A round that changed no cell leaves every wire as routed, and the
+  # router's first passes would still sweep the die for nothing.
+  if {[dict size $nets] == 0} {
+    puts "eco: no nets changed, detailed routing skipped"
+    global_route -end_incremental
+    global_connect
+    check_supplies
+    return
+  }
+
   set destroyed 0
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
