@@ -65,3 +65,11 @@ foreach leaf [dict get $route_leaf_result leaves] {
   puts $channel [format "%-60s %7.1f" [$leaf getName] [leaf_arrival $leaf]]
 }
 close $channel
+
+# The balance's edits leave their nets marked as changed in the parasitics
+# estimator, which a global-routing estimate does not clear, and the
+# resizer's next command then stops with EST-0104 (inconsistent parasitics
+# state). A placement estimate first clears them; this stage's own
+# estimate on the global routes follows.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
