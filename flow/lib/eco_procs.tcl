@@ -265,7 +265,30 @@ proc eco_route_changed {stage antenna_margin nets} {
   check_placement -verbose
   global_connect
 
-  eco_detailed_route $stage $antenna_margin
+  # The router can stop on a pin that it finds no access point for, on a
+  # net it was not asked to change (DRT-1231, a scan flop's SE pin in the
+  # first stage of run 015, 40 minutes in). Every signal wire is then
+  # routed again from its guides, which the full detailed route of the
+  # same database passed.
+  if {[catch {eco_detailed_route $stage $antenna_margin} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    puts "eco: detailed route stopped with $message; every signal wire is routed again"
+    eco_destroy_signal_wires
+    eco_detailed_route $stage $antenna_margin
+  }
+}
+
+proc eco_destroy_signal_wires {} {
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: $destroyed wires destroyed"
 }
 
 # Every signal wire is destroyed and every net routed again from its guides,
@@ -273,16 +296,8 @@ proc eco_route_changed {stage antenna_margin nets} {
 # took 78 minutes on 8 threads for the second stage (run 011), and moved
 # the slack of untouched paths by a few picoseconds (run 010).
 proc eco_route_all {stage antenna_margin} {
-  set db_block [ord::get_db_block]
   global_route -end_incremental
-  set destroyed 0
-  foreach net [$db_block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  puts "eco: $destroyed wires destroyed"
+  eco_destroy_signal_wires
   check_placement -verbose
   global_connect
 

@@ -9,8 +9,8 @@
 #   4 slew and capacitance with scan_en and test_mode free, as in shift
 #   5 hold by delay buffers
 #   6 setup again by swaps, for paths that the new buffers slowed
-# New and resized cells are then legalised with every other cell locked, and
-# only the changed nets get new guides and new wires. The parasitics are
+# New and resized cells are then legalised with every other cell locked, the
+# changed nets get new guides, and every signal net is routed again. The parasitics are
 # extracted in a session of their own, since extraction orders the wires of
 # its session in place and the detailed router misreads ordered wires.
 
@@ -183,7 +183,12 @@ report_eco "after second swaps"
 # Legalise and route the changes
 # ============================================================================
 
-eco_route_changed 5_3_eco $antenna_margin [eco_legalise before]
+# This stage changes hundreds of nets, the scan enable trees among them, and
+# its incremental route stopped on a kept pin's access (DRT-1231, run 015)
+# after 40 minutes, about the time that a full route of the die takes. Its
+# changes are therefore routed with every other wire.
+eco_legalise before
+eco_route_all 5_3_eco $antenna_margin
 
 file delete $build_dir/5_3_eco.input.spef
 save_stage 5_3_eco
