@@ -31,4 +31,8 @@ Run   Design                       Stage      WNS (ps)  TNS (ps)   Hold (ps) Ove
 013   mrx_top, corner floorplan    placement  -2.3      -2.3       +32.4     --       --    --         4e9ec73
 013   mrx_top, try 6 trees         global rt. 0.0       0.0        +3.5      0        --    --         014f4ac
 014   mrx_top, ECO route probe     det. route --        --         --        --       0     --         f7dbbf6
+015   mrx_lane, empty build        sign-off   +16.2     0.0        +3.5      0        0     2,671      484bf05
+015   mrx_top, empty build         placement  -2.3      -2.3       +17.6     --       --    --         37ddc62
+015   mrx_top, leaf balance        clock tree 0.0       0.0        +8.2      --       --    --         7852294
+015   mrx_top, leaf balance        global rt. -34.2     -601.9     -0.1      0        --    --         aae387f
 ===== ============================ ========== ========= ========== ========= ======== ===== ========== ============

@@ -15,17 +15,19 @@ AHB-Lite control.
 
 The design is not signed off. The RTL, testbench and model are complete.
 The lane is routed and streamed to GDS, and its whole sign-off run gives
-SIGNOFF PASS (run 012). The top was taken to GDS and whole sign-off runs in
-a first pass (runs 009 to 011), which left its clock trunk, IR drop, one
-lane input's hold and 23 slew pins open. It is now being rebuilt from its
-floorplan with a new clock trunk and gate sites, a floorplan that puts the
-demapper beside its ports, and a power grid fed from a bump pattern that a
-package could provide (run 013). That run has reached global route. Its
-trunk meets the 220 ps budget there with a 5.9 ps spread, its insertion
-is within 595 ps, and its grid estimates 1.1% of drop against the top's
-2.0%. Its skew at the top, 126.2 ps against 80 ps, comes from the pilot
-tree, and detailed routing waits until it passes. The top's figures
-below are run 011's until run 013 is signed off.
+SIGNOFF PASS (run 015, rebuilt from an empty build folder; its hand-off
+abstracts in `handoff/` equal the rebuilt ones). The top was taken to GDS
+and whole sign-off runs in a first pass (runs 009 to 011), which left its
+clock trunk, IR drop, one lane input's hold and 23 slew pins open. It has
+since been rebuilt with a new clock trunk and gate sites, a floorplan that
+puts the demapper beside its ports, a power grid fed from a bump pattern
+that a package could provide (run 013), and leaves balanced within a
+window at the clock stage and again on the global routes (run 015). On the
+global routes of run 015 every clock target of the top passes: trunk
+199.3 ps (limit 220), gate spread 5.6 ps (15), clk_core insertion 566.3 ps
+(595) and skew 62.8 ps (80). Run 015 has been routed in detail; its ECO
+rounds, final stage and sign-off run of the rebuilt top are still to come,
+so the top's sign-off figures below are run 011's.
 
 ## RTL freeze and outline
 
@@ -67,8 +69,8 @@ and IR figures are estimates where the SRAMs take part.
 |---|---|---|---|
 | LLR throughput, 4x4 256-QAM workload | >= 34.0 Gb/s | 34.006 Gb/s | bench `workload`, run 012, 30237df |
 | Phase loop, last pilot write to new phasor | <= 24 cycles | 24 cycles | bench `phase_loop`, run 012, 30237df |
-| Lane setup slack at SS, routed, extracted, 5% OCV | >= 0 ps | +16.2 ps | run 012, 30237df |
-| Lane hold slack at FF, routed, extracted | >= 0 ps | +3.5 ps | run 012, 30237df |
+| Lane setup slack at SS, routed, extracted, 5% OCV | >= 0 ps | +16.2 ps (run 012 and the rebuild of run 015) | run 015, 484bf05 |
+| Lane hold slack at FF, routed, extracted | >= 0 ps | +3.5 ps (run 012 and the rebuild of run 015) | run 015, 484bf05 |
 | Lane routing and DRC markers beyond the kit's stock ones | 0 | 0 | run 012, 30237df |
 | Lane clock insertion | <= 595 ps | 232 ps (clk_lane) | run 012, 30237df |
 | Lane clock skew | <= 80 ps | 17.9 ps | run 012, 30237df |
@@ -78,10 +80,10 @@ and IR figures are estimates where the SRAMs take part.
 | Top hold slack, routed, extracted | >= 0 ps | -13.3 ps at FF (5 endpoints, lane1_data[1]) | run 011, 346e667 |
 | Top routing and DRC markers beyond the kit's stock ones | 0 | 0 | run 011, 346e667 |
 | Top static IR drop, its share of the limit | <= 2.0% per rail | 3.99% (VDD), 3.05% (VSS); new grid 1.13% and 1.08%, estimated outside sign-off | run 011, 346e667; specification 8.3 |
-| Trunk, root to every regional gate output | <= 220 ps | 199.5 ps, global route estimate (run 011: 293.9 ps) | run 013, 014f4ac |
-| Spread of the regional gate outputs | <= 15 ps | 5.9 ps, global route estimate (run 011: 56.4 ps) | run 013, 014f4ac |
-| Top clk_core insertion | <= 595 ps | 557.2 ps, global route estimate (run 011: 712.4 ps) | run 013, 014f4ac |
-| Top clk_core skew, and across levels | <= 80 ps, <= 100 ps | 126.2 ps at the top, global route estimate, from the pilot tree (run 011: 198.0 ps, 138.5 ps) | run 013, 014f4ac |
+| Trunk, root to every regional gate output | <= 220 ps | 199.3 ps, global route estimate (run 011: 293.9 ps) | run 015, aae387f |
+| Spread of the regional gate outputs | <= 15 ps | 5.6 ps, global route estimate (run 011: 56.4 ps) | run 015, aae387f |
+| Top clk_core insertion | <= 595 ps | 566.3 ps, global route estimate (run 011: 712.4 ps) | run 015, aae387f |
+| Top clk_core skew, and across levels | <= 80 ps, <= 100 ps | 62.8 ps at the top, global route estimate; across levels not yet measured on the rebuilt top (run 011: 198.0 ps, 138.5 ps) | run 015, aae387f |
 | Flat timing across the levels | >= 0 ps | setup -146.1 ps (lane1_valid into the lane), hold -8.7 ps, in func and shift | run 011, 346e667; shift as in verification plan 11.2 |
 | Lane utilization | 58% +- 2 | 59.9% in the sign-off run | run 012, 30237df |
 | Top utilization | 52% +- 2 | 53.6% at 6_final | run 011, 346e667 |
@@ -175,6 +177,15 @@ write to `build/<block>/`:
 | `make handoff-clock-report` | the hand-off clock report of both final databases, into `doc/clock_report.txt` |
 | `make picture` | a PNG of a database, drawn from its DEF |
 
+At the top, the clock stage builds the trunk, the regional gates and the
+region trees from `flow/mrx_top/clock.tcl`, then brings every leaf of the
+trees (a clock net that drives registers) within a 30 ps window below the
+latest one by small delay buffers ahead of its driver
+(`flow/lib/leaf_balance.tcl`). Routed wires move far leaves more than near
+ones, so the global route stage balances the leaves again on the global
+routes before its repair (`flow/mrx_top/route_clock.tcl`, reported in
+`reports/5_1_clock_leaves.rpt`).
+
 At the top, two ECO stages mend the last misses on the routed database
 before fill. Both read the routed wires' parasitics from an extraction run
 in an OpenROAD session of its own, because extraction orders the wires of
@@ -187,9 +198,13 @@ buffers. `flow/mrx_top/eco_patch.tcl` (`5_4_patch.odb`) mends what those
 changes leave: LVT swaps for setup and for slow nets' drivers, a buffer
 halfway along each net still over the slew limit, a leaf buffer for port
 registers clocked early against their mean, and hold buffers. In both, only
-the new, resized and moved cells are legalized, and only the nets that they
-touch are routed again; every other wire stays as it was. Their shared
-procedures are in `flow/lib/eco_procs.tcl`.
+the new, resized and moved cells are legalized. The first stage changes
+hundreds of nets, and routes every signal wire again from its guides, since
+its incremental route stopped on a pin access fault (DRT-1231) after about
+the time a full route takes (run 015). The second routes only the nets that
+its changes touch, and every wire again if the router stops the same way,
+and skips routing when it changed nothing. Their shared procedures are in
+`flow/lib/eco_procs.tcl`.
 
 The GDS is streamed by KLayout with the flow's `def2stream.py`. The top's
 GDS takes in the lane's, and the fakeram macros, which have no layout in the
