@@ -103,3 +103,25 @@ lanes' registers and is read from the flat load once the top is routed.
 On the 196 lane antenna ports there are 569 buffers in series at the clock
 stage and 644 at global route, 196 of them port buffers (run 013: 569 and
 639). The lane inputs keep their hold buffers for the reason run 013 gives.
+
+Top: detailed route and the first ECO stage
+===========================================
+
+Detailed routing from the global routes took 37 minutes of routing (44 for the stage) on 8
+threads and ended with no violation after six passes (29,399 markers after
+the first, 5,438, 4,305, 262, 5, 0). On the extracted wires the first ECO
+stage read setup -41.8 ps (TNS -850.0 ps) and hold -22.4 ps at its
+corners. Two rounds of threshold swaps (460 and 8 cells) took setup to
+0.0 ps within the stage's 3 ps margin, 21 buffers mended slew on 20 nets
+with scan_en and test_mode free, and 25 hold buffers took hold to +8.0 ps
+over 233 endpoints, all on the stage's own extraction before routing.
+
+The stage changed 264 cells and 526 nets. Its incremental detailed route
+stopped 40 minutes in, in the router's third pass, with DRT-1231 (no access
+point for u_inv_engine.slot_g[1].u_slot.solve_pivot[22]_reg/SE, a scan
+flop that the stage did not touch). A full route of the die takes about as
+long, so the first stage now routes every signal wire again from its
+guides (commit e7f4390), and the second stage keeps its incremental route
+with a full one as the fallback on DRT-1231. The second try of the first
+stage routed every wire; its passes followed those of the first detailed
+route (5,787 markers after the second pass against 5,438).
