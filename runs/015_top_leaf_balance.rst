@@ -125,3 +125,25 @@ guides (commit e7f4390), and the second stage keeps its incremental route
 with a full one as the fallback on DRT-1231. The second try of the first
 stage routed every wire; its passes followed those of the first detailed
 route (5,787 markers after the second pass against 5,438).
+
+Top: second ECO stage
+=====================
+
+After the first stage's full route the second stage read setup -4.3 ps
+(TNS -7.6 ps) and hold -7.7 ps on its own extraction. 185 threshold swaps,
+one slew buffer and 5 hold buffers (38 endpoints) took them to 0.0 ps and
++6.0 ps before routing, with 44 cells and 88 nets changed. Its incremental
+route met 2,500 markers after its first pass and stopped 25 minutes in with
+DRT-1231 again, on u_chan_store.pilot_partial[116]_reg/SI, another scan
+flop the stage did not touch. The fallback then routed every signal wire
+again in the same session, which the router accepted.
+
+Both incremental routes of this run stopped on the access of a kept scan
+flop's pin, and run 014's probe, whose 30 changed nets routed, did not meet
+it. An incremental route that the router can finish on this top is not
+found; the full reroute stays, as in runs 010 and 011.
+
+Not run in this session: the end of the second stage's route, fill, the
+final stage, the GDS, the top's hand-off views, its sign-off run, flat
+timing and the own checks on the final databases. The top's figures in
+the README stay run 011's for those.

@@ -35,4 +35,6 @@ Run   Design                       Stage      WNS (ps)  TNS (ps)   Hold (ps) Ove
 015   mrx_top, empty build         placement  -2.3      -2.3       +17.6     --       --    --         37ddc62
 015   mrx_top, leaf balance        clock tree 0.0       0.0        +8.2      --       --    --         7852294
 015   mrx_top, leaf balance        global rt. -34.2     -601.9     -0.1      0        --    --         aae387f
+015   mrx_top, detailed route      det. route -41.8     -850.0     -22.4     0        0     --         aae387f
+015   mrx_top, first ECO stage     det. route -4.3      -7.6       -7.7      0        0     --         e7f4390
 ===== ============================ ========== ========= ========== ========= ======== ===== ========== ============

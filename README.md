@@ -25,9 +25,11 @@ that a package could provide (run 013), and leaves balanced within a
 window at the clock stage and again on the global routes (run 015). On the
 global routes of run 015 every clock target of the top passes: trunk
 199.3 ps (limit 220), gate spread 5.6 ps (15), clk_core insertion 566.3 ps
-(595) and skew 62.8 ps (80). Run 015 has been routed in detail; its ECO
-rounds, final stage and sign-off run of the rebuilt top are still to come,
-so the top's sign-off figures below are run 011's.
+(595) and skew 62.8 ps (80). Run 015 has been routed in detail and through
+its first ECO stage (setup -4.3 ps and hold -7.7 ps on extraction after
+it). The second stage's route, the final stage and the sign-off run of the
+rebuilt top are still to come, so the top's sign-off figures below are run
+011's.
 
 ## RTL freeze and outline
 
@@ -202,8 +204,8 @@ the new, resized and moved cells are legalized. The first stage changes
 hundreds of nets, and routes every signal wire again from its guides, since
 its incremental route stopped on a pin access fault (DRT-1231) after about
 the time a full route takes (run 015). The second routes only the nets that
-its changes touch, and every wire again if the router stops the same way,
-and skips routing when it changed nothing. Their shared procedures are in
+its changes touch, and every wire again if the router stops the same way
+(as it did in run 015), and skips routing when it changed nothing. Their shared procedures are in
 `flow/lib/eco_procs.tcl`.
 
 The GDS is streamed by KLayout with the flow's `def2stream.py`. The top's
