@@ -120,7 +120,7 @@ Run 011 measured 3.99% on VDD and 3.05% on VSS at the top with the earlier
 grid and one source point a strap every 43.2 um, over its limit. The grid
 and bump pattern above gave an estimate of 1.13% and 1.08% on run 011's
 final database outside sign-off; sign-off's own figure comes with the
-first whole run of run 013. Each lane adds its own drop inside
+first whole run of the rebuilt top (runs 013 and 015). Each lane adds its own drop inside
 its outline (0.16%, run 007). The SRAM currents in these figures are the
 specification's 3 mW per 256x64 and 5 mW per 256x128 macro, so the drop is
 an estimate.
