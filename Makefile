@@ -138,8 +138,18 @@ build/mrx_top/stamps/patch: build/mrx_top/5_3_eco.odb FORCE
 build/mrx_top/5_4_patch.odb: build/mrx_top/stamps/patch
 	$(OPENROAD) flow/mrx_top/eco_patch.tcl 2>&1 | tee build/mrx_top/logs/5_4_patch.log
 
-build/mrx_top/stamps/final: build/mrx_top/5_4_patch.odb
-FILL_FROM_mrx_top := 5_4_patch
+# A third round mends the few misses that the second one's full reroute
+# left, and routes only the nets that it changes.
+build/mrx_top/stamps/trim: build/mrx_top/5_4_patch.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) flow/mrx_top/eco_trim.tcl flow/lib/eco_procs.tcl flow/lib/eco_route.tcl \
+	  flow/mrx_top/setup.tcl:Constraints flow/mrx_top/setup.tcl:Routing $(CLOCK_INPUTS) \
+	  $(call BLOCK_SDC,mrx_top) VT=$(VT) REPAIR_VT=$(REPAIR_VT)
+
+build/mrx_top/5_5_trim.odb: build/mrx_top/stamps/trim
+	$(OPENROAD) flow/mrx_top/eco_trim.tcl 2>&1 | tee build/mrx_top/logs/5_5_trim.log
+
+build/mrx_top/stamps/final: build/mrx_top/5_5_trim.odb
+FILL_FROM_mrx_top := 5_5_trim
 
 build/%/stamps/final: build/%/5_2_droute.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) flow/$*/setup.tcl:Constraints flow/$*/setup.tcl:Routing \

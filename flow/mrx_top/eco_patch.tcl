@@ -12,8 +12,11 @@
 #   3 port registers clocked early against the mean get a leaf buffer
 #   4 hold by delay buffers
 #   5 setup again by swaps
-# Only new, resized and moved cells are legalised, and only the changed nets
-# are routed again, as in the first stage.
+# Only new, resized and moved cells are legalised. Every signal wire is then
+# routed again from its guides, as in the first stage: in run 015 the
+# incremental route of this stage's 88 changed nets read 2,500 violations
+# across the die in its first pass and stopped on DRT-1231 at a kept scan
+# flop's pin in its third, 25 minutes in, before the full reroute ran.
 
 set block      mrx_top
 set build_dir  build/$block
@@ -272,10 +275,11 @@ swap_setup $patch_setup_margin $patch_swap_rounds
 report_eco "after second swaps"
 
 # ============================================================================
-# Legalise and route the changes
+# Legalise the changes and route
 # ============================================================================
 
-eco_route_changed 5_4_patch $antenna_margin [eco_legalise before]
+eco_legalise before
+eco_route_all 5_4_patch $antenna_margin
 
 file delete $build_dir/5_4_patch.input.spef
 save_stage 5_4_patch

@@ -1,0 +1,128 @@
+# ----------------------------------------------------------------------------
+# eco_trim.tcl : the last few misses, mended with an incremental route
+# ----------------------------------------------------------------------------
+
+# The second ECO stage routes every signal wire again, which moves the slack
+# of untouched paths by a few picoseconds: in run 015 sign-off then read one
+# hold miss of -0.7 ps at FF (u_lane3/derot_data[23] into
+# u_pilot_det3.positive[9]_reg) with the next endpoints at +1.0 and +4.2 ps.
+# This stage mends such misses on the second stage's routed database and
+# routes only the nets that it changes, so that every other wire, and the
+# slack of every other path, stays as sign-off read it:
+#   1 setup by threshold swaps, which keep every cell's footprint and pins
+#   2 hold by one delay buffer ahead of each endpoint within a small margin
+#   3 setup again by swaps
+# New cells are legalised with every other cell locked.
+
+set block      mrx_top
+set build_dir  build/$block
+set report_dir $build_dir/reports
+
+source flow/lib/platform.tcl
+source flow/lib/checks.tcl
+source flow/lib/report.tcl
+source flow/lib/save.tcl
+source flow/$block/setup.tcl
+source flow/lib/eco_procs.tcl
+source flow/lib/eco_route.tcl
+
+set_thread_count $::env(THREADS)
+
+set corners {ss ff}
+source flow/lib/corners.tcl
+
+read_db $build_dir/5_4_patch.odb
+set ::clock_tree_built 1
+read_constraints $sdc_files
+source flow/lib/rc.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ============================================================================
+# Settings
+# ============================================================================
+
+# This stage's extraction read the second stage's worst hold path within
+# 0.1 ps of sign-off (run 010), and an incremental route leaves the other
+# wires as they are, so the margins stay small: every buffer added here is
+# one more cell beside routed wires.
+set trim_setup_margin 2.0
+set trim_swap_rounds  4
+set trim_hold_margin  3.0
+set trim_hold_buffer  BUFx2_ASAP7_75t_$vt_primary
+
+# ============================================================================
+# Parasitics of the routed wires
+# ============================================================================
+
+eco_extract $build_dir/5_4_patch.odb $build_dir/5_5_trim.input.spef
+eco_read_parasitics $build_dir/5_5_trim.input.spef $corners
+report_eco "routed"
+
+set db_block [ord::get_db_block]
+eco_snapshot before
+global_route -start_incremental
+
+# ============================================================================
+# 1 Setup by threshold swaps
+# ============================================================================
+
+swap_setup $trim_setup_margin $trim_swap_rounds
+report_eco "after setup swaps"
+
+# ============================================================================
+# 2 Hold
+# ============================================================================
+
+# repair_timing -hold estimates every net from placement once it has begun,
+# which drops the extracted parasitics: in this stage's first try it found
+# the endpoint at -0.704 ps, then read +3.5 ps with no change and added
+# nothing. Each endpoint short of the margin on the extracted wires
+# therefore gets one delay buffer ahead of its pin, beside it, and only its
+# net is estimated from placement afterwards.
+proc hold_endpoints {margin} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 \
+                      -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+    set pin [$path_end pin]
+    # The timer's own unit is the second.
+    dict set pins [get_full_name $pin] [list $pin [expr {[$path_end slack] * 1e12}]]
+  }
+  return $pins
+}
+
+set hold_buffers 0
+dict for {name entry} [hold_endpoints $trim_hold_margin] {
+  lassign $entry pin slack
+  if {[get_property $pin is_port]} {
+    puts [format "hold: %s at %.1f ps is a port, left to the second stage's margin" $name $slack]
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  puts [format "hold: %s at %.1f ps, %s ahead of it" $name $slack $trim_hold_buffer]
+  insert_buffer -buffer_cell $trim_hold_buffer -net $net -load_pins [list $pin] \
+    -location [pin_point $pin] -buffer_name trim_hold -net_name trim_hold_net
+  incr hold_buffers
+}
+puts "hold: $hold_buffers delay buffers"
+eco_read_parasitics $build_dir/5_5_trim.input.spef $corners
+report_eco "after hold buffers"
+foreach name [dict keys [hold_endpoints $trim_hold_margin]] {
+  puts "hold: $name still within the margin"
+}
+
+# ============================================================================
+# 3 Setup again
+# ============================================================================
+
+swap_setup $trim_setup_margin $trim_swap_rounds
+report_eco "after second swaps"
+
+# ============================================================================
+# Legalise the changes and route them
+# ============================================================================
+
+eco_route_incremental 5_5_trim $antenna_margin [eco_legalise before]
+
+file delete $build_dir/5_5_trim.input.spef
+save_stage 5_5_trim
