@@ -37,13 +37,14 @@ make final BLOCK=mrx_lane THREADS="$threads" || exit 1
 make views || exit 1
 make handoff-mrx_lane || exit 1
 make final BLOCK=mrx_top THREADS="$threads" || exit 1
+make handoff-mrx_top || exit 1
 
 # ============================================================================
 # Sign-off runs
 # ============================================================================
 
-# The lane first, since the top's levels check reads the lane's run, and
-# its rebuilt check compares the committed hand-off abstracts with those
+# The lane first, since the top's levels check reads the lane's run. Each
+# level's rebuilt check compares its committed hand-off abstracts with those
 # just built. OPEN exits 0 here; FAIL and ERROR do not.
 step signoff_lane signoff run signoff/mrx_lane.toml -j "$threads"
 step signoff_top signoff run signoff/mrx_top.toml -j "$threads"

@@ -156,3 +156,18 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's chains are stitched in implementation, and the RTL drives their scan_out bits low"
+
+# ============================================================================
+# Hand-off abstracts
+# ============================================================================
+
+# The abstract and timing views that chip integration times the block with
+# are committed in handoff/ and must equal the ones that make
+# handoff-mrx_top builds from this run's final database.
+[[rebuilt]]
+committed = "handoff/mrx_top.lef"
+built     = "build/handoff/mrx_top/mrx_top.lef"
+
+[[rebuilt]]
+committed = "handoff/mrx_top_*.lib"
+built     = "build/handoff/mrx_top/mrx_top_*.lib"
