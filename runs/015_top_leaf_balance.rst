@@ -130,20 +130,102 @@ Top: second ECO stage
 =====================
 
 After the first stage's full route the second stage read setup -4.3 ps
-(TNS -7.6 ps) and hold -7.7 ps on its own extraction. 185 threshold swaps,
-one slew buffer and 5 hold buffers (38 endpoints) took them to 0.0 ps and
-+6.0 ps before routing, with 44 cells and 88 nets changed. Its incremental
-route met 2,500 markers after its first pass and stopped 25 minutes in with
-DRT-1231 again, on u_chan_store.pilot_partial[116]_reg/SI, another scan
-flop the stage did not touch. The fallback then routed every signal wire
-again in the same session, which the router accepted.
+(TNS -7.6 ps) and hold -7.7 ps on its own extraction. 185 threshold swaps
+for setup, 20 driver swaps and 9 buffers for slew (one from repair_design,
+8 halfway along nets still over 300 ps with scan_en and test_mode free) and
+5 hold buffers (38 endpoints) took them to 0.0 ps and +6.0 ps before
+routing, with 44 cells and 88 nets changed. Its incremental route met 2,500
+markers after its first pass and stopped 25 minutes in with DRT-1231
+again, on u_chan_store.pilot_partial[116]_reg/SI, another scan flop the
+stage did not touch. The fallback full route was still running when that
+session ended, and no database came of it.
 
-Both incremental routes of this run stopped on the access of a kept scan
-flop's pin, and run 014's probe, whose 30 changed nets routed, did not meet
-it. An incremental route that the router can finish on this top is not
-found; the full reroute stays, as in runs 010 and 011.
+In the next session the stage was run again from the same database with
+the full route at once (commit 3ef9397): the same edits, then every signal
+wire routed again from its guides in 39 minutes (29,418 markers after the
+first pass, 5,653, 4,942, 285, 16, 0), no antenna violation, 51 minutes
+for the stage.
 
-Not run in this session: the end of the second stage's route, fill, the
-final stage, the GDS, the top's hand-off views, its sign-off run, flat
-timing and the own checks on the final databases. The top's figures in
-the README stay run 011's for those.
+Incremental routing probes
+==========================
+
+Three probes on the same databases, at 4 threads, looked for the cause:
+
+=================================================== ==========================================
+Probe                                               Result
+=================================================== ==========================================
+First stage's routed database, no change, one pass  0 markers over the whole die (14 minutes)
+The 205 swaps of the second stage alone             0 markers after the first pass
+The second stage's edits, routed incrementally      2,500 markers, then 160, then DRT-1231 on
+                                                    pilot_partial[116]_reg/SI, as in the stage
+The same after pin access on every pin              the same markers and the same DRT-1231
+=================================================== ==========================================
+
+The kept wires are therefore read clean, and threshold swaps, which keep
+each cell's pins, disturb nothing. The markers come with the 44 new and
+moved cells: after the second pass they lay beside them (median 1.6 um),
+mostly between nets that no change touched. Before routing, every
+standard cell pin but the 88 of the new cells had an access point stored;
+pin access filled those 88 and changed nothing else. The flop whose SI pin
+stopped the router lies 5.4 um from the nearest changed cell. A fallback
+that freed every net with a pin within 10 um of a cell on a changed net
+would have freed 19,108 nets (the changed nets reach across the die) and
+still not that flop's, so it was not run.
+
+Top: trim stage and sign-off
+============================
+
+Sign-off groups on the second stage's final database (``signoff run
+--only`` in four parts, each with its own output folder) passed every
+check but one: hold -0.7 ps at FF on u_lane3/derot_data[23] into
+u_pilot_det3.positive[9]_reg, in both modes, with the next endpoints at
++1.0 and +4.2 ps. IR drop was 1.44% on VDD and 1.13% on VSS against 2.0%
+(560 source points a rail), no pin was over the slew limit (worst 299.4 ps
+at SS), clock skew 56.6 ps, clock slew 51.9 ps at TT, DRC and LVS clean
+(DRC 81 minutes). The pending rows for IR and slew were removed.
+
+A third ECO stage (``flow/mrx_top/eco_trim.tcl``, ``5_5_trim.odb``)
+mends such misses and routes only what it changes. Its first try used
+repair_timing -hold with a 3 ps margin: the repair found the endpoint at
+-0.704 ps, then read +3.5 ps without changing anything and added nothing,
+since it estimates every net from placement once it has begun, which
+drops the extracted parasitics. The patch stage's own hold repair was
+judged on those estimates too, which is why its +6.0 ps before routing
+became -0.7 ps after it. The stage now puts one delay buffer ahead of
+each endpoint within the margin on the extracted wires. On this database
+that was two BUFx2 (u_pilot_det3.positive[9]_reg/D at -0.7 ps and
+u_pilot_det2.clear_in_reg/SI at +1.0 ps), 4 nets. After pin access (4
+pins of the new cells had none) the incremental route of those 4 nets
+passed: 1 marker after the first pass and 0 after the second, 14 minutes
+of routing, every other wire kept.
+
+On the trimmed final database (commit 016cbfb):
+
+- the final stage read setup 0.0 ps and hold +3.5 ps on its own extraction;
+- flat timing passed in all four sessions: func SS setup +4.9 ps (inside
+  the top), func and shift FF hold +1.3 ps (lane 2 into the top), lane to
+  top setup +181.6 ps, top to lane hold +61.9 ps, 0 unconstrained endpoints;
+- scan shift passed on every chain (16 lane chains, 13 top chains of up to
+  781 flops), utilization 53.0%, lane channels 2.14 to 2.18 um, SLVT 0%,
+  and the four-state reset check 86 of 86 on both final netlists;
+- the routed, extracted clock report passed every item but one: trunk
+  186.4 ps, gate spread 6.8 ps, clk_core insertion 523.7 ps, skew 58.8 ps
+  at the top and 19.8 ps in each lane, clk_fab 135.5 ps and 16.7 ps,
+  clk_lane 266.6 to 267.3 ps and 17.7 ps, clock slew 57.0 ps at SS; skew
+  across levels 110.6 ps against 100 (run 011: 138.5 ps). The lanes'
+  registers averaged 422.7 to 426.8 ps and the top's regions 483.7 to
+  503.2 ps;
+- the whole sign-off run ``signoff run signoff/mrx_top.toml --record -j 8``
+  (45 minutes, DRC 28 of them) gave SIGNOFF FAIL with 29 checks passed and
+  one failed: slack, whose every timing item passed and whose pending row
+  still stood, which the check fails as stale. Its figures went to
+  ``runs/signoff.csv``: setup +4.9 ps at SS, hold +3.5 ps (the worst at
+  any corner), power 179.1 mW at TT on the workload, wire length 778,136
+  um, cell area 12,438.7 um2. The slack row is removed; the rebuilt
+  abstracts (``rebuilt``), DRC, LVS, IR, electrical, clocks, mutants and
+  gate simulation passed in this run.
+
+The lanes' registers are early because the leaf balance at global route
+moved the top's leaves about 50 ps later (run 015's global route section)
+and left the lanes' clock entries where the clock stage had balanced them.
+Run 016 adds the lanes' entries to the trim stage.
