@@ -6,9 +6,16 @@
 # of untouched paths by a few picoseconds: in run 015 sign-off then read one
 # hold miss of -0.7 ps at FF (u_lane3/derot_data[23] into
 # u_pilot_det3.positive[9]_reg) with the next endpoints at +1.0 and +4.2 ps.
-# This stage mends such misses on the second stage's routed database and
-# routes only the nets that it changes, so that every other wire, and the
-# slack of every other path, stays as sign-off read it:
+# The flat clock report of the same database read clk_core's skew across
+# levels at 110.6 ps against 100: the lanes' registers averaged 422.7 to
+# 426.8 ps and the top's regions 483.7 to 503.2 ps, since the leaf balance
+# at global route moved the top's leaves about 50 ps later and left the
+# lanes' clock entries where the clock stage had set them. This stage
+# mends such misses on the second stage's routed database and routes only
+# the nets that it changes, so that every other wire, and the slack of
+# every other path, stays as sign-off read it:
+#   0 each lane's clk_core entry takes delay buffers up to the mean clock
+#     arrival of the top's registers, with the lane's own insertion counted
 #   1 setup by threshold swaps, which keep every cell's footprint and pins
 #   2 hold by one delay buffer ahead of each endpoint within a small margin
 #   3 setup again by swaps
@@ -25,6 +32,7 @@ source flow/lib/save.tcl
 source flow/$block/setup.tcl
 source flow/lib/eco_procs.tcl
 source flow/lib/eco_route.tcl
+source flow/lib/clock_tree.tcl
 
 set_thread_count $::env(THREADS)
 
@@ -51,6 +59,14 @@ set trim_swap_rounds  4
 set trim_hold_margin  3.0
 set trim_hold_buffer  BUFx2_ASAP7_75t_$vt_primary
 
+# A lane's registers (its clk_core pin plus the insertion of its slow view)
+# are brought within half a buffer's delay of the mean of the top's
+# clk_core registers at SS. One BUFx2 took 24.6 to 25.0 ps ahead of a leaf
+# buffer (run 013); each round measures the step that it took.
+set lane_entry_buffer $leaf_buffer
+set lane_entry_guess  25.0
+set lane_entry_rounds 3
+
 # ============================================================================
 # Parasitics of the routed wires
 # ============================================================================
@@ -62,6 +78,91 @@ report_eco "routed"
 set db_block [ord::get_db_block]
 eco_snapshot before
 global_route -start_incremental
+
+# ============================================================================
+# 0 Lane clock entries
+# ============================================================================
+
+# Mean late arrival at SS of the top's own clk_core flops
+proc top_register_mean {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[regexp {^(DFF|SDF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return [mean $arrivals]
+}
+
+# A BUFx2 between a lane's clk_core pin and its driver, placed on the
+# driver; legalisation then moves it beside it.
+proc lane_entry_delay {iterm master name} {
+  set block [ord::get_db_block]
+  set net   [$iterm getNet]
+  set driver [lindex [lmap term [$net getITerms] {
+    if {[$term isOutputSignal]} { set term } else { continue }
+  }] 0]
+  set box    [[$driver getInst] getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  $iterm connect $output
+  $net setDoNotTouch $held
+}
+
+set lane_insertion [lane_view_insertion]
+set lane_pins {}
+foreach inst [$db_block getInsts] {
+  if {[[$inst getMaster] getName] eq "mrx_lane"} {
+    dict set lane_pins [$inst getName] [$inst findITerm clk_core]
+  }
+}
+set lane_steps {}
+dict for {lane iterm} $lane_pins {
+  dict set lane_steps $lane $lane_entry_guess
+}
+set lane_entry_buffers 0
+for {set round 1} {$round <= $lane_entry_rounds} {incr round} {
+  set target [top_register_mean clk_core]
+  set added {}
+  dict for {lane iterm} $lane_pins {
+    set latency [expr {[arrival $iterm] + $lane_insertion}]
+    set step    [dict get $lane_steps $lane]
+    set count   [expr {int(round(($target - $latency) / $step))}]
+    puts [format "lane entry %d: %s registers at %.1f ps against the top's %.1f ps, %d buffers of %.1f ps" \
+      $round $lane $latency $target [expr {max($count, 0)}] $step]
+    for {set index 0} {$index < $count} {incr index} {
+      lane_entry_delay $iterm $lane_entry_buffer [string map {. _} $lane]_entry_${round}_$index
+      incr lane_entry_buffers
+    }
+    if {$count > 0} {
+      dict set added $lane [list $count $latency]
+    }
+  }
+  if {[dict size $added] == 0} {
+    break
+  }
+  # New nets are estimated from placement, the others keep their extraction.
+  eco_read_parasitics $build_dir/5_5_trim.input.spef $corners
+  dict for {lane entry} $added {
+    lassign $entry count earlier
+    set gained [expr {[arrival [dict get $lane_pins $lane]] + $lane_insertion - $earlier}]
+    dict set lane_steps $lane [expr {max($gained / $count, 5.0)}]
+  }
+}
+dict for {lane iterm} $lane_pins {
+  puts [format "lane entry: %s registers at %.1f ps against the top's %.1f ps" \
+    $lane [expr {[arrival $iterm] + $lane_insertion}] [top_register_mean clk_core]]
+}
+puts "lane entry: $lane_entry_buffers buffers"
+report_eco "after lane entries"
 
 # ============================================================================
 # 1 Setup by threshold swaps
