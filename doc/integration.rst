@@ -111,19 +111,17 @@ the chip is given below.
 Item                            VDD                      VSS
 =============================== ======================== ========================
 Limit at the top                2.0%                     2.0%
-Drop inside the block           see README table         see README table
-Share left to the chip          2.0% less the drop       2.0% less the drop
-                                inside the block         inside the block
+Drop inside the block           1.44%                    1.13%
+Share left to the chip          0.56%                    0.87%
 =============================== ======================== ========================
 
-Run 011 measured 3.99% on VDD and 3.05% on VSS at the top with the earlier
-grid and one source point a strap every 43.2 um, over its limit. The grid
-and bump pattern above gave an estimate of 1.13% and 1.08% on run 011's
-final database outside sign-off; sign-off's own figure comes with the
-first whole run of the rebuilt top (runs 013 and 015). Each lane adds its own drop inside
-its outline (0.16%, run 007). The SRAM currents in these figures are the
-specification's 3 mW per 256x64 and 5 mW per 256x128 macro, so the drop is
-an estimate.
+The drop inside the block is sign-off's static figure on the final database
+of run 016, with its sources at the 560 points a rail under the bump pads
+above. Run 011 measured 3.99% on VDD and 3.05% on VSS with the earlier grid
+and one source point a strap every 43.2 um. Each lane adds its own drop
+inside its outline, 0.16% (run 007) against the lane's share of 0.5%. The SRAM
+currents in these figures are the specification's 3 mW per 256x64 and 5 mW
+per 256x128 macro, so the drop is an estimate.
 
 6 Clocks
 ========
@@ -167,31 +165,32 @@ own registers, not from the clock pin. The hand-off SDC names, for each
 clock, the register nearest that mean on the final layout as the
 ``-reference_pin`` of its port delays. A chip register that talks to a
 block port therefore sees the block's insertion, which is given below
-(hand-off clock report, run 011).
+(hand-off clock report, run 016).
 
 6.3 Insertion
 -------------
 
 The mean and latest late arrival at the registers of each clock are given
-below in ps, with 5% OCV (hand-off clock report, run 011). Lane registers
-count from the top's arrival at the lane's clock pin plus the lane's own
-tree, and a range gives the four lanes' means.
+below in ps, with 5% OCV (hand-off clock report, run 016,
+``doc/clock_report.txt``). Lane registers count from the top's arrival at
+the lane's clock pin plus the lane's own tree, and a range gives the four
+lanes' means.
 
 ============ ========= ============== ========= ============== ========= ============== =========
 Clock        Registers SS mean        SS latest TT mean        TT latest FF mean        FF latest
 ============ ========= ============== ========= ============== ========= ============== =========
-clk_core     top       589.7          712.4     435.3          535.4     346.1          430.9
-clk_core     lanes     594.3 to 608.5 618.3     424.4 to 436.2 444.2     327.3 to 337.7 344.9
-clk_lane<j>  lane j    272.3 to 272.7 279.5     188.2 to 188.7 194.6     142.9 to 143.4 148.9
-clk_fab      top       164.2          171.5     114.7          120.9     86.9           92.4
+clk_core     top       488.8          523.7     369.4          403.2     300.8          336.3
+clk_core     lanes     491.4 to 500.5 510.6     363.1 to 369.8 377.6     290.5 to 296.0 302.5
+clk_lane<j>  lane j    273.3 to 273.8 284.4     189.8 to 190.2 198.5     144.8 to 145.3 152.2
+clk_fab      top       129.3          135.5     93.4           97.9      73.8           77.3
 ============ ========= ============== ========= ============== ========= ============== =========
 
 The port budgets count from sign-off's mean arrival, which takes each
 register midway between its early and late arrival. For clk_core it is
-548.9 ps at SS, 405.6 ps at TT and 322.7 ps at FF, and for clk_fab 151.9,
-106.3 and 80.8 ps (sign-off, run 011). The specification limits insertion
-to 595 ps on every clock, which run 011 misses on clk_core at the top
-(section 13).
+456.4 ps at SS, 345.3 ps at TT and 281.7 ps at FF, and for clk_fab 120.2, 86.9 and 68.8 ps (sign-off, run 016). Every clock is within
+the specification's 595 ps of insertion, and clk_core's skew is 58.8 ps
+within the top and 45.7 ps across the levels at SS in the hand-off report
+(54.1 ps in the flat clock report, which times the lanes in place).
 
 The regional clock gates and their trunk are inside the block and need
 nothing from the chip. The hand-off clock report gives the latency at every
@@ -278,7 +277,7 @@ shift     1         1          every clock 10 ns (100 MHz)
 scan_en selects every scan input and opens every clock gate.
 
 The block has 32 scan chains, each on one clock and within one level. Bit
-i of scan_in and scan_out is chain i. The chains of run 011, each shifted
+i of scan_in and scan_out is chain i. The chains of run 016, each shifted
 through the final netlist, are given below. An inverted chain delivers the
 complement of the loaded bit.
 
@@ -316,15 +315,18 @@ alive.
 ============================== ========== ===========================================
 Figure                         Value      Source
 ============================== ========== ===========================================
-Full load, whole block         181.4 mW   sign-off power, run 011
-of which SRAMs                 140.3 mW   sign-off power, run 011 (estimate)
-of which clock network         13.7 mW    sign-off power, run 011
-of which leakage               2.1 mW     sign-off power, run 011
-Standard cells, full load      63.0 mW    idle power check, run 011
-Standard cells, idle           2.24 mW    idle power check, run 011
-Idle against full load         3.56%      idle power check, run 011 (limit 15%)
+Full load, whole block         179.2 mW   sign-off power, run 016 (estimate)
+of which SRAMs                 140.1 mW   sign-off power, run 016 (estimate)
+of which clock network         12.6 mW    sign-off power, run 016
+of which leakage               2.1 mW     sign-off power, run 016
+Standard cells, full load      62.1 mW    idle power check, run 016
+Standard cells, idle           2.62 mW    idle power check, run 016
+Idle against full load         4.21%      idle power check, run 016 (limit 15%)
 ============================== ========== ===========================================
 
+The whole-block figure takes the SRAMs from the limits' 3 mW per 256x64
+and 5 mW per 256x128 macro and from their typical-only views, so it is an
+estimate.
 The sign-off figure counts each lane with the power of its own sign-off
 run. The idle power check reads both final netlists with their parasitics
 and the activity of one testbench run, and counts the lanes in place.
@@ -342,22 +344,8 @@ layout in the kit and are empty cells in the GDS.
 13 Open items
 =============
 
-The block is not signed off. The items below were open after run 011, and
-the README's table gives their latest figures.
-
-================================ ======================================== ==================
-Item                             Figure                                   Source
-================================ ======================================== ==================
-Static IR drop at the top        3.99% on VDD, 3.05% on VSS               sign-off, run 011
-Hold at FF                       -13.3 ps on lane1_data[1] into u_lane1   sign-off, run 011
-Slew                             23 pins over the 320 ps limit at SS      sign-off, run 011
-Trunk and gate spread            293.9 ps and 56.4 ps at SS               clock report, run 011
-clk_core insertion at the top    712.4 ps at SS                           clock report, run 011
-clk_core skew                    198.0 ps at the top, 130.3 ps across     clock report, run 011
-                                 levels at SS
-Clock slew at TT                 61.2 ps at an SRAM clock pin, 53.0 ps    clock report, run 011
-                                 at register clock pins (limit 60)
-Flat timing                      setup -146.1 ps from lane1_valid into    flat timing, run 011
-                                 the lane at SS
-================================ ======================================== ==================
-
+Every target of the specification is met on the final databases of runs
+015 (lane) and 016 (top): both levels give SIGNOFF PASS in their whole
+sign-off runs, and every own check passes (the README's table gives each
+figure with its run). Release 1.0, one ``make signoff`` from an empty
+build folder at one commit, has not been run, and no release is named.

@@ -205,8 +205,8 @@ On the trimmed final database (commit 016cbfb):
 - flat timing passed in all four sessions: func SS setup +4.9 ps (inside
   the top), func and shift FF hold +1.3 ps (lane 2 into the top), lane to
   top setup +181.6 ps, top to lane hold +61.9 ps, 0 unconstrained endpoints;
-- scan shift passed on every chain (16 lane chains, 13 top chains of up to
-  781 flops), utilization 53.0%, lane channels 2.14 to 2.18 um, SLVT 0%,
+- scan shift passed on every chain (16 lane chains, 16 top chains of up to
+  782 flops), utilization 53.0%, lane channels 2.14 to 2.18 um, SLVT 0%,
   and the four-state reset check 86 of 86 on both final netlists;
 - the routed, extracted clock report passed every item but one: trunk
   186.4 ps, gate spread 6.8 ps, clk_core insertion 523.7 ps, skew 58.8 ps

@@ -37,4 +37,7 @@ Run   Design                       Stage      WNS (ps)  TNS (ps)   Hold (ps) Ove
 015   mrx_top, leaf balance        global rt. -34.2     -601.9     -0.1      0        --    --         aae387f
 015   mrx_top, detailed route      det. route -41.8     -850.0     -22.4     0        0     --         aae387f
 015   mrx_top, first ECO stage     det. route -4.3      -7.6       -7.7      0        0     --         e7f4390
+015   mrx_top, second ECO stage    sign-off   +4.9      0.0        -0.7      0        0     12,439     3ef9397
+015   mrx_top, trim stage          sign-off   +4.9      0.0        +3.5      0        0     12,439     016cbfb
+016   mrx_top, lane clock entries  sign-off   +4.9      0.0        +3.5      0        0     12,440     ce4f75e
 ===== ============================ ========== ========= ========== ========= ======== ===== ========== ============

@@ -45,9 +45,10 @@ make handoff-mrx_top || exit 1
 
 # The lane first, since the top's levels check reads the lane's run. Each
 # level's rebuilt check compares its committed hand-off abstracts with those
-# just built. OPEN exits 0 here; FAIL and ERROR do not.
-step signoff_lane signoff run signoff/mrx_lane.toml -j "$threads"
-step signoff_top signoff run signoff/mrx_top.toml -j "$threads"
+# just built, and its record check the run's main figures with
+# runs/signoff.csv. These are release runs: nothing may be open.
+step signoff_lane signoff run signoff/mrx_lane.toml --release -j "$threads"
+step signoff_top signoff run signoff/mrx_top.toml --release -j "$threads"
 
 # ============================================================================
 # Own checks

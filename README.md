@@ -11,25 +11,19 @@ the 16 SRAMs, the sequencer, the channel and coefficient stores, the
 inversion engine, the pilot detectors, the combiner, the demapper and the
 AHB-Lite control.
 
-![Top level at placement, run 013](doc/images/mrx_top_placed_013.png)
+![Top level after routing, run 016](doc/images/mrx_top_final_016.png)
 
-The design is not signed off. The RTL, testbench and model are complete.
-The lane is routed and streamed to GDS, and its whole sign-off run gives
-SIGNOFF PASS (run 015, rebuilt from an empty build folder; its hand-off
-abstracts in `handoff/` equal the rebuilt ones). The top was taken to GDS
-and whole sign-off runs in a first pass (runs 009 to 011), which left its
-clock trunk, IR drop, one lane input's hold and 23 slew pins open. It has
-since been rebuilt with a new clock trunk and gate sites, a floorplan that
-puts the demapper beside its ports, a power grid fed from a bump pattern
-that a package could provide (run 013), and leaves balanced within a
-window at the clock stage and again on the global routes (run 015). On the
-global routes of run 015 every clock target of the top passes: trunk
-199.3 ps (limit 220), gate spread 5.6 ps (15), clk_core insertion 566.3 ps
-(595) and skew 62.8 ps (80). Run 015 has been routed in detail and through
-its first ECO stage (setup -4.3 ps and hold -7.7 ps on extraction after
-it). The second stage's route, the final stage and the sign-off run of the
-rebuilt top are still to come, so the top's sign-off figures below are run
-011's.
+Both levels are routed, streamed to GDS and signed off in whole sign-off
+runs: the lane with SIGNOFF PASS (run 015, rebuilt from an empty build
+folder) and the top with SIGNOFF PASS, timed against the lane's committed
+hand-off abstracts (run 016). Every own check passes on the final
+databases, among them flat timing across the levels in both modes and the
+clock report (trunk, gate spread, insertion and skew on every clock,
+within each level and across levels). Each level's hand-off abstracts in
+`handoff/` equal the ones that `make handoff` builds from its final
+database. The figures below come from working build folders carried from
+stage to stage. Release 1.0, one `make signoff` from an empty build
+folder at one commit, has not been run yet, so no release is named here.
 
 ## RTL freeze and outline
 
@@ -77,36 +71,49 @@ and IR figures are estimates where the SRAMs take part.
 | Lane clock insertion | <= 595 ps | 232 ps (clk_lane) | run 012, 30237df |
 | Lane clock skew | <= 80 ps | 17.9 ps | run 012, 30237df |
 | Lane static IR drop, its share of the limit | <= 0.5% per rail | 0.16% | run 012, 30237df |
-| Top placed WNS at SS, scan flops and 5% OCV in | >= -47 ps | -2.3 ps (TNS -2.3 ps) | run 013, 4e9ec73 |
-| Top setup slack at SS, routed, extracted, 5% OCV | >= 0 ps | +8.2 ps after the second ECO round | run 011, 346e667 |
-| Top hold slack, routed, extracted | >= 0 ps | -13.3 ps at FF (5 endpoints, lane1_data[1]) | run 011, 346e667 |
-| Top routing and DRC markers beyond the kit's stock ones | 0 | 0 | run 011, 346e667 |
-| Top static IR drop, its share of the limit | <= 2.0% per rail | 3.99% (VDD), 3.05% (VSS); new grid 1.13% and 1.08%, estimated outside sign-off | run 011, 346e667; specification 8.3 |
-| Trunk, root to every regional gate output | <= 220 ps | 199.3 ps, global route estimate (run 011: 293.9 ps) | run 015, aae387f |
-| Spread of the regional gate outputs | <= 15 ps | 5.6 ps, global route estimate (run 011: 56.4 ps) | run 015, aae387f |
-| Top clk_core insertion | <= 595 ps | 566.3 ps, global route estimate (run 011: 712.4 ps) | run 015, aae387f |
-| Top clk_core skew, and across levels | <= 80 ps, <= 100 ps | 62.8 ps at the top, global route estimate; across levels not yet measured on the rebuilt top (run 011: 198.0 ps, 138.5 ps) | run 015, aae387f |
-| Flat timing across the levels | >= 0 ps | setup -146.1 ps (lane1_valid into the lane), hold -8.7 ps, in func and shift | run 011, 346e667; shift as in verification plan 11.2 |
+| Whole sign-off run, each level | SIGNOFF PASS | lane: PASS, 28 checks (run 015), and as a release run, 29 checks (run 016); top: PASS, 30 checks | runs 015 and 016, ce4f75e |
+| Top placed WNS at SS, scan flops and 5% OCV in | >= -47 ps | -2.3 ps (TNS -2.3 ps) | run 015, 37ddc62 (as run 013) |
+| Top setup slack at SS, routed, extracted, 5% OCV | >= 0 ps | +4.9 ps (sign-off, whole run) | run 016, ce4f75e |
+| Top hold slack, routed, extracted | >= 0 ps | +3.5 ps at FF (lane2_data[15] into u_lane2), +15.8 ps at TT, +22.1 ps at SS (sign-off, whole run) | run 016, ce4f75e |
+| Top routing and DRC markers beyond the kit's stock ones | 0 | 0 (routing and DRC in the whole run) | run 016, ce4f75e |
+| Top static IR drop, its share of the limit | <= 2.0% per rail | 1.44% (VDD), 1.13% (VSS) (sign-off, 560 bump points a rail) | run 016, ce4f75e |
+| Top slew, every pin, every corner | <= 320 ps | 0 pins over; worst 299.4 ps at SS (_069755_/A1) | run 016, ce4f75e |
+| Trunk, root to every regional gate output | <= 220 ps | 186.4 ps, routed and extracted (run 011: 293.9 ps) | run 016, ce4f75e |
+| Spread of the regional gate outputs | <= 15 ps | 6.8 ps, routed and extracted (run 011: 56.4 ps) | run 016, ce4f75e |
+| Top clk_core insertion | <= 595 ps | 523.7 ps, routed and extracted (run 011: 712.4 ps) | run 016, ce4f75e |
+| Insertion of clk_fab and clk_lane0..3 | <= 595 ps | 135.5 ps; 266.6 to 267.3 ps in the flat clock report, 283.9 to 284.4 ps in the hand-off clock report (lane tree counted from its own port) | run 016, ce4f75e |
+| Top clk_core skew, and across levels | <= 80 ps, <= 100 ps | 58.8 ps at the top; 54.1 ps across levels in the flat clock report, 45.7 ps in the hand-off clock report (run 011: 198.0 ps, 138.5 ps) | run 016, ce4f75e |
+| Skew of clk_fab, and of clk_core and clk_lane in each lane | <= 80 ps | 16.7 ps; 19.8 ps and 17.7 ps | run 016, ce4f75e |
+| Clock slew at TT | <= 60 ps | 51.9 ps at a register clock pin (sign-off) | run 016, ce4f75e |
+| Flat timing across the levels | >= 0 ps | setup +4.9 ps at SS, hold +6.0 ps at FF, in func and shift; 0 unconstrained endpoints | run 016, ce4f75e |
 | Lane utilization | 58% +- 2 | 59.9% in the sign-off run | run 012, 30237df |
-| Top utilization | 52% +- 2 | 53.6% at 6_final | run 011, 346e667 |
-| Channels between lanes | <= 12 um | 2.17 um at 6_final | run 010, f78388e |
-| Scan chains | <= 1,000 flops, one clock each | 15 + 1 at the top, 4 per lane, longest 833, every chain shifted on both final databases | run 011, 346e667 |
-| SLVT share | <= 25% | 0% (top 0 of 90,396 cells) | run 011, 346e667 |
-| Idle power against workload, standard cells at TT | <= 15% | 3.56% on both final databases with their SPEF | run 011, 346e667 |
-| Control outputs known after reset, four-state | every one | 86 of 86 on the RTL and on both final netlists | run 011, 346e667 |
-| Line and branch coverage, top bench | >= 90% | 99.8% and 99.5% | run 009, 91d549d |
+| Top utilization | 52% +- 2 | 53.0% at 6_final | run 016, ce4f75e |
+| Channels between lanes | <= 12 um | 2.14 to 2.18 um at 6_final | run 016, ce4f75e |
+| Scan chains | <= 1,000 flops, one clock each | 16 at the top (15 of 781 or 782 flops on clk_core, 1 of 331 on clk_fab), 4 per lane, longest 833, 20,559 scan flops each on one chain, every chain shifted on both final databases | run 016, ce4f75e |
+| SLVT share | <= 25% | 0% (top 0 of 88,607 cells, lane 0 of 18,381) | run 016, ce4f75e |
+| Idle power against workload, standard cells at TT | <= 15% | 4.21% (2.616 against 62.095 mW) on both final databases with their SPEF | run 016, ce4f75e |
+| Top power at full load, TT, workload | none set | 179.2 mW, of which 140.1 mW in the SRAMs (sign-off; SRAMs from typical-only views) | run 016, ce4f75e |
+| Control outputs known after reset, four-state | every one | 86 of 86 on the RTL and on both final netlists | run 016, ce4f75e |
+| Line and branch coverage, top bench | >= 90% | 99.8% and 99.5% | run 016, ce4f75e |
 | Lane die area | <= 4,840 um2 | 4,773.8 um2 | run 012, 30237df |
 | Top die area | <= 75,200 um2 | 74,620 um2 | run 013, 4e9ec73 |
 
 ## What is open
 
-Every open item stands in `signoff/pending` with its figure. At the top
-these are its IR drop, the hold miss on one lane input and the slew misses
-of run 011, which run 013 rebuilds against, the clock report's targets,
-and flat timing. The slew misses sat on two long nets that the second ECO
-round skipped; it now buffers every net still over the limit. The lane's
-write decode of run 012 answers flat timing's setup miss on lane_valid; it
-is measured again once the new top is routed.
+`signoff/pending` is empty: no sign-off check and no own check is open on
+the databases of runs 015 (lane) and 016 (top). Open are:
+
+- Release 1.0: one `make signoff` from an empty build folder at one
+  commit, with `signoff run --release` on each level. Both levels have
+  been rebuilt from an empty folder only stage by stage across runs 015
+  and 016, not in one run.
+- The first two ECO stages route every signal wire again. An incremental
+  route of the second stage's 44 new and moved cells stopped on a pin
+  access fault (DRT-1231) in every try, with and without pin access ahead
+  of it (runs 015 and 016); the trim stage's 2 to 13 new cells routed
+  incrementally and clean.
+- Figures that rest on the SRAMs' typical-only views (every path into or
+  out of an SRAM, power and IR) are estimates.
 
 Sign-off's constraint check holds a written input delay minimum to at most
 0 against the reference that it picks, which is the lane's clock pin where
@@ -161,7 +168,7 @@ steps below, logs each one under `build/ci/` and fails if any step fails.
    (`make check-clock-bad`, `make check-handoff-clock-bad`).
 
 A sign-off step passes on SIGNOFF PARTIAL or OPEN and fails on FAIL or
-ERROR. A clean-clone run with an empty HOME took 15 minutes (commit 014f4ac).
+ERROR. A clean-clone run with an empty HOME took 8.7 minutes (commit ce4f75e).
 
 Flow targets take `BLOCK=mrx_lane` (the default) or `BLOCK=mrx_top`, and
 write to `build/<block>/`:
@@ -172,7 +179,7 @@ write to `build/<block>/`:
 | `make floorplan` | `2_floorplan.odb` |
 | `make place` | `3_1_gplace.odb` (global placement), then `3_place.odb` and timing reports |
 | `make clock` | lane: `4_clock.odb`; top: `4_1_tree.odb` (trunk and trees), then `4_clock.odb` (repair) |
-| `make route` | `5_1_grt.odb` (global route), `5_2_droute.odb` (detailed route), at the top `5_3_eco.odb` and `5_4_patch.odb` (ECO rounds on the routed database), then `5_route.odb` (fill) |
+| `make route` | `5_1_grt.odb` (global route), `5_2_droute.odb` (detailed route), at the top `5_3_eco.odb`, `5_4_patch.odb` and `5_5_trim.odb` (ECO rounds on the routed database), then `5_route.odb` (fill) |
 | `make final` | `6_final.odb`, `.def`, `.v` and `.spef`, then `6_final.gds` |
 | `make views` | the lane's LEF and Liberty views for the top |
 | `make handoff` | both levels' hand-off views in `build/handoff/`: GDS, netlist, SPEF, SDC per mode, LEF and Liberty at SS, TT and FF |
@@ -188,24 +195,28 @@ ones, so the global route stage balances the leaves again on the global
 routes before its repair (`flow/mrx_top/route_clock.tcl`, reported in
 `reports/5_1_clock_leaves.rpt`).
 
-At the top, two ECO stages mend the last misses on the routed database
-before fill. Both read the routed wires' parasitics from an extraction run
-in an OpenROAD session of its own, because extraction orders the wires of
-its session in place and the detailed router then misreads them (run 014).
-`flow/mrx_top/eco.tcl` (`5_3_eco.odb`) enlarges the drivers of clock nets
-with slow sinks, swaps the cells of late paths to LVT (same footprint and
-pins, so no wire changes), buffers clock sinks that are still slow, repairs
-slew with `scan_en` and `test_mode` free as in shift, and inserts hold
-buffers. `flow/mrx_top/eco_patch.tcl` (`5_4_patch.odb`) mends what those
-changes leave: LVT swaps for setup and for slow nets' drivers, a buffer
-halfway along each net still over the slew limit, a leaf buffer for port
-registers clocked early against their mean, and hold buffers. In both, only
-the new, resized and moved cells are legalized. The first stage changes
-hundreds of nets, and routes every signal wire again from its guides, since
-its incremental route stopped on a pin access fault (DRT-1231) after about
-the time a full route takes (run 015). The second routes only the nets that
-its changes touch, and every wire again if the router stops the same way
-(as it did in run 015), and skips routing when it changed nothing. Their shared procedures are in
+At the top, three ECO stages mend the last misses on the routed database
+before fill. Each reads the routed wires' parasitics from an extraction
+run in an OpenROAD session of its own, because extraction orders the wires
+of its session in place and the detailed router then misreads them (run
+014). `flow/mrx_top/eco.tcl` (`5_3_eco.odb`) enlarges the drivers of clock
+nets with slow sinks, swaps the cells of late paths to LVT (same footprint
+and pins, so no wire changes), buffers clock sinks that are still slow,
+repairs slew with `scan_en` and `test_mode` free as in shift, and inserts
+hold buffers. `flow/mrx_top/eco_patch.tcl` (`5_4_patch.odb`) mends what
+those changes leave: LVT swaps for setup and for slow nets' drivers, a
+buffer halfway along each net still over the slew limit, a leaf buffer for
+port registers clocked early against their mean, and hold buffers. Both
+change tens to hundreds of cells and route every signal wire again from
+its guides, since an incremental route of that many new cells stopped on a
+pin access fault (DRT-1231) in every try (runs 015 and 016).
+`flow/mrx_top/eco_trim.tcl` (`5_5_trim.odb`) then brings each lane's
+clk_core entry up to the mean clock arrival of the top's registers by
+delay buffers, and puts one delay buffer ahead of each endpoint still
+within 3 ps of a hold miss on the extracted wires. It routes only the
+nets that it changed, after pin access on every pin
+(`flow/lib/eco_route.tcl`), so every other wire and path stays as the
+second stage left it. The shared procedures are in
 `flow/lib/eco_procs.tcl`.
 
 The GDS is streamed by KLayout with the flow's `def2stream.py`. The top's
@@ -235,10 +246,13 @@ A check that reads a level's database builds it first if it is out of date.
 | `make check-final` | utilization, lane channels and SLVT share of `FINAL_STAGE` (6_final by default) |
 | `make check-floorplan-bad`, `check-scan-bad`, `check-final-bad`, `check-flat-bad`, `check-clock-bad`, `check-handoff-clock-bad` | each check on its bad input in `tests/cases/`, passing only when the check fails as expected |
 
-`make signoff` builds both levels to GDS, runs the whole sign-off runs of
-the lane and then the top, and then the bench and every own check on the
-final databases, with a log per step in `build/signoff_checks/`. It takes
-hours and runs outside CI. The loop latency, four-state reset, idle power,
+`make signoff` builds both levels to GDS and their hand-off views, runs
+the whole sign-off runs of the lane and then the top as release runs
+(`signoff run --release`: nothing may be open, the rebuilt abstracts must
+equal the committed ones, and the main figures must lie within 2% of
+`runs/signoff.csv`), and then the bench and every own check on the final
+databases, with a log per step in `build/signoff_checks/`. It takes hours
+and runs outside CI. The loop latency, four-state reset, idle power,
 flat timing and clock report checks are run as the verification plan gives
 (sections 4 and 9 to 11).
 
