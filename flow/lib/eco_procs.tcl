@@ -227,59 +227,6 @@ proc eco_detailed_route {stage antenna_margin} {
   check_supplies
 }
 
-# Only the changed nets lose their wires and get new guides. Every other net
-# keeps its wires, which the router holds as they are through its first
-# three passes. The first two still visit every window of the die, so the
-# run time follows the die more than the change.
-proc eco_route_changed {stage antenna_margin nets} {
-  set db_block [ord::get_db_block]
-  set ordered 0
-  foreach net [$db_block getNets] {
-    if {[$net getWire] ne "NULL" && [$net isWireOrdered] && ![dict exists $nets [$net getName]]} {
-      incr ordered
-    }
-  }
-  if {$ordered > 0} {
-    error "eco: $ordered kept wires were ordered by an extraction in this session, which the router misreads; extract with eco_extract"
-  }
-
-  # A round that changed no cell leaves every wire as routed, and the
-  # router's first passes would still sweep the die for nothing.
-  if {[dict size $nets] == 0} {
-    puts "eco: no nets changed, detailed routing skipped"
-    global_route -end_incremental
-    global_connect
-    check_supplies
-    return
-  }
-
-  set destroyed 0
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  puts "eco: [dict size $nets] nets to route, $destroyed wires destroyed"
-  global_route -end_incremental
-  check_placement -verbose
-  global_connect
-
-  # The router can stop on a pin that it finds no access point for, on a
-  # net it was not asked to change (DRT-1231, a scan flop's SE pin in the
-  # first stage of run 015, 40 minutes in). Every signal wire is then
-  # routed again from its guides, which the full detailed route of the
-  # same database passed.
-  if {[catch {eco_detailed_route $stage $antenna_margin} message]} {
-    if {![string match *DRT-1231* $message]} {
-      error $message
-    }
-    puts "eco: detailed route stopped with $message; every signal wire is routed again"
-    eco_destroy_signal_wires
-    eco_detailed_route $stage $antenna_margin
-  }
-}
-
 proc eco_destroy_signal_wires {} {
   set destroyed 0
   foreach net [[ord::get_db_block] getNets] {

@@ -3,22 +3,26 @@
 # ----------------------------------------------------------------------------
 
 # A routed database read back with no change routes clean: the router's
-# first pass over the whole die found 0 markers (run 015 probe). With the
-# second ECO stage's edits of run 015 (44 new or moved cells, 205 swaps,
-# 88 changed nets) its first pass found 2,500 markers, and 160 were left
-# after the second, beside the changed cells (median 1.6 um) and mostly
-# between nets that no change touched, which the router rips up and routes
-# again with their pins. Its third pass then stopped on DRT-1231, a kept
-# scan flop's SI pin without an access point, 25 minutes in (the first
-# stage's route stopped the same way on an SE pin after 40). Every standard
-# cell pin but the new cells' had an access point stored before the route.
+# first pass over the whole die found 0 markers, and so it did after 205
+# threshold swaps alone (run 015 probes). With the second ECO stage's edits
+# of run 015 (44 new or moved cells, 205 swaps, 88 changed nets) its first
+# pass found 2,500 markers, and 160 were left after the second, beside the
+# changed cells (median 1.6 um) and mostly between nets that no change
+# touched, which the router rips up and routes again with their pins. Its
+# third pass then stopped on DRT-1231, a kept scan flop's SI pin without an
+# access point, 25 minutes in, with and without pin access on every pin
+# first. The trim stage's 4 and 18 changed nets (2 and 13 new cells) routed
+# clean after two passes (runs 015 and 016).
 #
 # This procedure runs pin access first, as the global route stage does, and
 # routes only the changed nets. If the router stops on DRT-1231, every net
-# with a pin on a cell within eco_route_window um of a changed cell loses
-# its wires too and the route runs again, as freeing the named pin's nets
-# cured such a stop elsewhere. Only if that stops as well is every signal
-# wire routed again from its guides. It needs eco_procs.tcl, and
+# with a pin on a cell within eco_route_window um of a cell on a changed net
+# loses its wires too and the route runs again. That serves small changes
+# only: on run 015's second stage it would have freed 19,108 nets, since
+# the changed nets reach across the die, and still not the stopping pin's.
+# Only if that stops as well is every signal wire routed again from its
+# guides. The first two ECO stages, which change tens to hundreds of cells,
+# route every wire at once (eco_route_all). It needs eco_procs.tcl, and
 # global_route -start_incremental before the edits.
 set eco_route_window 10.0
 
