@@ -467,7 +467,12 @@ whose mean insertion falls short of the latest gets delay buffers between
 its driver and its tree, as many as fit in the shortfall at the delay that
 its buffers measured, in three rounds, so that every region ends within
 half a buffer of the latest and the latest does not move. A lane counts
-with its own insertion, which the lane's slow view records.
+with its own insertion, which the lane's slow view records. The leaves of
+the region trees are balanced again on the global routes, which moves them
+later than the lanes (run 015: about 50 ps), so on the routed database each
+lane's clk_core pin takes delay buffers ahead of it until the lane's
+registers are within half a buffer of the mean of the top's registers
+(run 016: three BUFx2 a lane).
 
 6.3 Resets
 ----------

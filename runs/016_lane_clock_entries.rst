@@ -143,5 +143,21 @@ release runs.
 A clean clone of commit ce4f75e with an empty HOME passed CI, 16 of 16
 steps, in 8.7 minutes.
 
+The top's release run on the same databases, ``signoff run
+signoff/mrx_top.toml --release -j 8`` with its own output folder, gave
+SIGNOFF PASS with 31 checks passed, its record check among them (17 of 17
+figures within 2% of ``runs/signoff.csv``), in 37 minutes beside other
+runs.
+
+``scripts/signoff.sh`` now runs the lane's sign-off run and the checks
+that need no top beside the top's flow, and the top's sign-off run beside
+the checks of the top's final database. It was tried in the clone on the
+same databases, where every build step found its stage up to date: 17 of
+17 steps passed in 49 minutes beside the top's release run (lane sign-off
+13 minutes, top sign-off 32 minutes, idle power 9 minutes, scan shift of
+the top 7 minutes). The clone has no specification lock beside it, so the
+lock check was not applicable there; the top's sign-off otherwise passed
+30 checks, record among them.
+
 Not run: one ``make signoff`` from an empty build folder at one commit
-(release 1.0), and a release run of the top.
+(release 1.0).

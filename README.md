@@ -71,7 +71,7 @@ and IR figures are estimates where the SRAMs take part.
 | Lane clock insertion | <= 595 ps | 232 ps (clk_lane) | run 012, 30237df |
 | Lane clock skew | <= 80 ps | 17.9 ps | run 012, 30237df |
 | Lane static IR drop, its share of the limit | <= 0.5% per rail | 0.16% | run 012, 30237df |
-| Whole sign-off run, each level | SIGNOFF PASS | lane: PASS, 28 checks (run 015), and as a release run, 29 checks (run 016); top: PASS, 30 checks | runs 015 and 016, ce4f75e |
+| Whole sign-off run, each level | SIGNOFF PASS | lane: PASS, 28 checks (run 015), and as a release run, 29 checks (run 016); top: PASS, 30 checks, and as a release run, 31 checks (run 016) | runs 015 and 016, ce4f75e |
 | Top placed WNS at SS, scan flops and 5% OCV in | >= -47 ps | -2.3 ps (TNS -2.3 ps) | run 015, 37ddc62 (as run 013) |
 | Top setup slack at SS, routed, extracted, 5% OCV | >= 0 ps | +4.9 ps (sign-off, whole run) | run 016, ce4f75e |
 | Top hold slack, routed, extracted | >= 0 ps | +3.5 ps at FF (lane2_data[15] into u_lane2), +15.8 ps at TT, +22.1 ps at SS (sign-off, whole run) | run 016, ce4f75e |
@@ -247,12 +247,16 @@ A check that reads a level's database builds it first if it is out of date.
 | `make check-floorplan-bad`, `check-scan-bad`, `check-final-bad`, `check-flat-bad`, `check-clock-bad`, `check-handoff-clock-bad` | each check on its bad input in `tests/cases/`, passing only when the check fails as expected |
 
 `make signoff` builds both levels to GDS and their hand-off views, runs
-the whole sign-off runs of the lane and then the top as release runs
-(`signoff run --release`: nothing may be open, the rebuilt abstracts must
-equal the committed ones, and the main figures must lie within 2% of
-`runs/signoff.csv`), and then the bench and every own check on the final
-databases, with a log per step in `build/signoff_checks/`. It takes hours
-and runs outside CI. The loop latency, four-state reset, idle power,
+the whole sign-off runs of the lane and the top as release runs (`signoff
+run --release`: nothing may be open, the rebuilt abstracts must equal the
+committed ones, and the main figures must lie within 2% of
+`runs/signoff.csv`), and the bench and every own check on the final
+databases, with a log per step in `build/signoff_checks/` and one line a
+step in its `steps.txt`. The lane's sign-off run and the checks that need
+no top run beside the top's flow, and the top's sign-off run beside the
+checks of the top's final database. From an empty build folder it takes
+about five hours on 8 threads (the sum of the stage times of runs 015 and
+016) and runs outside CI. The loop latency, four-state reset, idle power,
 flat timing and clock report checks are run as the verification plan gives
 (sections 4 and 9 to 11).
 
