@@ -119,9 +119,9 @@ The drop inside the block is sign-off's static figure on the final database
 of run 016, with its sources at the 560 points a rail under the bump pads
 above. Run 011 measured 3.99% on VDD and 3.05% on VSS with the earlier grid
 and one source point a strap every 43.2 um. Each lane adds its own drop
-inside its outline, 0.16% (run 007) against the lane's share of 0.5%. The SRAM
-currents in these figures are the specification's 3 mW per 256x64 and 5 mW
-per 256x128 macro, so the drop is an estimate.
+inside its outline, 0.16% (run 007) against the lane's share of 0.5%. The
+SRAM currents in these figures are the specification's 3 mW per 256x64 and
+5 mW per 256x128 macro, so the drop is an estimate.
 
 6 Clocks
 ========
@@ -187,10 +187,11 @@ clk_fab      top       129.3          135.5     93.4           97.9      73.8   
 
 The port budgets count from sign-off's mean arrival, which takes each
 register midway between its early and late arrival. For clk_core it is
-456.4 ps at SS, 345.3 ps at TT and 281.7 ps at FF, and for clk_fab 120.2, 86.9 and 68.8 ps (sign-off, run 016). Every clock is within
-the specification's 595 ps of insertion, and clk_core's skew is 58.8 ps
-within the top and 45.7 ps across the levels at SS in the hand-off report
-(54.1 ps in the flat clock report, which times the lanes in place).
+456.4 ps at SS, 345.3 ps at TT and 281.7 ps at FF, and for clk_fab 120.2,
+86.9 and 68.8 ps (sign-off, run 016). Every clock is within the
+specification's 595 ps of insertion, and clk_core's skew is 58.8 ps within
+the top and 45.7 ps across the levels at SS in the hand-off report (54.1 ps
+in the flat clock report, which times the lanes in place).
 
 The regional clock gates and their trunk are inside the block and need
 nothing from the chip. The hand-off clock report gives the latency at every
@@ -324,12 +325,11 @@ Standard cells, idle           2.62 mW    idle power check, run 016
 Idle against full load         4.21%      idle power check, run 016 (limit 15%)
 ============================== ========== ===========================================
 
-The whole-block figure takes the SRAMs from the limits' 3 mW per 256x64
-and 5 mW per 256x128 macro and from their typical-only views, so it is an
-estimate.
-The sign-off figure counts each lane with the power of its own sign-off
-run. The idle power check reads both final netlists with their parasitics
-and the activity of one testbench run, and counts the lanes in place.
+The SRAMs' share comes from their typical-only timing and power views, so
+the whole-block figure is an estimate. The sign-off figure counts each lane
+with the power of its own sign-off run. The idle power check reads both
+final netlists with their parasitics and the activity of one testbench run,
+and counts the lanes in place.
 
 12 Estimates
 ============
