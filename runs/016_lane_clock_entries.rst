@@ -159,5 +159,11 @@ the top 7 minutes). The clone has no specification lock beside it, so the
 lock check was not applicable there; the top's sign-off otherwise passed
 30 checks, record among them.
 
+The trim, fill and final stages were then run once more in the clone from
+the same second-stage database at 8 threads: the final DEF and netlist are
+byte for byte those of this run, and so is the SPEF but for its date line
+(the databases differ in their bytes). The earlier stages were not run
+again.
+
 Not run: one ``make signoff`` from an empty build folder at one commit
 (release 1.0).
