@@ -22,8 +22,10 @@ clock report (trunk, gate spread, insertion and skew on every clock,
 within each level and across levels). Each level's hand-off abstracts in
 `handoff/` equal the ones that `make handoff` builds from its final
 database. The figures below come from working build folders carried from
-stage to stage. Release 1.0, one `make signoff` from an empty build
-folder at one commit, has not been run yet, so no release is named here.
+stage to stage. Release 1.0 is the commit that first carries this
+sentence: its `make signoff` from an empty build folder at 8 threads is
+recorded in `runs/017_release_1_0.rst`, with its verdicts and own-check
+results set against the table below.
 
 ## RTL freeze and outline
 
