@@ -392,6 +392,7 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $sink_cluster_diameter \
   -sink_clustering_size $sink_cluster_size \
   -apply_ndr none
+canonical_net_order
 
 # Each SRAM takes a leaf buffer of its own, beside it, driven from the same
 # net as the leaf buffer of the nearest register of its region, so that it
@@ -581,4 +582,5 @@ foreach {gate flop site} $gate_places {
 }
 
 global_connect
+canonical_net_order
 save_stage 4_1_tree

@@ -46,4 +46,5 @@ foreach {gate flop} $region_gates {
   lappend gates $gate
 }
 report_gates $report_dir/4_clock.gates.rpt $gates
+canonical_net_order
 save_stage 4_clock
