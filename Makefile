@@ -46,7 +46,7 @@ FINAL_INPUTS  := flow/lib/fill.tcl flow/lib/final.tcl $(CLOCK_INPUTS)
 FORCE:
 
 .DEFAULT_GOAL := place
-.PHONY: FORCE synth floorplan place clock route final gds views ci signoff ci-flow check-floorplan check-floorplan-bad clean
+.PHONY: FORCE synth floorplan place clock route final gds views ci signoff ci-flow check-floorplan check-floorplan-bad check-route-markers-bad clean
 
 # ============================================================================
 # Stages
@@ -279,6 +279,17 @@ check-final: build/$(BLOCK)/$(FINAL_STAGE).odb
 
 # The case holds lanes 20 um apart and six SLVT cells of ten. The target
 # passes only when the check fails for exactly those two items.
+# The detailed router's report with two markers, and a missing report, must
+# stop the check; an empty report must pass it.
+ROUTE_MARKERS := tests/cases/route_markers
+check-route-markers-bad:
+	@mkdir -p build/tests
+	! tclsh scripts/check_route_markers.tcl $(ROUTE_MARKERS)/bad_drc.rpt 2>&1 | tee build/tests/route_markers_bad.log
+	grep -q "route markers: 2 left in" build/tests/route_markers_bad.log
+	! tclsh scripts/check_route_markers.tcl $(ROUTE_MARKERS)/none.rpt 2>&1 | tee build/tests/route_markers_missing.log
+	grep -q "route markers: .* is missing" build/tests/route_markers_missing.log
+	tclsh scripts/check_route_markers.tcl $(ROUTE_MARKERS)/clean_drc.rpt
+
 check-final-bad:
 	@mkdir -p build/tests
 	! BLOCK=mrx_top DESIGN=tests/cases/final_bad/mrx_top.def BLOCK_LEFS=tests/cases/final_bad/mrx_lane.lef \

@@ -82,6 +82,7 @@ step floorplan_bad make check-floorplan-bad
 step scan make check-scan BLOCK=mrx_lane
 step scan_bad make check-scan-bad
 step final_bad make check-final-bad
+step route_markers_bad make check-route-markers-bad
 step reset_four_state scripts/reset_four_state.sh --out build/ci/reset_four_state
 step reset_four_state_bad scripts/reset_four_state.sh --out build/ci/reset_four_state_bad --self-test
 step loop_latency_bad scripts/loop_latency.sh --self-test

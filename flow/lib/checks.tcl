@@ -86,3 +86,20 @@ proc check_macros {orientations} {
     error "$illegal illegal macro placements"
   }
 }
+
+# The detailed router ends after its last pass whatever is left, and the
+# flow would carry the markers on to the final stage (run 017: 847 markers
+# after an ECO stage's route). Stop on any marker in its report, and on a
+# report that is missing.
+proc check_route_markers {report} {
+  if {![file exists $report]} {
+    error "route markers: $report is missing"
+  }
+  set channel [open $report]
+  set markers [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  if {$markers > 0} {
+    error "route markers: $markers left in $report"
+  }
+  puts "route markers: 0 in $report"
+}

@@ -40,6 +40,7 @@ while {[check_antennas -report_file $report_dir/5_route_antennas.rpt] > 0 && $ro
   detailed_route {*}$route_arguments
   incr rounds
 }
+check_route_markers $report_dir/5_route_drc.rpt
 
 global_connect
 save_stage 5_2_droute

@@ -222,6 +222,7 @@ proc eco_detailed_route {stage antenna_margin} {
     detailed_route {*}$route_arguments
     incr rounds
   }
+  check_route_markers $::report_dir/${stage}_drc.rpt
 
   global_connect
   check_supplies

@@ -246,7 +246,7 @@ A check that reads a level's database builds it first if it is out of date.
 | `make check-floorplan` | floorplan targets of the placed level |
 | `make check-scan` | scan shift through every chain of `SCAN_STAGE` (3_place by default) |
 | `make check-final` | utilization, lane channels and SLVT share of `FINAL_STAGE` (6_final by default) |
-| `make check-floorplan-bad`, `check-scan-bad`, `check-final-bad`, `check-flat-bad`, `check-clock-bad`, `check-handoff-clock-bad` | each check on its bad input in `tests/cases/`, passing only when the check fails as expected |
+| `make check-floorplan-bad`, `check-scan-bad`, `check-final-bad`, `check-route-markers-bad`, `check-flat-bad`, `check-clock-bad`, `check-handoff-clock-bad` | each check on its bad input in `tests/cases/`, passing only when the check fails as expected |
 
 `make signoff` builds both levels to GDS and their hand-off views, runs
 the whole sign-off runs of the lane and the top as release runs (`signoff
