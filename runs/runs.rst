@@ -40,4 +40,10 @@ Run   Design                       Stage      WNS (ps)  TNS (ps)   Hold (ps) Ove
 015   mrx_top, second ECO stage    sign-off   +4.9      0.0        -0.7      0        0     12,439     3ef9397
 015   mrx_top, trim stage          sign-off   +4.9      0.0        +3.5      0        0     12,439     016cbfb
 016   mrx_top, lane clock entries  sign-off   +4.9      0.0        +3.5      0        0     12,440     ce4f75e
+017   mrx_lane, release attempt    sign-off   +16.2     0.0        +3.5      0        0     2,671      5ac3099
+017   mrx_top, release attempt     global rt. -34.4     -603.1     -0.1      0        --    --         5ac3099
+017   mrx_top, release attempt     sign-off   +7.9      0.0        -9.4      0        0 (a) 12,440     5ac3099
 ===== ============================ ========== ========= ========== ========= ======== ===== ========== ============
+
+(a) Sign-off's DRC on its 155 windows; the trim stage's detailed route had
+left 847 markers (run 017).

@@ -22,10 +22,19 @@ clock report (trunk, gate spread, insertion and skew on every clock,
 within each level and across levels). Each level's hand-off abstracts in
 `handoff/` equal the ones that `make handoff` builds from its final
 database. The figures below come from working build folders carried from
-stage to stage. Release 1.0 is the commit that first carries this
-sentence: its `make signoff` from an empty build folder at 8 threads is
-recorded in `runs/017_release_1_0.rst`, with its verdicts and own-check
-results set against the table below.
+stage to stage.
+
+Release 1.0 is not made, and the design is not signed off as a release.
+The release run, one `make signoff` from an empty build folder at commit
+5ac3099 and 8 threads (run 017, `runs/017_release_1_0.rst`), gave SIGNOFF
+PASS on the lane, which it rebuilt byte for byte, and passed every own
+check, but gave SIGNOFF FAIL on the top: hold -9.4 ps at FF at one lane
+antenna input (lane1_data[36]), and the rebuilt Liberty views of the top
+differ from the committed ones. The top's routes did not repeat run 016's,
+since the tree builder lists the pins of some nets in an order that varies
+from run to run; the flow now connects them in name order after the tree
+(commit 1b93777), so the committed top views and `runs/signoff.csv` remain
+run 016's until a run of the present flow renews them.
 
 ## RTL freeze and outline
 
@@ -73,7 +82,7 @@ and IR figures are estimates where the SRAMs take part.
 | Lane clock insertion | <= 595 ps | 232 ps (clk_lane) | run 012, 30237df |
 | Lane clock skew | <= 80 ps | 17.9 ps | run 012, 30237df |
 | Lane static IR drop, its share of the limit | <= 0.5% per rail | 0.16% | run 012, 30237df |
-| Whole sign-off run, each level | SIGNOFF PASS | lane: PASS, 28 checks (run 015), and as a release run, 29 checks (run 016); top: PASS, 30 checks, and as a release run, 31 checks (run 016) | runs 015 and 016, ce4f75e |
+| Whole sign-off run, each level | SIGNOFF PASS | lane: PASS, 28 checks (run 015), and as a release run, 29 checks (run 016); top: PASS, 30 checks, and as a release run, 31 checks (run 016). From an empty build folder (run 017, 5ac3099): lane PASS, top FAIL (hold, rebuilt views) | runs 015 and 016, ce4f75e; run 017, 5ac3099 |
 | Top placed WNS at SS, scan flops and 5% OCV in | >= -47 ps | -2.3 ps (TNS -2.3 ps) | run 015, 37ddc62 (as run 013) |
 | Top setup slack at SS, routed, extracted, 5% OCV | >= 0 ps | +4.9 ps (sign-off, whole run) | run 016, ce4f75e |
 | Top hold slack, routed, extracted | >= 0 ps | +3.5 ps at FF (lane2_data[15] into u_lane2), +15.8 ps at TT, +22.1 ps at SS (sign-off, whole run) | run 016, ce4f75e |
@@ -105,10 +114,16 @@ and IR figures are estimates where the SRAMs take part.
 `signoff/pending` is empty: no sign-off check and no own check is open on
 the databases of runs 015 (lane) and 016 (top). Open are:
 
-- Release 1.0: one `make signoff` from an empty build folder at one
-  commit, with `signoff run --release` on each level. Both levels have
-  been rebuilt from an empty folder only stage by stage across runs 015
-  and 016, not in one run.
+- Release 1.0: the release run at 5ac3099 (run 017) failed on the top's
+  hold (-9.4 ps at FF, lane1_data[36]) and rebuilt views. Next: one
+  `make signoff` from an empty build folder with the name-ordered pins,
+  its top views and record committed, and a second from-empty run at that
+  commit that reproduces them. The top's flow at the present commit has
+  not been run; its views and record in the repository are run 016's.
+- The trim stage went on with a lane-pin hold miss that its one buffer did
+  not mend, and its last fallback (every wire routed again after two
+  aborted routes in one session) stalled at 847 markers (run 017). Each
+  route stage now stops on any marker the router leaves.
 - The first two ECO stages route every signal wire again. An incremental
   route of the second stage's 44 new and moved cells stopped on a pin
   access fault (DRT-1231) in every try, with and without pin access ahead
@@ -257,8 +272,8 @@ databases, with a log per step in `build/signoff_checks/` and one line a
 step in its `steps.txt`. The lane's sign-off run and the checks that need
 no top run beside the top's flow, and the top's sign-off run beside the
 checks of the top's final database. From an empty build folder it takes
-about five hours on 8 threads (the sum of the stage times of runs 015 and
-016) and runs outside CI. The loop latency, four-state reset, idle power,
+about five hours on 8 threads (4 h 39 min in run 017, top flow 3 h 56 min
+of it) and runs outside CI. The loop latency, four-state reset, idle power,
 flat timing and clock report checks are run as the verification plan gives
 (sections 4 and 9 to 11).
 
