@@ -347,5 +347,8 @@ layout in the kit and are empty cells in the GDS.
 Every target of the specification is met on the final databases of runs
 015 (lane) and 016 (top): both levels give SIGNOFF PASS in their whole
 sign-off runs, and every own check passes (the README's table gives each
-figure with its run). Release 1.0, one ``make signoff`` from an empty
-build folder at one commit, has not been run, and no release is named.
+figure with its run). Release 1.0 is not made: the release run from an
+empty build folder at commit 5ac3099 (run 017) gave SIGNOFF PASS on the
+lane and SIGNOFF FAIL on the top (hold -9.4 ps at FF at lane1_data[36],
+and Liberty views that differ from the committed ones, since the top's
+routes did not repeat run 016's). The views in ``handoff/`` are run 016's.
