@@ -106,7 +106,10 @@ names on both runs' clock-stage databases; the two global routes then gave
 identical guides (576,379 pin vias each). Two tree-stage runs of one placed
 database with that step in the flow, in a first form that left each list in
 reverse order, gave identical DEF (the databases still
-differ in bytes that DEF does not show). The step is in the flow since
+differ in bytes that DEF does not show). With the committed form, two runs
+of the tree and clock-repair stages at 4 threads from this run's placed
+database gave identical clock-stage DEF and logs; the routing and ECO
+stages were not run on them. The step is in the flow since
 commit 1b93777 (``canonical_net_order``, after the tree builder and before
 each clock stage saves). It changes every route of the top, so the
 committed top views and ``runs/signoff.csv`` are run 016's until a run of
