@@ -141,7 +141,7 @@ build/mrx_top/5_4_patch.odb: build/mrx_top/stamps/patch
 # A third round mends the few misses that the second one's full reroute
 # left, and routes only the nets that it changes.
 build/mrx_top/stamps/trim: build/mrx_top/5_4_patch.odb build/mrx_lane/views/mrx_lane_slow.insertion FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) flow/mrx_top/eco_trim.tcl flow/lib/eco_procs.tcl flow/lib/eco_route.tcl \
+	@$(STAMP) $@ $(filter-out FORCE,$^) flow/mrx_top/eco_trim.tcl flow/lib/eco_procs.tcl flow/lib/eco_route.tcl flow/lib/eco_reroute.tcl \
 	  flow/lib/clock_tree.tcl \
 	  flow/mrx_top/setup.tcl:Constraints flow/mrx_top/setup.tcl:Routing $(CLOCK_INPUTS) \
 	  $(call BLOCK_SDC,mrx_top) VT=$(VT) REPAIR_VT=$(REPAIR_VT)

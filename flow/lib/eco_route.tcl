@@ -20,11 +20,17 @@
 # loses its wires too and the route runs again. That serves small changes
 # only: on run 015's second stage it would have freed 19,108 nets, since
 # the changed nets reach across the die, and still not the stopping pin's.
-# Only if that stops as well is every signal wire routed again from its
-# guides. The first two ECO stages, which change tens to hundreds of cells,
+# Further tries free the nets around the pin that the router names. Only if
+# those stop as well is every signal wire routed again from its guides, in
+# a session of its own. The first two ECO stages, which change tens to hundreds of cells,
 # route every wire at once (eco_route_all). It needs eco_procs.tcl, and
 # global_route -start_incremental before the edits.
 set eco_route_window 10.0
+# After that, up to this many tries in all, each freeing the nets within
+# eco_pin_window um of the cell whose pin stopped the router (the remedy
+# that served 40 hold buffers on a routed block of this kit).
+set eco_route_tries 4
+set eco_pin_window 5.0
 
 proc eco_route_incremental {stage antenna_margin nets} {
   set db_block [ord::get_db_block]
@@ -42,7 +48,7 @@ proc eco_route_incremental {stage antenna_margin nets} {
     global_route -end_incremental
     global_connect
     check_supplies
-    return
+    return 0
   }
 
   set destroyed 0
@@ -60,39 +66,113 @@ proc eco_route_incremental {stage antenna_margin nets} {
   pin_access
   puts "eco: [eco_pins_without_access] standard cell pins without an access point after it"
 
-  if {![catch {eco_detailed_route $stage $antenna_margin} message]} {
+  set stopped [eco_try_route $stage $antenna_margin]
+  if {$stopped eq ""} {
     puts "eco: incremental route passed"
-    return
+    return 0
   }
-  if {![string match *DRT-1231* $message]} {
-    error $message
+  set freed [eco_destroy_nearby_wires [eco_changed_boxes $nets] $::eco_route_window]
+  incr freed [eco_destroy_nearby_wires [eco_stopping_pin_boxes $stopped] $::eco_pin_window]
+  puts "eco: detailed route stopped on $stopped; $freed more nets near the changed cells and that pin lose their wires and the route runs again"
+  for {set try 2} {$try <= $::eco_route_tries} {incr try} {
+    set stopped [eco_try_route $stage $antenna_margin]
+    if {$stopped eq ""} {
+      puts "eco: incremental route passed on try $try"
+      return 0
+    }
+    if {$try == $::eco_route_tries} {
+      break
+    }
+    # The stopping pin's own cell and its neighbours
+    set boxes [eco_stopping_pin_boxes $stopped]
+    if {[llength $boxes] == 0} {
+      puts "eco: detailed route stopped on try $try, and no stopping pin was found in its output"
+      break
+    }
+    set freed [eco_destroy_nearby_wires $boxes $::eco_pin_window]
+    puts "eco: detailed route stopped on try $try on $stopped; $freed nets near that pin lose their wires"
   }
-  set freed [eco_destroy_nearby_wires $nets $::eco_route_window]
-  puts "eco: detailed route stopped with $message; $freed more nets near the changed cells lose their wires and the route runs again"
-  if {![catch {eco_detailed_route $stage $antenna_margin} message]} {
-    puts "eco: incremental route passed on the second try"
-    return
-  }
-  if {![string match *DRT-1231* $message]} {
-    error $message
-  }
-  puts "eco: detailed route stopped again with $message; every signal wire is routed again"
+  puts "eco: the incremental route did not pass; every signal wire is routed again in a session of its own"
   eco_destroy_signal_wires
-  eco_detailed_route $stage $antenna_margin
+  eco_route_fresh_session $stage
+  return 1
 }
 
-# Destroys the wires of every signal net with a pin on a cell within window
-# um of a cell on one of the changed nets, and returns how many.
-proc eco_destroy_nearby_wires {nets window} {
-  set db_block [ord::get_db_block]
-  set margin [expr {round($window * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+# Routes and returns "" if the route passed, or the pins that the router
+# named in DRT-1231 as without an access point (the error's own message
+# holds only its number). Any other error stops the stage.
+proc eco_try_route {stage antenna_margin} {
+  utl::teeStringBegin
+  set failed [catch {eco_detailed_route $stage $antenna_margin} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    return ""
+  }
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set pins [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {set pin}]
+  if {[llength $pins] == 0} {
+    return DRT-1231
+  }
+  return $pins
+}
+
+# Boxes of the cells on the changed nets
+proc eco_changed_boxes {nets} {
   set boxes {}
   dict for {name net} $nets {
     foreach iterm [$net getITerms] {
       set box [[$iterm getInst] getBBox]
-      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
+  }
+  return $boxes
+}
+
+# The cells whose pins the router found without an access point
+proc eco_stopping_pin_boxes {pins} {
+  set boxes {}
+  foreach pin $pins {
+    if {[string first / $pin] < 0} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      puts "eco: no cell for the stopping pin $pin"
+      continue
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+# Writes the database with every signal wire destroyed and routes it from
+# its guides in a new session, which saves the stage. In the same session,
+# after two aborted routes, the router stalled at 847 markers from its 5th
+# to its 64th pass (run 017); no full route that no aborted one preceded
+# (5_2, 5_3 and 5_4 in every run) ever did.
+proc eco_route_fresh_session {stage} {
+  global_connect
+  set unrouted $::build_dir/${stage}.unrouted.odb
+  write_db $unrouted
+  set ::env(BLOCK) $::block
+  set ::env(ECO_STAGE) $stage
+  exec openroad -no_init -no_splash -exit flow/lib/eco_reroute.tcl >@ stdout 2>@ stderr
+  file delete $unrouted
+}
+
+# Destroys the wires of every signal net with a pin on a cell within window
+# um of one of the boxes (in database units), and returns how many.
+proc eco_destroy_nearby_wires {cell_boxes window} {
+  set db_block [ord::get_db_block]
+  set margin [expr {round($window * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach cell_box $cell_boxes {
+    lassign $cell_box x0 y0 x1 y1
+    lappend boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+                        [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
   }
   set destroyed 0
   foreach inst [$db_block getInsts] {

@@ -58,6 +58,13 @@ set trim_setup_margin 2.0
 set trim_swap_rounds  4
 set trim_hold_margin  3.0
 set trim_hold_buffer  BUFx2_ASAP7_75t_$vt_primary
+# A lane's data inputs come from the top's ports over long wires, whose
+# delay a new route changes by more than the margin above: in run 017,
+# lane1_data[36] read -5.9 ps here with 26.6 ps on its last wire, took one
+# buffer, and after the full reroute of that run's trim stage sign-off read
+# -9.4 ps with 8.4 ps on the wire. Twenty-five lane inputs were within
+# 10 ps at sign-off. Those pins keep a wider margin.
+set trim_lane_hold_margin 10.0
 
 # A lane's registers (its clk_core pin plus the insertion of its slow view)
 # are brought within half a buffer's delay of the mean of the top's
@@ -181,19 +188,24 @@ report_eco "after setup swaps"
 # nothing. Each endpoint short of the margin on the extracted wires
 # therefore gets one delay buffer ahead of its pin, beside it, and only its
 # net is estimated from placement afterwards.
-proc hold_endpoints {margin} {
+proc hold_endpoints {margin lane_margin} {
   set pins {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 \
-                      -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+                      -endpoint_path_count 1 -slack_max [expr {max($margin, $lane_margin)}] -sort_by_slack] {
     set pin [$path_end pin]
     # The timer's own unit is the second.
-    dict set pins [get_full_name $pin] [list $pin [expr {[$path_end slack] * 1e12}]]
+    set slack [expr {[$path_end slack] * 1e12}]
+    set lane_pin [expr {![get_property $pin is_port]
+                        && [get_property [get_cells -of_objects $pin] ref_name] eq "mrx_lane"}]
+    if {$slack < ($lane_pin ? $lane_margin : $margin)} {
+      dict set pins [get_full_name $pin] [list $pin $slack]
+    }
   }
   return $pins
 }
 
 set hold_buffers 0
-dict for {name entry} [hold_endpoints $trim_hold_margin] {
+dict for {name entry} [hold_endpoints $trim_hold_margin $trim_lane_hold_margin] {
   lassign $entry pin slack
   if {[get_property $pin is_port]} {
     puts [format "hold: %s at %.1f ps is a port, left to the second stage's margin" $name $slack]
@@ -208,7 +220,12 @@ dict for {name entry} [hold_endpoints $trim_hold_margin] {
 puts "hold: $hold_buffers delay buffers"
 eco_read_parasitics $build_dir/5_5_trim.input.spef $corners
 report_eco "after hold buffers"
-foreach name [dict keys [hold_endpoints $trim_hold_margin]] {
+# The parasitics read back are the extraction's, which lacks the new
+# buffers' input pins: a changed net's wire delay up to its new buffer then
+# reads as zero (run 017: lane1_data[36] read -7.2 ps after its buffer
+# where its last wire had carried 26.6 ps), so these lines under-read the
+# gain, and only sign-off, on the routed result, judges it.
+foreach name [dict keys [hold_endpoints $trim_hold_margin $trim_lane_hold_margin]] {
   puts "hold: $name still within the margin"
 }
 
@@ -223,7 +240,11 @@ report_eco "after second swaps"
 # Legalise the changes and route them
 # ============================================================================
 
-eco_route_incremental 5_5_trim $antenna_margin [eco_legalise before]
+# Saved by a session of its own where the incremental route fell back to a
+# full one
+set saved [eco_route_incremental 5_5_trim $antenna_margin [eco_legalise before]]
 
 file delete $build_dir/5_5_trim.input.spef
-save_stage 5_5_trim
+if {!$saved} {
+  save_stage 5_5_trim
+}
