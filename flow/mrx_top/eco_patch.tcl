@@ -53,6 +53,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set patch_setup_margin  12.0
 set patch_swap_rounds   8
 set patch_hold_margin   6.0
+# At the top, clk_lane0..3 clock only the paths from the antenna ports to
+# the lanes' inputs (and the lanes' own chains in shift). Those cross the
+# narrow strip between the die's edge and the lanes on long wires, whose
+# delay this stage's full reroute changes: in run 017 lane1_data[36] was
+# repaired to this margin here and read -5.9 ps at the trim stage, and on
+# that database 26 lane inputs read under +10 ps (trim stage probe). A
+# buffer added there by the trim stage cannot be routed incrementally (29
+# of them left 99 shorts in the strip, same probe), so these paths take
+# their margin here, before the reroute, as extra hold uncertainty on
+# their clocks for the repair alone.
+set patch_lane_hold_extra 14.0
 # Sign-off's slew limit is 320 ps at every corner.
 set patch_slew_limit    300.0
 set patch_slew_margin   8
@@ -262,7 +273,16 @@ rename design_is_routed patch_design_is_routed
 proc design_is_routed {args} {
   return 0
 }
+# The constraints' own hold uncertainty, restored after the repair
+set channel [open constraints/mrx_top.sdc]
+set sdc_text [read $channel]
+close $channel
+if {![regexp {set_clock_uncertainty -hold +([0-9.]+) +\[all_clocks\]} $sdc_text -> sdc_hold_uncertainty]} {
+  error "patch: no hold uncertainty for all clocks in constraints/mrx_top.sdc"
+}
+set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $patch_lane_hold_extra}] [get_clocks clk_lane*]
 repair_timing -hold -hold_margin $patch_hold_margin
+set_clock_uncertainty -hold $sdc_hold_uncertainty [get_clocks clk_lane*]
 rename design_is_routed {}
 rename patch_design_is_routed design_is_routed
 report_eco "after hold repair"

@@ -58,13 +58,10 @@ set trim_setup_margin 2.0
 set trim_swap_rounds  4
 set trim_hold_margin  3.0
 set trim_hold_buffer  BUFx2_ASAP7_75t_$vt_primary
-# A lane's data inputs come from the top's ports over long wires, whose
-# delay a new route changes by more than the margin above: in run 017,
-# lane1_data[36] read -5.9 ps here with 26.6 ps on its last wire, took one
-# buffer, and after the full reroute of that run's trim stage sign-off read
-# -9.4 ps with 8.4 ps on the wire. Twenty-five lane inputs were within
-# 10 ps at sign-off. Those pins keep a wider margin.
-set trim_lane_hold_margin 10.0
+# A lane's inputs are left to the patch stage's margin, as ports are: a
+# buffer there lies in the strip between the die's edge and the lanes, and
+# 29 of them (a margin of 10 ps on run 017's database) left 99 shorts there
+# that the incremental route could not clear.
 
 # A lane's registers (its clk_core pin plus the insertion of its slow view)
 # are brought within half a buffer's delay of the mean of the top's
@@ -188,27 +185,31 @@ report_eco "after setup swaps"
 # nothing. Each endpoint short of the margin on the extracted wires
 # therefore gets one delay buffer ahead of its pin, beside it, and only its
 # net is estimated from placement afterwards.
-proc hold_endpoints {margin lane_margin} {
+proc hold_endpoints {margin} {
   set pins {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 \
-                      -endpoint_path_count 1 -slack_max [expr {max($margin, $lane_margin)}] -sort_by_slack] {
+                      -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
     set pin [$path_end pin]
     # The timer's own unit is the second.
-    set slack [expr {[$path_end slack] * 1e12}]
-    set lane_pin [expr {![get_property $pin is_port]
-                        && [get_property [get_cells -of_objects $pin] ref_name] eq "mrx_lane"}]
-    if {$slack < ($lane_pin ? $lane_margin : $margin)} {
-      dict set pins [get_full_name $pin] [list $pin $slack]
-    }
+    dict set pins [get_full_name $pin] [list $pin [expr {[$path_end slack] * 1e12}]]
   }
   return $pins
 }
 
+proc lane_pin {pin} {
+  return [expr {![get_property $pin is_port]
+                && [get_property [get_cells -of_objects $pin] ref_name] eq "mrx_lane"}]
+}
+
 set hold_buffers 0
-dict for {name entry} [hold_endpoints $trim_hold_margin $trim_lane_hold_margin] {
+dict for {name entry} [hold_endpoints $trim_hold_margin] {
   lassign $entry pin slack
   if {[get_property $pin is_port]} {
     puts [format "hold: %s at %.1f ps is a port, left to the second stage's margin" $name $slack]
+    continue
+  }
+  if {[lane_pin $pin]} {
+    puts [format "hold: %s at %.1f ps is a lane input, left to the second stage's margin" $name $slack]
     continue
   }
   set net [get_nets -of_objects $pin]
@@ -224,8 +225,9 @@ report_eco "after hold buffers"
 # buffers' input pins: a changed net's wire delay up to its new buffer then
 # reads as zero (run 017: lane1_data[36] read -7.2 ps after its buffer
 # where its last wire had carried 26.6 ps), so these lines under-read the
-# gain, and only sign-off, on the routed result, judges it.
-foreach name [dict keys [hold_endpoints $trim_hold_margin $trim_lane_hold_margin]] {
+# gain, and only sign-off, on the routed result, judges it. Ports and lane
+# inputs stay on the list.
+foreach name [dict keys [hold_endpoints $trim_hold_margin]] {
   puts "hold: $name still within the margin"
 }
 
