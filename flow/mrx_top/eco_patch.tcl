@@ -53,17 +53,25 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set patch_setup_margin  12.0
 set patch_swap_rounds   8
 set patch_hold_margin   6.0
-# At the top, clk_lane0..3 clock only the paths from the antenna ports to
-# the lanes' inputs (and the lanes' own chains in shift). Those cross the
-# narrow strip between the die's edge and the lanes on long wires, whose
-# delay this stage's full reroute changes: in run 017 lane1_data[36] was
-# repaired to this margin here and read -5.9 ps at the trim stage, and on
-# that database 26 lane inputs read under +10 ps (trim stage probe). A
-# buffer added there by the trim stage cannot be routed incrementally (29
-# of them left 99 shorts in the strip, same probe), so these paths take
-# their margin here, before the reroute, as extra hold uncertainty on
-# their clocks for the repair alone.
-set patch_lane_hold_extra 14.0
+# The lanes' inputs come from the antenna ports over long wires in the
+# strip between the die's edge and the lanes, whose delay this stage's full
+# reroute changes: in run 017 lane1_data[36] was at this margin here and
+# read -5.9 ps at the trim stage, and on that database 26 lane inputs read
+# under +10 ps (trim stage probe). A buffer added there by the trim stage
+# cannot be routed incrementally (29 of them left 99 shorts in the strip,
+# same probe), so each lane input within 20 ps of a hold miss on the
+# extracted wires gets its delay buffers here, before the reroute: one for
+# each 11 ps that it lacks (a BUFx2 with a short load took 11.3 to 11.6 ps
+# at FF on these paths, run 017), up to three, and only as far as its setup
+# slack at SS allows 25 ps a buffer over the setup margin. repair_timing
+# does not serve: once it has begun it estimates every net from placement,
+# and on run 017's first-stage database it found 95 endpoints within a
+# margin raised by 14 ps on these clocks and inserted 2 buffers (probe).
+set patch_lane_hold_target  20.0
+set patch_lane_hold_step    11.0
+set patch_lane_hold_most    3
+set patch_lane_setup_step   25.0
+set patch_lane_hold_buffer  BUFx2_ASAP7_75t_$vt_primary
 # Sign-off's slew limit is 320 ps at every corner.
 set patch_slew_limit    300.0
 set patch_slew_margin   8
@@ -267,22 +275,42 @@ report_eco "after port registers"
 # 4 Hold
 # ============================================================================
 
+# Lane inputs first, on the extracted wires
+set lane_hold_buffers 0
+foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 \
+                    -endpoint_path_count 1 -slack_max $patch_lane_hold_target -sort_by_slack] {
+  set pin [$path_end pin]
+  if {[get_property $pin is_port]
+      || [get_property [get_cells -of_objects $pin] ref_name] ne "mrx_lane"} {
+    continue
+  }
+  # The timer's own unit is the second; properties read in ps.
+  set slack [expr {[$path_end slack] * 1e12}]
+  set setup [get_property $pin slack_max]
+  if {![string is double -strict $setup]} {
+    error "lane hold: no setup slack at [get_full_name $pin] ($setup)"
+  }
+  set count [expr {min(int(ceil(($patch_lane_hold_target - $slack) / $patch_lane_hold_step)),
+                       $patch_lane_hold_most,
+                       int(floor(($setup - $patch_setup_margin) / $patch_lane_setup_step)))}]
+  puts [format "lane hold: %s at %.1f ps (setup %.1f ps), %d buffers" \
+    [get_full_name $pin] $slack $setup [expr {max($count, 0)}]]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $patch_lane_hold_buffer -net [get_nets -of_objects $pin] \
+      -load_pins [list $pin] -location [pin_point $pin] \
+      -buffer_name patch_lane_hold -net_name patch_lane_hold_net
+    incr lane_hold_buffers
+  }
+}
+puts "lane hold: $lane_hold_buffers delay buffers"
+
 # repair_timing takes the routed source for a routed design, so the check
 # answers no for the length of this call.
 rename design_is_routed patch_design_is_routed
 proc design_is_routed {args} {
   return 0
 }
-# The constraints' own hold uncertainty, restored after the repair
-set channel [open constraints/mrx_top.sdc]
-set sdc_text [read $channel]
-close $channel
-if {![regexp {set_clock_uncertainty -hold +([0-9.]+) +\[all_clocks\]} $sdc_text -> sdc_hold_uncertainty]} {
-  error "patch: no hold uncertainty for all clocks in constraints/mrx_top.sdc"
-}
-set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $patch_lane_hold_extra}] [get_clocks clk_lane*]
 repair_timing -hold -hold_margin $patch_hold_margin
-set_clock_uncertainty -hold $sdc_hold_uncertainty [get_clocks clk_lane*]
 rename design_is_routed {}
 rename patch_design_is_routed design_is_routed
 report_eco "after hold repair"

@@ -230,10 +230,16 @@ pin access fault (DRT-1231) in every try (runs 015 and 016).
 `flow/mrx_top/eco_trim.tcl` (`5_5_trim.odb`) then brings each lane's
 clk_core entry up to the mean clock arrival of the top's registers by
 delay buffers, and puts one delay buffer ahead of each endpoint still
-within 3 ps of a hold miss on the extracted wires. It routes only the
-nets that it changed, after pin access on every pin
-(`flow/lib/eco_route.tcl`), so every other wire and path stays as the
-second stage left it. The shared procedures are in
+within 3 ps of a hold miss on the extracted wires, but for ports and the
+lanes' inputs: the second stage gives each lane input within 20 ps of a
+hold miss up to three delay buffers before its reroute, since that
+reroute moves the long wires to the lanes by 10 ps and more. It routes only the nets that it changed, after pin
+access on every pin (`flow/lib/eco_route.tcl`), so every other wire and
+path stays as the second stage left it. Where the router stops on a pin
+without an access point (DRT-1231), the nets around the changed cells and
+around that pin lose their wires and the route runs again, up to four
+tries; only then is every signal wire routed again, in a session of its
+own (`flow/lib/eco_reroute.tcl`). The shared procedures are in
 `flow/lib/eco_procs.tcl`.
 
 The GDS is streamed by KLayout with the flow's `def2stream.py`. The top's
