@@ -275,8 +275,10 @@ report_eco "after port registers"
 # 4 Hold
 # ============================================================================
 
-# Lane inputs first, on the extracted wires
-set lane_hold_buffers 0
+# Lane inputs first, on the extracted wires. The endpoints are listed
+# before any change, since an edit frees the timer's path ends (a crash
+# on the second endpoint in the first try); the pins themselves stay.
+set lane_hold_pins {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 \
                     -endpoint_path_count 1 -slack_max $patch_lane_hold_target -sort_by_slack] {
   set pin [$path_end pin]
@@ -285,16 +287,20 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 \
     continue
   }
   # The timer's own unit is the second; properties read in ps.
-  set slack [expr {[$path_end slack] * 1e12}]
+  lappend lane_hold_pins [list $pin [get_full_name $pin] [expr {[$path_end slack] * 1e12}]]
+}
+set lane_hold_buffers 0
+foreach entry $lane_hold_pins {
+  lassign $entry pin name slack
   set setup [get_property $pin slack_max]
   if {![string is double -strict $setup]} {
-    error "lane hold: no setup slack at [get_full_name $pin] ($setup)"
+    error "lane hold: no setup slack at $name ($setup)"
   }
   set count [expr {min(int(ceil(($patch_lane_hold_target - $slack) / $patch_lane_hold_step)),
                        $patch_lane_hold_most,
                        int(floor(($setup - $patch_setup_margin) / $patch_lane_setup_step)))}]
   puts [format "lane hold: %s at %.1f ps (setup %.1f ps), %d buffers" \
-    [get_full_name $pin] $slack $setup [expr {max($count, 0)}]]
+    $name $slack $setup [expr {max($count, 0)}]]
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -buffer_cell $patch_lane_hold_buffer -net [get_nets -of_objects $pin] \
       -load_pins [list $pin] -location [pin_point $pin] \
