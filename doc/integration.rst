@@ -352,3 +352,6 @@ empty build folder at commit 5ac3099 (run 017) gave SIGNOFF PASS on the
 lane and SIGNOFF FAIL on the top (hold -9.4 ps at FF at lane1_data[36],
 and Liberty views that differ from the committed ones, since the top's
 routes did not repeat run 016's). The views in ``handoff/`` are run 016's.
+A later run of the top (run 018, not a release run) failed in the same
+class: hold -19.3 ps at FF at lane2_data[26], and one pin at 346.8 ps of
+slew at SS, both at delay buffers on lane antenna inputs.

@@ -120,10 +120,20 @@ the databases of runs 015 (lane) and 016 (top). Open are:
   its top views and record committed, and a second from-empty run at that
   commit that reproduces them. The top's flow at the present commit has
   not been run; its views and record in the repository are run 016's.
+- Hold at the lane antenna inputs: run 018 (name-ordered pins, delay
+  buffers on lane inputs in the second ECO stage) gave SIGNOFF FAIL on the
+  top with hold -19.3 ps at FF on lane2_data[26] and one pin at 346.8 ps
+  of slew, both from buffers that the legaliser could not keep at the lane
+  pins (`runs/018_top_lane_input_patch.rst`). The second ECO stage now
+  places them beside each net's driver and counts the driver stage they
+  relieve (commit ff7fd15); no run has yet judged it.
 - The trim stage went on with a lane-pin hold miss that its one buffer did
   not mend, and its last fallback (every wire routed again after two
   aborted routes in one session) stalled at 847 markers (run 017). Each
-  route stage now stops on any marker the router leaves.
+  route stage now stops on any marker the router leaves. Since commit
+  ee6f820 a route stopped by DRT-1231 first frees the nets around the named
+  pin (run 018: second try, 0 markers), and the last fallback runs in a
+  session of its own.
 - The first two ECO stages route every signal wire again. An incremental
   route of the second stage's 44 new and moved cells stopped on a pin
   access fault (DRT-1231) in every try, with and without pin access ahead
