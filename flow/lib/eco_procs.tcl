@@ -42,6 +42,61 @@ proc pin_point {pin} {
                [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# ============================================================================
+# Hold at the lanes' inputs
+# ============================================================================
+
+# A lane's input comes over a long wire in the strip between the die's edge
+# and the lanes, which has no free site, so its delay buffers stand beside
+# the net's driver and the last of them drives the strip's wire. The driver
+# then drives one buffer input, and its stage (its cell and the strip's
+# wire) loses what it took beyond a buffer with a short load: in run 018 a
+# buffer that the legaliser moved there made the path 37 ps faster. Returns
+# that stage's delay at the fastest loaded corner (the largest of rise and
+# fall) and the buffers' place; a lane pin driven by a port keeps both at
+# the pin.
+proc lane_input_driver {path_end} {
+  # A path's pins run from its endpoint back: the lane pin, the driver's
+  # output and its input.
+  set path_pins  [[$path_end path] pins]
+  set pin        [lindex $path_pins 0]
+  set driver_out [lindex $path_pins 1]
+  set driver_in  [lindex $path_pins 2]
+  if {$driver_in eq "" || [get_property $driver_out is_port]
+      || [get_cells -of_objects $driver_out] ne [get_cells -of_objects $driver_in]} {
+    return [list 0.0 [pin_point $pin]]
+  }
+  set stage 0.0
+  foreach edge {rise fall} {
+    set arrival_in  [get_property $driver_in arrival_min_$edge]
+    set arrival_pin [get_property $pin arrival_min_$edge]
+    if {![string is double -strict $arrival_in] || ![string is double -strict $arrival_pin]} {
+      error "lane hold: no arrival at [get_full_name $driver_in] or [get_full_name $pin]"
+    }
+    set stage [expr {max($stage, $arrival_pin - $arrival_in)}]
+  }
+  return [list $stage [pin_point $driver_out]]
+}
+
+# Delay buffers for a lane input: one for each step of delay that it lacks
+# against the target, with the driver stage beyond one step counted as
+# lost, up to the most, and only as far as its setup slack at SS allows
+# setup_step a buffer over the setup margin.
+proc lane_hold_count {slack stage setup target step most setup_margin setup_step} {
+  set lost [expr {max(0.0, $stage - $step)}]
+  return [expr {max(0, min(int(ceil(($target - $slack + $lost) / $step)), $most,
+                           int(floor(($setup - $setup_margin) / $setup_step))))}]
+}
+
+# Puts count delay buffers ahead of a lane pin, all at location.
+proc lane_hold_buffers {pin count location buffer name} {
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $pin] \
+      -load_pins [list $pin] -location $location \
+      -buffer_name $name -net_name ${name}_net
+  }
+}
+
 proc slow_clock_pins {limit} {
   set nets {}
   foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {

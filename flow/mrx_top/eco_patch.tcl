@@ -62,22 +62,13 @@ set patch_hold_margin   6.0
 # same probe), so each lane input within 20 ps of a hold miss on the
 # extracted wires gets its delay buffers here, before the reroute: one for
 # each 11 ps that it lacks (a BUFx2 with a short load took 11.3 to 11.6 ps
-# at FF on these paths, run 017), up to three, and only as far as its setup
+# at FF on these paths, run 017), up to six, and only as far as its setup
 # slack at SS allows 25 ps a buffer over the setup margin. repair_timing
 # does not serve: once it has begun it estimates every net from placement,
 # and on run 017's first-stage database it found 95 endpoints within a
 # margin raised by 14 ps on these clocks and inserted 2 buffers (probe).
-#
-# Where a buffer goes decides what it adds. In run 018 the strip had no
-# room, so the legaliser moved a buffer meant for the lane pin back beside
-# the chain's last cell, which had driven the strip's wire alone: that cell
-# then drove one buffer input, and the path lost 37 ps (+18.0 ps here,
-# -19.3 ps at sign-off, lane2_data[26]); another buffer was left at the
-# lane's end of the wire, where the weak cell drove it to 346.8 ps of slew.
-# The buffers therefore stand beside the net's driver, the last of them
-# drives the strip's wire, and the count also makes up what the driver's
-# stage (its cell and the strip's wire) took beyond a buffer with a short
-# load, since that part goes.
+# The buffers stand beside the net's driver, and the count makes up the
+# driver stage that they relieve (lane_input_driver, lane_hold_count).
 set patch_lane_hold_target  20.0
 set patch_lane_hold_step    11.0
 set patch_lane_hold_most    6
@@ -297,26 +288,8 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 \
       || [get_property [get_cells -of_objects $pin] ref_name] ne "mrx_lane"} {
     continue
   }
-  # The timer's own unit is the second; properties read in ps. A path's
-  # pins run from its endpoint back: the lane pin, the driver's output and
-  # its input.
-  set path_pins [[$path_end path] pins]
-  set driver_out [lindex $path_pins 1]
-  set driver_in  [lindex $path_pins 2]
-  set stage 0.0
-  set location [pin_point $pin]
-  if {$driver_in ne "" && ![get_property $driver_out is_port]
-      && [get_cells -of_objects $driver_out] eq [get_cells -of_objects $driver_in]} {
-    foreach edge {rise fall} {
-      set arrival_in  [get_property $driver_in arrival_min_$edge]
-      set arrival_pin [get_property $pin arrival_min_$edge]
-      if {![string is double -strict $arrival_in] || ![string is double -strict $arrival_pin]} {
-        error "lane hold: no arrival at [get_full_name $driver_in] or [get_full_name $pin]"
-      }
-      set stage [expr {max($stage, $arrival_pin - $arrival_in)}]
-    }
-    set location [pin_point $driver_out]
-  }
+  # The timer's own unit is the second; properties read in ps.
+  lassign [lane_input_driver $path_end] stage location
   lappend lane_hold_pins [list $pin [get_full_name $pin] [expr {[$path_end slack] * 1e12}] \
                             $stage $location]
 }
@@ -327,18 +300,12 @@ foreach entry $lane_hold_pins {
   if {![string is double -strict $setup]} {
     error "lane hold: no setup slack at $name ($setup)"
   }
-  set lost [expr {max(0.0, $stage - $patch_lane_hold_step)}]
-  set count [expr {min(int(ceil(($patch_lane_hold_target - $slack + $lost) / $patch_lane_hold_step)),
-                       $patch_lane_hold_most,
-                       int(floor(($setup - $patch_setup_margin) / $patch_lane_setup_step)))}]
+  set count [lane_hold_count $slack $stage $setup $patch_lane_hold_target $patch_lane_hold_step \
+               $patch_lane_hold_most $patch_setup_margin $patch_lane_setup_step]
   puts [format "lane hold: %s at %.1f ps (setup %.1f ps, driver stage %.1f ps), %d buffers at %s" \
-    $name $slack $setup $stage [expr {max($count, 0)}] $location]
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell $patch_lane_hold_buffer -net [get_nets -of_objects $pin] \
-      -load_pins [list $pin] -location $location \
-      -buffer_name patch_lane_hold -net_name patch_lane_hold_net
-    incr lane_hold_buffers
-  }
+    $name $slack $setup $stage $count $location]
+  lane_hold_buffers $pin $count $location $patch_lane_hold_buffer patch_lane_hold
+  incr lane_hold_buffers $count
 }
 puts "lane hold: $lane_hold_buffers delay buffers"
 

@@ -17,7 +17,8 @@
 #   0 each lane's clk_core entry takes delay buffers up to the mean clock
 #     arrival of the top's registers, with the lane's own insertion counted
 #   1 setup by threshold swaps, which keep every cell's footprint and pins
-#   2 hold by one delay buffer ahead of each endpoint within a small margin
+#   2 hold by one delay buffer ahead of each endpoint within a small margin,
+#     and at a lane input by buffers beside its net's driver
 #   3 setup again by swaps
 # New cells are legalised with every other cell locked.
 
@@ -58,10 +59,18 @@ set trim_setup_margin 2.0
 set trim_swap_rounds  4
 set trim_hold_margin  3.0
 set trim_hold_buffer  BUFx2_ASAP7_75t_$vt_primary
-# A lane's inputs are left to the patch stage's margin, as ports are: a
-# buffer there lies in the strip between the die's edge and the lanes, and
-# 29 of them (a margin of 10 ps on run 017's database) left 99 shorts there
-# that the incremental route could not clear.
+# A lane's inputs are mostly left to the patch stage's margin, as ports
+# are: a buffer at a lane pin lies in the strip between the die's edge and
+# the lanes, and 29 of them (a margin of 10 ps on run 017's database) left
+# 99 shorts there that the incremental route could not clear. A lane input
+# still within this stage's hold margin gets delay buffers beside its
+# net's driver instead, outside the strip, counted as in the patch stage
+# (lane_hold_count) up to a target of its own; in run 018 three lane
+# inputs read -19.6, -2.8 and +0.2 ps here, and this stage left them.
+set trim_lane_target  10.0
+set trim_lane_step    11.0
+set trim_lane_most    6
+set trim_lane_setup_step 25.0
 
 # A lane's registers (its clk_core pin plus the insertion of its slow view)
 # are brought within half a buffer's delay of the mean of the top's
@@ -201,6 +210,20 @@ proc lane_pin {pin} {
                 && [get_property [get_cells -of_objects $pin] ref_name] eq "mrx_lane"}]
 }
 
+# The lane inputs within the margin, listed before any edit, since an edit
+# frees the timer's path ends.
+set lane_hold_pins {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 \
+                    -endpoint_path_count 1 -slack_max $trim_hold_margin -sort_by_slack] {
+  set pin [$path_end pin]
+  if {![lane_pin $pin]} {
+    continue
+  }
+  lassign [lane_input_driver $path_end] stage location
+  lappend lane_hold_pins [list $pin [get_full_name $pin] [expr {[$path_end slack] * 1e12}] \
+                            $stage $location [get_property $pin slack_max]]
+}
+
 set hold_buffers 0
 dict for {name entry} [hold_endpoints $trim_hold_margin] {
   lassign $entry pin slack
@@ -209,7 +232,6 @@ dict for {name entry} [hold_endpoints $trim_hold_margin] {
     continue
   }
   if {[lane_pin $pin]} {
-    puts [format "hold: %s at %.1f ps is a lane input, left to the second stage's margin" $name $slack]
     continue
   }
   set net [get_nets -of_objects $pin]
@@ -219,14 +241,28 @@ dict for {name entry} [hold_endpoints $trim_hold_margin] {
   incr hold_buffers
 }
 puts "hold: $hold_buffers delay buffers"
+set lane_hold_buffers 0
+foreach entry $lane_hold_pins {
+  lassign $entry pin name slack stage location setup
+  if {![string is double -strict $setup]} {
+    error "lane hold: no setup slack at $name ($setup)"
+  }
+  set count [lane_hold_count $slack $stage $setup $trim_lane_target $trim_lane_step \
+               $trim_lane_most $trim_setup_margin $trim_lane_setup_step]
+  puts [format "lane hold: %s at %.1f ps (setup %.1f ps, driver stage %.1f ps), %d buffers at %s" \
+    $name $slack $setup $stage $count $location]
+  lane_hold_buffers $pin $count $location $trim_hold_buffer trim_lane_hold
+  incr lane_hold_buffers $count
+}
+puts "lane hold: $lane_hold_buffers delay buffers"
 eco_read_parasitics $build_dir/5_5_trim.input.spef $corners
 report_eco "after hold buffers"
 # The parasitics read back are the extraction's, which lacks the new
 # buffers' input pins: a changed net's wire delay up to its new buffer then
 # reads as zero (run 017: lane1_data[36] read -7.2 ps after its buffer
 # where its last wire had carried 26.6 ps), so these lines under-read the
-# gain, and only sign-off, on the routed result, judges it. Ports and lane
-# inputs stay on the list.
+# gain, and only sign-off, on the routed result, judges it. Ports stay on
+# the list.
 foreach name [dict keys [hold_endpoints $trim_hold_margin]] {
   puts "hold: $name still within the margin"
 }
