@@ -78,23 +78,54 @@ proc lane_input_driver {path_end} {
   return [list $stage [pin_point $driver_out]]
 }
 
-# Delay buffers for a lane input: one for each step of delay that it lacks
-# against the target, with the driver stage beyond one step counted as
-# lost, up to the most, and only as far as its setup slack at SS allows
-# setup_step a buffer over the setup margin.
-proc lane_hold_count {slack stage setup target step most setup_margin setup_step} {
-  set lost [expr {max(0.0, $stage - $step)}]
-  return [expr {max(0, min(int(ceil(($target - $slack + $lost) / $step)), $most,
-                           int(floor(($setup - $setup_margin) / $setup_step))))}]
+# The lane inputs within slack_max of a hold miss, each as {pin name slack
+# stage location setup}, in ps. They are listed before any edit, since an
+# edit frees the timer's path ends (a crash on the second endpoint in the
+# second ECO stage's first try); the pins themselves stay.
+proc lane_hold_list {slack_max} {
+  set entries {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 \
+                      -endpoint_path_count 1 -slack_max $slack_max -sort_by_slack] {
+    set pin [$path_end pin]
+    if {[get_property $pin is_port]
+        || [get_property [get_cells -of_objects $pin] ref_name] ne "mrx_lane"} {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup]} {
+      error "lane hold: no setup slack at [get_full_name $pin] ($setup)"
+    }
+    lassign [lane_input_driver $path_end] stage location
+    # The timer's own unit is the second; properties read in ps.
+    lappend entries [list $pin [get_full_name $pin] [expr {[$path_end slack] * 1e12}] \
+                       $stage $location $setup]
+  }
+  return $entries
 }
 
-# Puts count delay buffers ahead of a lane pin, all at location.
-proc lane_hold_buffers {pin count location buffer name} {
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $pin] \
-      -load_pins [list $pin] -location $location \
-      -buffer_name $name -net_name ${name}_net
+# Delay buffers ahead of each listed lane input, all beside its driver: one
+# for each step of delay that it lacks against the target, with the driver
+# stage beyond one step counted as lost, up to the most, and only as far as
+# its setup slack at SS allows setup_step a buffer over the setup margin.
+# Returns the number of buffers.
+proc lane_hold_repair {entries target step most setup_margin setup_step buffer name} {
+  set total 0
+  foreach entry $entries {
+    lassign $entry pin pin_name slack stage location setup
+    set lost [expr {max(0.0, $stage - $step)}]
+    set count [expr {max(0, min(int(ceil(($target - $slack + $lost) / $step)), $most,
+                                int(floor(($setup - $setup_margin) / $setup_step))))}]
+    puts [format "lane hold: %s at %.1f ps (setup %.1f ps, driver stage %.1f ps), %d buffers at %s" \
+      $pin_name $slack $setup $stage $count $location]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $pin] \
+        -load_pins [list $pin] -location $location \
+        -buffer_name $name -net_name ${name}_net
+    }
+    incr total $count
   }
+  puts "lane hold: $total delay buffers"
+  return $total
 }
 
 proc slow_clock_pins {limit} {

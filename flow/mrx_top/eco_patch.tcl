@@ -68,7 +68,7 @@ set patch_hold_margin   6.0
 # and on run 017's first-stage database it found 95 endpoints within a
 # margin raised by 14 ps on these clocks and inserted 2 buffers (probe).
 # The buffers stand beside the net's driver, and the count makes up the
-# driver stage that they relieve (lane_input_driver, lane_hold_count).
+# driver stage that they relieve (lane_input_driver, lane_hold_repair).
 set patch_lane_hold_target  20.0
 set patch_lane_hold_step    11.0
 set patch_lane_hold_most    6
@@ -277,37 +277,10 @@ report_eco "after port registers"
 # 4 Hold
 # ============================================================================
 
-# Lane inputs first, on the extracted wires. The endpoints are listed
-# before any change, since an edit frees the timer's path ends (a crash
-# on the second endpoint in the first try); the pins themselves stay.
-set lane_hold_pins {}
-foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 \
-                    -endpoint_path_count 1 -slack_max $patch_lane_hold_target -sort_by_slack] {
-  set pin [$path_end pin]
-  if {[get_property $pin is_port]
-      || [get_property [get_cells -of_objects $pin] ref_name] ne "mrx_lane"} {
-    continue
-  }
-  # The timer's own unit is the second; properties read in ps.
-  lassign [lane_input_driver $path_end] stage location
-  lappend lane_hold_pins [list $pin [get_full_name $pin] [expr {[$path_end slack] * 1e12}] \
-                            $stage $location]
-}
-set lane_hold_buffers 0
-foreach entry $lane_hold_pins {
-  lassign $entry pin name slack stage location
-  set setup [get_property $pin slack_max]
-  if {![string is double -strict $setup]} {
-    error "lane hold: no setup slack at $name ($setup)"
-  }
-  set count [lane_hold_count $slack $stage $setup $patch_lane_hold_target $patch_lane_hold_step \
-               $patch_lane_hold_most $patch_setup_margin $patch_lane_setup_step]
-  puts [format "lane hold: %s at %.1f ps (setup %.1f ps, driver stage %.1f ps), %d buffers at %s" \
-    $name $slack $setup $stage $count $location]
-  lane_hold_buffers $pin $count $location $patch_lane_hold_buffer patch_lane_hold
-  incr lane_hold_buffers $count
-}
-puts "lane hold: $lane_hold_buffers delay buffers"
+# Lane inputs first, on the extracted wires.
+lane_hold_repair [lane_hold_list $patch_lane_hold_target] $patch_lane_hold_target \
+  $patch_lane_hold_step $patch_lane_hold_most $patch_setup_margin $patch_lane_setup_step \
+  $patch_lane_hold_buffer patch_lane_hold
 
 # repair_timing takes the routed source for a routed design, so the check
 # answers no for the length of this call.

@@ -65,7 +65,7 @@ set trim_hold_buffer  BUFx2_ASAP7_75t_$vt_primary
 # 99 shorts there that the incremental route could not clear. A lane input
 # still within this stage's hold margin gets delay buffers beside its
 # net's driver instead, outside the strip, counted as in the patch stage
-# (lane_hold_count) up to a target of its own; in run 018 three lane
+# (lane_hold_repair) up to a target of its own; in run 018 three lane
 # inputs read -19.6, -2.8 and +0.2 ps here, and this stage left them.
 set trim_lane_target  10.0
 set trim_lane_step    11.0
@@ -210,19 +210,8 @@ proc lane_pin {pin} {
                 && [get_property [get_cells -of_objects $pin] ref_name] eq "mrx_lane"}]
 }
 
-# The lane inputs within the margin, listed before any edit, since an edit
-# frees the timer's path ends.
-set lane_hold_pins {}
-foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 \
-                    -endpoint_path_count 1 -slack_max $trim_hold_margin -sort_by_slack] {
-  set pin [$path_end pin]
-  if {![lane_pin $pin]} {
-    continue
-  }
-  lassign [lane_input_driver $path_end] stage location
-  lappend lane_hold_pins [list $pin [get_full_name $pin] [expr {[$path_end slack] * 1e12}] \
-                            $stage $location [get_property $pin slack_max]]
-}
+# The lane inputs within the margin, listed before any edit
+set lane_hold_pins [lane_hold_list $trim_hold_margin]
 
 set hold_buffers 0
 dict for {name entry} [hold_endpoints $trim_hold_margin] {
@@ -241,20 +230,8 @@ dict for {name entry} [hold_endpoints $trim_hold_margin] {
   incr hold_buffers
 }
 puts "hold: $hold_buffers delay buffers"
-set lane_hold_buffers 0
-foreach entry $lane_hold_pins {
-  lassign $entry pin name slack stage location setup
-  if {![string is double -strict $setup]} {
-    error "lane hold: no setup slack at $name ($setup)"
-  }
-  set count [lane_hold_count $slack $stage $setup $trim_lane_target $trim_lane_step \
-               $trim_lane_most $trim_setup_margin $trim_lane_setup_step]
-  puts [format "lane hold: %s at %.1f ps (setup %.1f ps, driver stage %.1f ps), %d buffers at %s" \
-    $name $slack $setup $stage $count $location]
-  lane_hold_buffers $pin $count $location $trim_hold_buffer trim_lane_hold
-  incr lane_hold_buffers $count
-}
-puts "lane hold: $lane_hold_buffers delay buffers"
+lane_hold_repair $lane_hold_pins $trim_lane_target $trim_lane_step $trim_lane_most \
+  $trim_setup_margin $trim_lane_setup_step $trim_hold_buffer trim_lane_hold
 eco_read_parasitics $build_dir/5_5_trim.input.spef $corners
 report_eco "after hold buffers"
 # The parasitics read back are the extraction's, which lacks the new
