@@ -126,7 +126,9 @@ the databases of runs 015 (lane) and 016 (top). Open are:
   of slew, both from buffers that the legaliser could not keep at the lane
   pins (`runs/018_top_lane_input_patch.rst`). The second ECO stage now
   places them beside each net's driver and counts the driver stage they
-  relieve (commit ff7fd15); no run has yet judged it.
+  relieve (commit ff7fd15), and the trim stage does the same for a lane
+  input still within its margin instead of leaving it (commit ce3eaa1); no
+  complete run has yet judged either.
 - The trim stage went on with a lane-pin hold miss that its one buffer did
   not mend, and its last fallback (every wire routed again after two
   aborted routes in one session) stalled at 847 markers (run 017). Each
