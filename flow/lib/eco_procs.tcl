@@ -55,10 +55,9 @@ proc pin_point {pin} {
 # that stage's delay at the fastest loaded corner (the largest of rise and
 # fall) and the buffers' place; a lane pin driven by a port keeps both at
 # the pin.
-proc lane_input_driver {path_end} {
+proc lane_input_driver {path_pins} {
   # A path's pins run from its endpoint back: the lane pin, the driver's
   # output and its input.
-  set path_pins  [[$path_end path] pins]
   set pin        [lindex $path_pins 0]
   set driver_out [lindex $path_pins 1]
   set driver_in  [lindex $path_pins 2]
@@ -79,14 +78,22 @@ proc lane_input_driver {path_end} {
 }
 
 # The lane inputs within slack_max of a hold miss, each as {pin name slack
-# stage location setup}, in ps. They are listed before any edit, since an
-# edit frees the timer's path ends (a crash on the second endpoint in the
-# second ECO stage's first try); the pins themselves stay.
+# stage location setup}, in ps. They are listed before any edit, and each
+# path end is read to the end before any pin's property: an edit, and a
+# property that starts a timing search, free the timer's path ends (a crash
+# on the second endpoint in the second ECO stage's first try, and in run
+# 019's second ECO stage where the setup slack was read in the loop).
 proc lane_hold_list {slack_max} {
-  set entries {}
+  set ends {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 \
                       -endpoint_path_count 1 -slack_max $slack_max -sort_by_slack] {
-    set pin [$path_end pin]
+    # The timer's own unit is the second; properties read in ps.
+    lappend ends [list [$path_end pin] [expr {[$path_end slack] * 1e12}] \
+                    [lrange [[$path_end path] pins] 0 2]]
+  }
+  set entries {}
+  foreach end $ends {
+    lassign $end pin slack path_pins
     if {[get_property $pin is_port]
         || [get_property [get_cells -of_objects $pin] ref_name] ne "mrx_lane"} {
       continue
@@ -95,10 +102,8 @@ proc lane_hold_list {slack_max} {
     if {![string is double -strict $setup]} {
       error "lane hold: no setup slack at [get_full_name $pin] ($setup)"
     }
-    lassign [lane_input_driver $path_end] stage location
-    # The timer's own unit is the second; properties read in ps.
-    lappend entries [list $pin [get_full_name $pin] [expr {[$path_end slack] * 1e12}] \
-                       $stage $location $setup]
+    lassign [lane_input_driver $path_pins] stage location
+    lappend entries [list $pin [get_full_name $pin] $slack $stage $location $setup]
   }
   return $entries
 }
