@@ -45,6 +45,7 @@ Run   Design                       Stage      WNS (ps)  TNS (ps)   Hold (ps) Ove
 017   mrx_top, release attempt     sign-off   +7.9      0.0        -9.4      0        0 (a) 12,440     5ac3099
 018   mrx_lane                     sign-off   +16.2     0.0        +3.5      0        0     2,671      ee6f820
 018   mrx_top, lane-input patch    sign-off   +9.7      0.0        -19.3     0        0     --         aa80368 (b)
+019   mrx_top, empty build         det. route --        --         --        0        0     --         ce3eaa1 (c)
 ===== ============================ ========== ========= ========== ========= ======== ===== ========== ============
 
 (a) Sign-off's DRC on its 155 windows; the trim stage's detailed route had
@@ -52,3 +53,6 @@ left 847 markers (run 017).
 
 (b) Up to the first ECO stage at ee6f820; from the second ECO stage on at
 aa80368 (run 018).
+
+(c) Stopped in the second ECO stage (run 019); 0 markers after the
+detailed route and after the first ECO stage.
