@@ -20,8 +20,9 @@
 # loses its wires too and the route runs again. That serves small changes
 # only: on run 015's second stage it would have freed 19,108 nets, since
 # the changed nets reach across the die, and still not the stopping pin's.
-# Further tries free the nets around the pin that the router names. Only if
-# those stop as well is every signal wire routed again from its guides, in
+# Further tries free the nets around the pin that the router names, or,
+# where a route ends with markers that its passes could not clear, the
+# markers' own nets and the nets around them. Only if those stop as well is every signal wire routed again from its guides, in
 # a session of its own. The first two ECO stages, which change tens to hundreds of cells,
 # route every wire at once (eco_route_all). It needs eco_procs.tcl, and
 # global_route -start_incremental before the edits.
@@ -71,9 +72,12 @@ proc eco_route_incremental {stage antenna_margin nets} {
     puts "eco: incremental route passed"
     return 0
   }
-  set freed [eco_destroy_nearby_wires [eco_changed_boxes $nets] $::eco_route_window]
-  incr freed [eco_destroy_nearby_wires [eco_stopping_pin_boxes $stopped] $::eco_pin_window]
-  puts "eco: detailed route stopped on $stopped; $freed more nets near the changed cells and that pin lose their wires and the route runs again"
+  set freed 0
+  if {[lindex $stopped 0] eq "pins"} {
+    set freed [eco_destroy_nearby_wires [eco_changed_boxes $nets] $::eco_route_window]
+  }
+  incr freed [eco_free_stop $stopped]
+  puts "eco: detailed route stopped on [eco_stop_text $stopped]; $freed more nets near the changed cells and there lose their wires and the route runs again"
   for {set try 2} {$try <= $::eco_route_tries} {incr try} {
     set stopped [eco_try_route $stage $antenna_margin]
     if {$stopped eq ""} {
@@ -83,14 +87,12 @@ proc eco_route_incremental {stage antenna_margin nets} {
     if {$try == $::eco_route_tries} {
       break
     }
-    # The stopping pin's own cell and its neighbours
-    set boxes [eco_stopping_pin_boxes $stopped]
-    if {[llength $boxes] == 0} {
-      puts "eco: detailed route stopped on try $try, and no stopping pin was found in its output"
+    set freed [eco_free_stop $stopped]
+    if {$freed == 0} {
+      puts "eco: detailed route stopped on try $try on [eco_stop_text $stopped], and no net near it could be freed"
       break
     }
-    set freed [eco_destroy_nearby_wires $boxes $::eco_pin_window]
-    puts "eco: detailed route stopped on try $try on $stopped; $freed nets near that pin lose their wires"
+    puts "eco: detailed route stopped on try $try on [eco_stop_text $stopped]; $freed nets there lose their wires"
   }
   puts "eco: the incremental route did not pass; every signal wire is routed again in a session of its own"
   eco_destroy_signal_wires
@@ -98,9 +100,11 @@ proc eco_route_incremental {stage antenna_margin nets} {
   return 1
 }
 
-# Routes and returns "" if the route passed, or the pins that the router
-# named in DRT-1231 as without an access point (the error's own message
-# holds only its number). Any other error stops the stage.
+# Routes and returns "" if the route passed. Otherwise returns {pins LIST},
+# the pins that the router named in DRT-1231 as without an access point
+# (the error's own message holds only its number), or {markers LIST}, each
+# marker that the route left as {box nets}, box in database units. Any
+# other error stops the stage.
 proc eco_try_route {stage antenna_margin} {
   utl::teeStringBegin
   set failed [catch {eco_detailed_route $stage $antenna_margin} message]
@@ -108,14 +112,77 @@ proc eco_try_route {stage antenna_margin} {
   if {!$failed} {
     return ""
   }
+  if {[regexp {route markers: [0-9]+ left in (\S+)} $message -> report]} {
+    return [list markers [eco_route_markers $report]]
+  }
   if {![string match *DRT-1231* $message]} {
     error $message
   }
   set pins [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {set pin}]
-  if {[llength $pins] == 0} {
+  return [list pins $pins]
+}
+
+# The markers of a detailed route report, each as {box nets}
+proc eco_route_markers {report} {
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set channel [open $report]
+  set markers {}
+  set nets {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set nets [lmap {match net} [regexp -all -inline {net:(\S+)} $sources] {set net}]
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]
+      lappend markers [list $box $nets]
+      set nets {}
+    }
+  }
+  close $channel
+  return $markers
+}
+
+proc eco_stop_text {stopped} {
+  lassign $stopped kind items
+  if {$kind eq "markers"} {
+    return "[llength $items] markers"
+  }
+  if {[llength $items] == 0} {
     return DRT-1231
   }
-  return $pins
+  return $items
+}
+
+# Frees the wires where a route stopped and returns how many: for a pin
+# without an access point, every signal net with a pin on a cell within
+# eco_pin_window um of that pin's cell; for a marker that the route could
+# not clear (run 020's trim stage kept 2 shorts on M3 through 60 passes),
+# the marker's own nets, clock nets among them, which are then routed from
+# their guides, and every signal net with a pin within eco_pin_window um.
+proc eco_free_stop {stopped} {
+  lassign $stopped kind items
+  if {$kind eq "pins"} {
+    set boxes [eco_stopping_pin_boxes $items]
+    if {[llength $boxes] == 0} {
+      return 0
+    }
+    return [eco_destroy_nearby_wires $boxes $::eco_pin_window]
+  }
+  set db_block [ord::get_db_block]
+  set boxes {}
+  set freed 0
+  foreach marker $items {
+    lassign $marker box names
+    lappend boxes $box
+    foreach name $names {
+      set net [$db_block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+  }
+  incr freed [eco_destroy_nearby_wires $boxes $::eco_pin_window]
+  return $freed
 }
 
 # Boxes of the cells on the changed nets
