@@ -46,6 +46,8 @@ Run   Design                       Stage      WNS (ps)  TNS (ps)   Hold (ps) Ove
 018   mrx_lane                     sign-off   +16.2     0.0        +3.5      0        0     2,671      ee6f820
 018   mrx_top, lane-input patch    sign-off   +9.7      0.0        -19.3     0        0     --         aa80368 (b)
 019   mrx_top, empty build         det. route --        --         --        0        0     --         ce3eaa1 (c)
+020   mrx_lane, empty build        sign-off   +16.2     0.0        +3.5      0        0     2,671      e54de80
+020   mrx_top, empty build         det. route 0.0       0.0        +1.4      0        2 (d) --         cba03e4 (d)
 ===== ============================ ========== ========= ========== ========= ======== ===== ========== ============
 
 (a) Sign-off's DRC on its 155 windows; the trim stage's detailed route had
@@ -56,3 +58,8 @@ aa80368 (run 018).
 
 (c) Stopped in the second ECO stage (run 019); 0 markers after the
 detailed route and after the first ECO stage.
+
+(d) Second ECO stage's database at e54de80, read by the trim stage. The
+trim stage's incremental route left 2 M3 shorts at e54de80 and again at
+cba03e4; its full reroute then reached 0 markers, and the stage's session
+was stopped by the out-of-memory killer (run 020).

@@ -118,8 +118,10 @@ the databases of runs 015 (lane) and 016 (top). Open are:
   hold (-9.4 ps at FF, lane1_data[36]) and rebuilt views. Next: one
   `make signoff` from an empty build folder with the name-ordered pins,
   its top views and record committed, and a second from-empty run at that
-  commit that reproduces them. The top's flow at the present commit has
-  not been run; its views and record in the repository are run 016's.
+  commit that reproduces them. The last from-empty run (run 020, commit
+  e54de80, `runs/020_top_trim_markers.rst`) passed the lane's sign-off and
+  checks and stopped in the top's trim stage on 2 route markers; the top's
+  views and record in the repository are still run 016's.
 - Hold at the lane antenna inputs: run 018 (name-ordered pins, delay
   buffers on lane inputs in the second ECO stage) gave SIGNOFF FAIL on the
   top with hold -19.3 ps at FF on lane2_data[26] and one pin at 346.8 ps
@@ -127,20 +129,36 @@ the databases of runs 015 (lane) and 016 (top). Open are:
   pins (`runs/018_top_lane_input_patch.rst`). The second ECO stage now
   places them beside each net's driver and counts the driver stage they
   relieve (commit ff7fd15), and the trim stage does the same for a lane
-  input still within its margin instead of leaving it (commit ce3eaa1); no
-  complete run has yet judged either.
+  input still within its margin instead of leaving it (commit ce3eaa1).
+  In run 020 the second ECO stage gave the lane inputs 323 such buffers
+  (worst input before them -13.0 ps), and after its reroute no lane input
+  was within the trim stage's 3 ps margin (worst hold of the die +1.4 ps,
+  the stage's own extraction). Sign-off has not judged it, since the trim
+  stage stopped.
 - The trim stage went on with a lane-pin hold miss that its one buffer did
   not mend, and its last fallback (every wire routed again after two
   aborted routes in one session) stalled at 847 markers (run 017). Each
   route stage now stops on any marker the router leaves. Since commit
   ee6f820 a route stopped by DRT-1231 first frees the nets around the named
   pin (run 018: second try, 0 markers), and the last fallback runs in a
-  session of its own.
+  session of its own. In run 020 the trim stage's route kept 2 shorts on
+  M3 through every pass, beside a flop's edge pin and the new lane entry
+  buffers in the strip east of the lanes. Since commit cba03e4 a route
+  that ends with markers frees the markers' nets and those around them
+  and runs again; the 2 shorts came back in the same places on both of
+  its tries, so an incremental route does not clear them. The full
+  reroute that follows, in a session of its own, reached 0 markers, but
+  the out-of-memory killer stopped the stage's own session beside it (a
+  probe ran on the same machine), so the run ended there.
 - The first two ECO stages route every signal wire again. An incremental
   route of the second stage's 44 new and moved cells stopped on a pin
   access fault (DRT-1231) in every try, with and without pin access ahead
   of it (runs 015 and 016); the trim stage's 2 to 13 new cells routed
   incrementally and clean.
+- An ECO stage whose route falls back to a full reroute keeps its own
+  session, with the database loaded (19.4 GB resident in run 020), while
+  the reroute session runs (peak 20.4 GB), so nothing else of that size
+  fits beside it on a 48 GB machine.
 - Figures that rest on the SRAMs' typical-only views (every path into or
   out of an SRAM, power and IR) are estimates.
 
