@@ -25,7 +25,7 @@ scan_lane, final_lane                      86 reset outputs known)
 top synthesis                 17:49
 top floorplan, placement      17:54
 top tree and clock repair     18:01
-top global route              18:28        global-route estimate: setup    
+top global route              18:28        global-route estimate: setup
                                            WNS -2.9 ps, hold -5.1 ps
 top detailed route            18:59        0 markers, 31 min of routing
 first ECO stage               19:40        262 new, resized or moved cells,
@@ -43,7 +43,7 @@ trim stage, second start      22:47        incremental tries: 2 markers;
 Each stage read, on its own extraction of the stage before:
 
 ============================ ========== ========== =========================
-Stage, before its changes    WNS (SS)   TNS (SS)   worst hold      
+Stage, before its changes    WNS (SS)   TNS (SS)   worst hold
 ============================ ========== ========== =========================
 first ECO stage              -29.4 ps   -596.7 ps  -25.9 ps
 second ECO stage             -2.8 ps    -3.5 ps    -13.0 ps
