@@ -154,7 +154,8 @@ the databases of runs 015 (lane) and 016 (top). Open are:
   route of the second stage's 44 new and moved cells stopped on a pin
   access fault (DRT-1231) in every try, with and without pin access ahead
   of it (runs 015 and 016); the trim stage's 2 to 13 new cells routed
-  incrementally and clean.
+  incrementally and clean in runs 015 to 018, and its 12 of run 020 did
+  not (above).
 - An ECO stage whose route falls back to a full reroute keeps its own
   session, with the database loaded (19.4 GB resident in run 020), while
   the reroute session runs (peak 20.4 GB), so nothing else of that size
