@@ -20,10 +20,13 @@
 # loses its wires too and the route runs again. That serves small changes
 # only: on run 015's second stage it would have freed 19,108 nets, since
 # the changed nets reach across the die, and still not the stopping pin's.
-# Further tries free the nets around the pin that the router names, or,
-# where a route ends with markers that its passes could not clear, the
-# markers' own nets and the nets around them. Only if those stop as well is every signal wire routed again from its guides, in
-# a session of its own. The first two ECO stages, which change tens to hundreds of cells,
+# Further tries free the nets around the pin that the router names. A
+# route that ends with markers its passes could not clear, or further tries
+# that stop as well, lead to every signal wire being routed again from its
+# guides, in a session of its own: in run 020's trim stage, freeing the
+# nets of 2 M3 shorts and every net within 5 um of them (770 nets) brought
+# the same 2 shorts back on two more tries, and the full reroute cleared
+# them. The first two ECO stages, which change tens to hundreds of cells,
 # route every wire at once (eco_route_all). It needs eco_procs.tcl, and
 # global_route -start_incremental before the edits.
 set eco_route_window 10.0
@@ -72,10 +75,11 @@ proc eco_route_incremental {stage antenna_margin nets} {
     puts "eco: incremental route passed"
     return 0
   }
-  set freed 0
-  if {[lindex $stopped 0] eq "pins"} {
-    set freed [eco_destroy_nearby_wires [eco_changed_boxes $nets] $::eco_route_window]
+  if {[lindex $stopped 0] eq "markers"} {
+    eco_route_all_again $stage "ended with [eco_stop_text $stopped]"
+    return 1
   }
+  set freed [eco_destroy_nearby_wires [eco_changed_boxes $nets] $::eco_route_window]
   incr freed [eco_free_stop $stopped]
   puts "eco: detailed route stopped on [eco_stop_text $stopped]; $freed more nets near the changed cells and there lose their wires and the route runs again"
   for {set try 2} {$try <= $::eco_route_tries} {incr try} {
@@ -83,6 +87,10 @@ proc eco_route_incremental {stage antenna_margin nets} {
     if {$stopped eq ""} {
       puts "eco: incremental route passed on try $try"
       return 0
+    }
+    if {[lindex $stopped 0] eq "markers"} {
+      eco_route_all_again $stage "ended on try $try with [eco_stop_text $stopped]"
+      return 1
     }
     if {$try == $::eco_route_tries} {
       break
@@ -94,10 +102,14 @@ proc eco_route_incremental {stage antenna_margin nets} {
     }
     puts "eco: detailed route stopped on try $try on [eco_stop_text $stopped]; $freed nets there lose their wires"
   }
-  puts "eco: the incremental route did not pass; every signal wire is routed again in a session of its own"
+  eco_route_all_again $stage "did not pass in $::eco_route_tries tries"
+  return 1
+}
+
+proc eco_route_all_again {stage reason} {
+  puts "eco: the incremental route $reason; every signal wire is routed again in a session of its own"
   eco_destroy_signal_wires
   eco_route_fresh_session $stage
-  return 1
 }
 
 # Routes and returns "" if the route passed. Otherwise returns {pins LIST},
@@ -152,37 +164,15 @@ proc eco_stop_text {stopped} {
   return $items
 }
 
-# Frees the wires where a route stopped and returns how many: for a pin
-# without an access point, every signal net with a pin on a cell within
-# eco_pin_window um of that pin's cell; for a marker that the route could
-# not clear (run 020's trim stage kept 2 shorts on M3 through 60 passes),
-# the marker's own nets, clock nets among them, which are then routed from
-# their guides, and every signal net with a pin within eco_pin_window um.
+# Frees the wires where the router stopped on pins without an access point
+# and returns how many: every signal net with a pin on a cell within
+# eco_pin_window um of a stopping pin's cell.
 proc eco_free_stop {stopped} {
-  lassign $stopped kind items
-  if {$kind eq "pins"} {
-    set boxes [eco_stopping_pin_boxes $items]
-    if {[llength $boxes] == 0} {
-      return 0
-    }
-    return [eco_destroy_nearby_wires $boxes $::eco_pin_window]
+  set boxes [eco_stopping_pin_boxes [lindex $stopped 1]]
+  if {[llength $boxes] == 0} {
+    return 0
   }
-  set db_block [ord::get_db_block]
-  set boxes {}
-  set freed 0
-  foreach marker $items {
-    lassign $marker box names
-    lappend boxes $box
-    foreach name $names {
-      set net [$db_block findNet $name]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr freed
-      }
-    }
-  }
-  incr freed [eco_destroy_nearby_wires $boxes $::eco_pin_window]
-  return $freed
+  return [eco_destroy_nearby_wires $boxes $::eco_pin_window]
 }
 
 # Boxes of the cells on the changed nets
