@@ -259,7 +259,11 @@ proc eco_legalise {array_name} {
       lappend changed $inst
     }
   }
-  foreach inst [lsort -unique $changed] {
+  # In name order, not by the handles' text, which is their address
+  set changed [lmap entry [lsort -unique -index 0 [lmap inst $changed {
+    list [$inst getName] $inst
+  }]] {lindex $entry 1}]
+  foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -267,7 +271,7 @@ proc eco_legalise {array_name} {
       }
     }
   }
-  puts "eco: [llength [lsort -unique $changed]] new, resized or moved cells, [dict size $nets] nets changed"
+  puts "eco: [llength $changed] new, resized or moved cells, [dict size $nets] nets changed"
   return $nets
 }
 

@@ -139,7 +139,12 @@ proc balance_leaves {leaves options} {
   set window [dict get $options window]
   set guess  [dict get $options guess]
   set tag    [dict get $options tag]
-  set leaves [lsort -unique $leaves]
+  # In name order: a handle's text is its address, which varies from run to
+  # run, and the order of the leaves is the order of the new cells, which
+  # the global router follows (runs 020 and 021 numbered 908 cells apart).
+  set leaves [lmap entry [lsort -unique -index 0 [lmap leaf $leaves {
+    list [$leaf getName] $leaf
+  }]] {lindex $entry 1}]
 
   set arrivals [lmap leaf $leaves {leaf_arrival $leaf}]
   set first_min [tcl::mathfunc::min {*}$arrivals]
