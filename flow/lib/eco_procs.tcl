@@ -108,6 +108,17 @@ proc lane_hold_list {slack_max} {
   return $entries
 }
 
+# The setup margin that a lane input keeps when it takes delay buffers. On
+# lane1_valid of run 021 the top's sign-off read setup +104.1 ps at SS
+# through the lane's slow view and flat timing -4.2 ps on the same path:
+# flat timing starts the input from a lane register whose clock arrives
+# 31.5 ps after the lanes' mean, and inside the lane the path from the pin,
+# at 227 ps of slew, to its register is 76 ps longer than the view's setup
+# arc. The margin covers that gap of 108.3 ps and the patch stage's 12 ps.
+# Only lane_valid, with about 220 ps of setup slack, is cut by it; the data
+# inputs have 600 ps and more.
+set lane_setup_margin 125.0
+
 # Delay buffers ahead of each listed lane input, all beside its driver: one
 # for each step of delay that it lacks against the target, with the driver
 # stage beyond one step counted as lost, up to the most, and only as far as

@@ -63,7 +63,8 @@ set patch_hold_margin   6.0
 # extracted wires gets its delay buffers here, before the reroute: one for
 # each 11 ps that it lacks (a BUFx2 with a short load took 11.3 to 11.6 ps
 # at FF on these paths, run 017), up to six, and only as far as its setup
-# slack at SS allows 25 ps a buffer over the setup margin. repair_timing
+# slack at SS allows 25 ps a buffer over the lane setup margin
+# (lane_setup_margin, which flat timing needs). repair_timing
 # does not serve: once it has begun it estimates every net from placement,
 # and on run 017's first-stage database it found 95 endpoints within a
 # margin raised by 14 ps on these clocks and inserted 2 buffers (probe).
@@ -279,7 +280,7 @@ report_eco "after port registers"
 
 # Lane inputs first, on the extracted wires.
 lane_hold_repair [lane_hold_list $patch_lane_hold_target] $patch_lane_hold_target \
-  $patch_lane_hold_step $patch_lane_hold_most $patch_setup_margin $patch_lane_setup_step \
+  $patch_lane_hold_step $patch_lane_hold_most $lane_setup_margin $patch_lane_setup_step \
   $patch_lane_hold_buffer patch_lane_hold
 
 # repair_timing takes the routed source for a routed design, so the check

@@ -231,7 +231,7 @@ dict for {name entry} [hold_endpoints $trim_hold_margin] {
 }
 puts "hold: $hold_buffers delay buffers"
 lane_hold_repair $lane_hold_pins $trim_lane_target $trim_lane_step $trim_lane_most \
-  $trim_setup_margin $trim_lane_setup_step $trim_hold_buffer trim_lane_hold
+  $lane_setup_margin $trim_lane_setup_step $trim_hold_buffer trim_lane_hold
 eco_read_parasitics $build_dir/5_5_trim.input.spef $corners
 report_eco "after hold buffers"
 # The parasitics read back are the extraction's, which lacks the new
