@@ -48,6 +48,8 @@ Run   Design                       Stage      WNS (ps)  TNS (ps)   Hold (ps) Ove
 019   mrx_top, empty build         det. route --        --         --        0        0     --         ce3eaa1 (c)
 020   mrx_lane, empty build        sign-off   +16.2     0.0        +3.5      0        0     2,671      e54de80
 020   mrx_top, empty build         det. route 0.0       0.0        +1.4      0        2 (d) --         cba03e4 (d)
+021   mrx_lane, empty build        sign-off   +16.2     0.0        +3.5      0        0     2,671      14c5f4b
+021   mrx_top, empty build         sign-off   +7.8      0.0        +5.3      0        0     12,439     14c5f4b (e)
 ===== ============================ ========== ========= ========== ========= ======== ===== ========== ============
 
 (a) Sign-off's DRC on its 155 windows; the trim stage's detailed route had
@@ -63,3 +65,7 @@ detailed route and after the first ECO stage.
 trim stage's incremental route left 2 M3 shorts at e54de80 and again at
 cba03e4; its full reroute then reached 0 markers, and the stage's session
 was stopped by the out-of-memory killer (run 020).
+
+(e) Every sign-off check passed but the rebuilt views (the committed ones
+are run 016's); flat timing func SS failed at -4.2 ps on lane1_valid
+(run 021).

@@ -34,7 +34,10 @@ differ from the committed ones. The top's routes did not repeat run 016's,
 since the tree builder lists the pins of some nets in an order that varies
 from run to run; the flow now connects them in name order after the tree
 (commit 1b93777), so the committed top views and `runs/signoff.csv` remain
-run 016's until a run of the present flow renews them.
+run 016's until a run of the present flow renews them. The latest
+from-empty run (run 021, 14c5f4b) gave SIGNOFF PASS on the lane and
+failed the top only on its rebuilt views, while the project's flat timing
+check failed at -4.2 ps on lane1_valid (see What is open).
 
 ## RTL freeze and outline
 
@@ -82,7 +85,7 @@ and IR figures are estimates where the SRAMs take part.
 | Lane clock insertion | <= 595 ps | 232 ps (clk_lane) | run 012, 30237df |
 | Lane clock skew | <= 80 ps | 17.9 ps | run 012, 30237df |
 | Lane static IR drop, its share of the limit | <= 0.5% per rail | 0.16% | run 012, 30237df |
-| Whole sign-off run, each level | SIGNOFF PASS | lane: PASS, 28 checks (run 015), and as a release run, 29 checks (run 016); top: PASS, 30 checks, and as a release run, 31 checks (run 016). From an empty build folder (run 017, 5ac3099): lane PASS, top FAIL (hold, rebuilt views) | runs 015 and 016, ce4f75e; run 017, 5ac3099 |
+| Whole sign-off run, each level | SIGNOFF PASS | lane: PASS, 28 checks (run 015), and as a release run, 29 checks (run 016); top: PASS, 30 checks, and as a release run, 31 checks (run 016). From an empty build folder (run 017, 5ac3099): lane PASS, top FAIL (hold, rebuilt views); run 021 (14c5f4b), from empty: lane PASS, top FAIL (rebuilt views only) | runs 015 and 016, ce4f75e; run 017, 5ac3099; run 021, 14c5f4b |
 | Top placed WNS at SS, scan flops and 5% OCV in | >= -47 ps | -2.3 ps (TNS -2.3 ps) | run 015, 37ddc62 (as run 013) |
 | Top setup slack at SS, routed, extracted, 5% OCV | >= 0 ps | +4.9 ps (sign-off, whole run) | run 016, ce4f75e |
 | Top hold slack, routed, extracted | >= 0 ps | +3.5 ps at FF (lane2_data[15] into u_lane2), +15.8 ps at TT, +22.1 ps at SS (sign-off, whole run) | run 016, ce4f75e |
@@ -112,50 +115,37 @@ and IR figures are estimates where the SRAMs take part.
 ## What is open
 
 `signoff/pending` is empty: no sign-off check and no own check is open on
-the databases of runs 015 (lane) and 016 (top). Open are:
+the databases of runs 015 (lane) and 016 (top). On run 021's top, flat
+timing func SS is not met (below). Open are:
 
 - Release 1.0: the release run at 5ac3099 (run 017) failed on the top's
-  hold (-9.4 ps at FF, lane1_data[36]) and rebuilt views. Next: one
-  `make signoff` from an empty build folder with the name-ordered pins,
-  its top views and record committed, and a second from-empty run at that
-  commit that reproduces them. The last from-empty run (run 020, commit
-  e54de80, `runs/020_top_trim_markers.rst`) passed the lane's sign-off and
-  checks and stopped in the top's trim stage on 2 route markers; the top's
-  views and record in the repository are still run 016's.
-- Hold at the lane antenna inputs: run 018 (name-ordered pins, delay
-  buffers on lane inputs in the second ECO stage) gave SIGNOFF FAIL on the
-  top with hold -19.3 ps at FF on lane2_data[26] and one pin at 346.8 ps
-  of slew, both from buffers that the legaliser could not keep at the lane
-  pins (`runs/018_top_lane_input_patch.rst`). The second ECO stage now
-  places them beside each net's driver and counts the driver stage they
-  relieve (commit ff7fd15), and the trim stage does the same for a lane
-  input still within its margin instead of leaving it (commit ce3eaa1).
-  In run 020 the second ECO stage gave the lane inputs 323 such buffers
-  (worst input before them -13.0 ps), and after its reroute no lane input
-  was within the trim stage's 3 ps margin (worst hold of the die +1.4 ps,
-  the stage's own extraction). Sign-off has not judged it, since the trim
-  stage stopped.
-- The trim stage went on with a lane-pin hold miss that its one buffer did
-  not mend, and its last fallback (every wire routed again after two
-  aborted routes in one session) stalled at 847 markers (run 017). Each
-  route stage now stops on any marker the router leaves. Since commit
-  ee6f820 a route stopped by DRT-1231 first frees the nets around the named
-  pin (run 018: second try, 0 markers), and the last fallback runs in a
-  session of its own. In run 020 the trim stage's route kept 2 shorts on
-  M3 through every pass, beside a flop's edge pin and the new lane entry
-  buffers in the strip east of the lanes. Since commit cba03e4 a route
-  that ends with markers frees the markers' nets and those around them
-  and runs again; the 2 shorts came back in the same places on both of
-  its tries, so an incremental route does not clear them. The full
-  reroute that follows, in a session of its own, reached 0 markers, but
-  the out-of-memory killer stopped the stage's own session beside it (a
-  probe ran on the same machine), so the run ended there.
+  hold (-9.4 ps at FF, lane1_data[36]) and rebuilt views. The last
+  from-empty run (run 021, commit 14c5f4b,
+  `runs/021_top_flat_lane_valid.rst`) built both levels to the end: the
+  lane gave SIGNOFF PASS, and the top's sign-off passed every check but the
+  rebuilt views (setup +7.8 ps, hold +5.3 ps at FF; its views differ from
+  the committed ones of run 016). Of the own checks, flat timing func SS
+  failed at -4.2 ps on lane1_valid, through 4 lane-input delay buffers that
+  the top's own timing allowed (+104.1 ps there); every other own check
+  passed. Commit 24954b6 keeps 125 ps of setup on a lane input that takes
+  such buffers, and a run of it has not ended yet. Next: one `make
+  signoff` of the present flow, its top views and record committed, and a
+  second from-empty run at that commit that reproduces them.
+- Repeatability of the top: up to run 021 the leaf balance took its nets
+  in the order of their handles' text (an address), so the top's clock
+  cells were numbered differently from run to run and its routes differed
+  from the global route on (runs 020 and 021). Since commit 144879d two
+  tree stages from one placed database are byte for byte equal; whether
+  the detailed route repeats is not yet shown.
+- The trim stage's incremental route: in run 020 it kept 2 shorts on M3
+  through every pass and through two more tries with the nets around them
+  freed; in run 021 the route of its 18 nets passed on the first try.
+  Since commit 14c5f4b a route that ends with markers goes straight to the
+  full reroute in a session of its own (about 30 minutes).
 - The first two ECO stages route every signal wire again. An incremental
   route of the second stage's 44 new and moved cells stopped on a pin
   access fault (DRT-1231) in every try, with and without pin access ahead
-  of it (runs 015 and 016); the trim stage's 2 to 13 new cells routed
-  incrementally and clean in runs 015 to 018, and its 12 of run 020 did
-  not (above).
+  of it (runs 015 and 016).
 - An ECO stage whose route falls back to a full reroute keeps its own
   session, with the database loaded (19.4 GB resident in run 020), while
   the reroute session runs (peak 20.4 GB), so nothing else of that size
