@@ -122,8 +122,14 @@ run's placed database (3 threads each, side by side) then gave byte for
 byte equal ``4_1_tree.odb`` and ``4_clock.odb``; their ``5_1_grt.odb``
 had equal DEF and equal route guides and differed only in the pin access
 pattern index of 10 instances, whose preferred access points were equal.
-The detailed router computes pin access again. Whether the detailed route
-repeats was not tested: a second top run at one commit will show it.
+The detailed router computes pin access again. Run 022 (commit 24954b6,
+from an empty build folder, 8 threads, started at 03:23) then gave a
+``3_place.odb`` equal to this run's and ``4_1_tree.odb`` and
+``4_clock.odb`` byte for byte equal to the 3-thread probes', and a
+``5_1_grt.odb`` whose DEF and route guides equal theirs. A detailed
+route of one probe's ``5_1_grt.odb`` at 8 threads ended with 0 markers;
+whether the detailed route repeats was not yet known when this record was
+written, since run 022 had not reached that stage.
 
 Layout: ``doc/images/mrx_top_final_021.png`` (``make picture BLOCK=mrx_top
 STAGE=6_final`` on this run's final database).
