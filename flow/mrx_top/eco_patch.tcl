@@ -63,8 +63,11 @@ set patch_hold_margin   6.0
 # extracted wires gets its delay buffers here, before the reroute: one for
 # each 11 ps that it lacks (a BUFx2 with a short load took 11.3 to 11.6 ps
 # at FF on these paths, run 017), up to six, and only as far as its setup
-# slack at SS allows 25 ps a buffer over the lane setup margin
-# (lane_setup_margin, which flat timing needs). repair_timing
+# slack at SS allows 30 ps a buffer over the lane setup margin
+# (lane_setup_margin, which flat timing needs): in run 021 four such
+# buffers took 119.6 ps of lane1_valid's setup at SS (223.7 to 104.1 ps),
+# and at 25 ps a buffer run 022 gave lane0_valid and lane3_valid four
+# buffers from 228.3 and 225.5 ps, about 105 ps left. repair_timing
 # does not serve: once it has begun it estimates every net from placement,
 # and on run 017's first-stage database it found 95 endpoints within a
 # margin raised by 14 ps on these clocks and inserted 2 buffers (probe).
@@ -73,7 +76,7 @@ set patch_hold_margin   6.0
 set patch_lane_hold_target  20.0
 set patch_lane_hold_step    11.0
 set patch_lane_hold_most    6
-set patch_lane_setup_step   25.0
+set patch_lane_setup_step   30.0
 set patch_lane_hold_buffer  BUFx2_ASAP7_75t_$vt_primary
 # Sign-off's slew limit is 320 ps at every corner.
 set patch_slew_limit    300.0

@@ -65,12 +65,13 @@ set trim_hold_buffer  BUFx2_ASAP7_75t_$vt_primary
 # 99 shorts there that the incremental route could not clear. A lane input
 # still within this stage's hold margin gets delay buffers beside its
 # net's driver instead, outside the strip, counted as in the patch stage
-# (lane_hold_repair) up to a target of its own; in run 018 three lane
-# inputs read -19.6, -2.8 and +0.2 ps here, and this stage left them.
+# (lane_hold_repair, 30 ps of setup a buffer) up to a target of its own;
+# in run 018 three lane inputs read -19.6, -2.8 and +0.2 ps here, and this
+# stage left them.
 set trim_lane_target  10.0
 set trim_lane_step    11.0
 set trim_lane_most    6
-set trim_lane_setup_step 25.0
+set trim_lane_setup_step 30.0
 
 # A lane's registers (its clk_core pin plus the insertion of its slow view)
 # are brought within half a buffer's delay of the mean of the top's
