@@ -58,6 +58,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set trim_setup_margin 2.0
 set trim_swap_rounds  4
 set trim_hold_margin  3.0
+# An endpoint whose worst hold path starts at an input port keeps more:
+# flat timing picks its reference register over the lanes' registers too,
+# which at FF arrive before the top's (clk_core's mean 280.5 ps at the top
+# and 276.5 ps over both levels on run 022's final databases), so it reads
+# such paths about 4 ps below this stage and sign-off.
+set trim_port_hold_margin 8.0
 set trim_hold_buffer  BUFx2_ASAP7_75t_$vt_primary
 # A lane's inputs are mostly left to the patch stage's margin, as ports
 # are: a buffer at a lane pin lies in the strip between the die's edge and
@@ -86,6 +92,16 @@ set lane_entry_rounds 3
 # ============================================================================
 
 eco_extract $build_dir/5_4_patch.odb $build_dir/5_5_trim.input.spef
+eco_read_parasitics $build_dir/5_5_trim.input.spef $corners
+# Port delays count from the register nearest the mean clock arrival, which
+# the SDC picks when it is read. Read before the parasitics, it picked a
+# register that lies 6.7 ps from the choice on the extracted wires: on run
+# 022's final database scan_in[22] into u_pilot_det0.digit_two[1]_reg/SI
+# read +8.1 ps of hold at FF with the first and +1.4 ps with the second
+# (sign-off +2.1 ps, flat timing -2.1 ps), and this stage had left it. The
+# SDC is therefore read again on the extracted wires, and the parasitics
+# after it, since a load set by an SDC is timed wrongly until they are.
+read_constraints $sdc_files
 eco_read_parasitics $build_dir/5_5_trim.input.spef $corners
 report_eco "routed"
 
@@ -195,11 +211,16 @@ report_eco "after setup swaps"
 # nothing. Each endpoint short of the margin on the extracted wires
 # therefore gets one delay buffer ahead of its pin, beside it, and only its
 # net is estimated from placement afterwards.
-proc hold_endpoints {margin} {
+proc hold_endpoints {margin port_margin} {
   set pins {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 \
-                      -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+                      -endpoint_path_count 1 -slack_max [expr {max($margin, $port_margin)}] \
+                      -sort_by_slack] {
     set pin [$path_end pin]
+    if {[$path_end slack] * 1e12 > $margin
+        && ![get_property [get_property $path_end startpoint] is_port]} {
+      continue
+    }
     # The timer's own unit is the second.
     dict set pins [get_full_name $pin] [list $pin [expr {[$path_end slack] * 1e12}]]
   }
@@ -215,7 +236,7 @@ proc lane_pin {pin} {
 set lane_hold_pins [lane_hold_list $trim_hold_margin]
 
 set hold_buffers 0
-dict for {name entry} [hold_endpoints $trim_hold_margin] {
+dict for {name entry} [hold_endpoints $trim_hold_margin $trim_port_hold_margin] {
   lassign $entry pin slack
   if {[get_property $pin is_port]} {
     puts [format "hold: %s at %.1f ps is a port, left to the second stage's margin" $name $slack]
@@ -241,7 +262,7 @@ report_eco "after hold buffers"
 # where its last wire had carried 26.6 ps), so these lines under-read the
 # gain, and only sign-off, on the routed result, judges it. Ports stay on
 # the list.
-foreach name [dict keys [hold_endpoints $trim_hold_margin]] {
+foreach name [dict keys [hold_endpoints $trim_hold_margin $trim_port_hold_margin]] {
   puts "hold: $name still within the margin"
 }
 
