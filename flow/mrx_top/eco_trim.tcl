@@ -42,7 +42,6 @@ source flow/lib/corners.tcl
 
 read_db $build_dir/5_4_patch.odb
 set ::clock_tree_built 1
-read_constraints $sdc_files
 source flow/lib/rc.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -99,8 +98,13 @@ eco_read_parasitics $build_dir/5_5_trim.input.spef $corners
 # 022's final database scan_in[22] into u_pilot_det0.digit_two[1]_reg/SI
 # read +8.1 ps of hold at FF with the first and +1.4 ps with the second
 # (sign-off +2.1 ps, flat timing -2.1 ps), and this stage had left it. The
-# SDC is therefore read again on the extracted wires, and the parasitics
-# after it, since a load set by an SDC is timed wrongly until they are.
+# SDC is therefore read once, on the extracted wires, and the parasitics
+# again after it, since a load set by an SDC is timed wrongly until they
+# are. It is read only once: read before the parasitics and again after
+# them, the first hold buffer of run 023's trim stage stopped on EST-0104
+# (inconsistent parasitics state), and sign-off's SDC helper warns that
+# OpenSTA fails some time after an input delay with a reference pin is
+# replaced. Read once after them, the same buffer passed (a probe).
 read_constraints $sdc_files
 eco_read_parasitics $build_dir/5_5_trim.input.spef $corners
 report_eco "routed"
