@@ -50,6 +50,8 @@ Run   Design                       Stage      WNS (ps)  TNS (ps)   Hold (ps) Ove
 020   mrx_top, empty build         det. route 0.0       0.0        +1.4      0        2 (d) --         cba03e4 (d)
 021   mrx_lane, empty build        sign-off   +16.2     0.0        +3.5      0        0     2,671      14c5f4b
 021   mrx_top, empty build         sign-off   +7.8      0.0        +5.3      0        0     12,439     14c5f4b (e)
+022   mrx_lane, empty build        sign-off   +16.2     0.0        +3.5      0        0     2,671      24954b6
+022   mrx_top, empty build         sign-off   +13.3     0.0        +2.1      0        0     12,438     24954b6 (f)
 ===== ============================ ========== ========= ========== ========= ======== ===== ========== ============
 
 (a) Sign-off's DRC on its 155 windows; the trim stage's detailed route had
@@ -69,3 +71,9 @@ was stopped by the out-of-memory killer (run 020).
 (e) Every sign-off check passed but the rebuilt views (the committed ones
 are run 016's); flat timing func SS failed at -4.2 ps on lane1_valid
 (run 021).
+
+(f) Every sign-off check passed but the rebuilt views; flat timing func FF
+and shift FF failed at -2.1 ps on scan_in[22] into
+u_pilot_det0.digit_two[1]_reg/SI, whose input delay the ECO stages had
+counted from a reference register picked before the parasitics were read
+(run 022).

@@ -251,10 +251,16 @@ pin access fault (DRT-1231) in every try (runs 015 and 016).
 `flow/mrx_top/eco_trim.tcl` (`5_5_trim.odb`) then brings each lane's
 clk_core entry up to the mean clock arrival of the top's registers by
 delay buffers, and puts one delay buffer ahead of each endpoint still
-within 3 ps of a hold miss on the extracted wires, but for ports and the
-lanes' inputs: the second stage gives each lane input within 20 ps of a
-hold miss up to three delay buffers before its reroute, since that
-reroute moves the long wires to the lanes by 10 ps and more. It routes only the nets that it changed, after pin
+within 3 ps of a hold miss on the extracted wires (8 ps where the path
+starts at an input port, since flat timing counts port delays from a
+register picked over both levels' registers, which at FF arrive about
+4 ps earlier), but for output ports and the lanes' inputs. It reads the
+SDC again once the extracted parasitics are in, so that port delays count
+from the register nearest the mean arrival on those wires, as in sign-off
+(run 022). The second stage gives each lane input within 20 ps of a hold
+miss up to six delay buffers before its reroute, as far as 30 ps of setup
+a buffer leaves it 125 ps at SS, since that reroute moves the long wires
+to the lanes by 10 ps and more. It routes only the nets that it changed, after pin
 access on every pin (`flow/lib/eco_route.tcl`), so every other wire and
 path stays as the second stage left it. Where the router stops on a pin
 without an access point (DRT-1231), the nets around the changed cells and
