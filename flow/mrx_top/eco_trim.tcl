@@ -42,7 +42,6 @@ source flow/lib/corners.tcl
 
 read_db $build_dir/5_4_patch.odb
 set ::clock_tree_built 1
-read_constraints $sdc_files
 source flow/lib/rc.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -58,20 +57,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set trim_setup_margin 2.0
 set trim_swap_rounds  4
 set trim_hold_margin  3.0
-# An endpoint whose worst hold path starts at an input port keeps more.
-# Port delays count from the register nearest the mean clock arrival,
-# which the SDC picks when it is read, here before the parasitics: on run
-# 022's final database that register lay 6.7 ps late on the extracted
-# wires, and scan_in[22] into u_pilot_det0.digit_two[1]_reg/SI read +8.1 ps
-# of hold at FF against +1.4 ps with the SDC read after them (sign-off
-# +2.1 ps). Flat timing picks its register over the lanes' registers too,
+# An endpoint whose worst hold path starts at an input port keeps more:
+# flat timing picks its reference register over the lanes' registers too,
 # which at FF arrive before the top's (clk_core's mean 280.5 ps at the top
-# and 276.5 ps over both levels on that database), and read the path at
-# -2.1 ps. The margin is 3 ps and those 6.7 and 4.0 ps, rounded up. The
-# SDC is not read after the parasitics here: read so, once or again, the
-# stage's first hold buffer stopped on EST-0104 (inconsistent parasitics
-# state) in run 023.
-set trim_port_hold_margin 15.0
+# and 276.5 ps over both levels on run 022's final databases), so it reads
+# such paths about 4 ps below this stage and sign-off. The margin is 3 ps
+# and those 4.0 ps, rounded up.
+set trim_port_hold_margin 8.0
 set trim_hold_buffer  BUFx2_ASAP7_75t_$vt_primary
 # A lane's inputs are mostly left to the patch stage's margin, as ports
 # are: a buffer at a lane pin lies in the strip between the die's edge and
@@ -100,6 +92,17 @@ set lane_entry_rounds 3
 # ============================================================================
 
 eco_extract $build_dir/5_4_patch.odb $build_dir/5_5_trim.input.spef
+eco_read_parasitics $build_dir/5_5_trim.input.spef $corners
+# Port delays count from the register nearest the mean clock arrival, which
+# the SDC picks when it is read. Read before the parasitics, as up to run
+# 022, it picked a register that lies 6.7 ps from the choice on the
+# extracted wires: on run 022's final database scan_in[22] into
+# u_pilot_det0.digit_two[1]_reg/SI read +8.1 ps of hold at FF with the
+# first and +1.4 ps with the second (sign-off +2.1 ps, flat timing
+# -2.1 ps), and this stage had left it. The SDC is therefore read once, on
+# the extracted wires, and the parasitics again after it, since a load set
+# by an SDC is timed wrongly until they are.
+read_constraints $sdc_files
 eco_read_parasitics $build_dir/5_5_trim.input.spef $corners
 report_eco "routed"
 
@@ -198,6 +201,12 @@ report_eco "after lane entries"
 
 swap_setup $trim_setup_margin $trim_swap_rounds
 report_eco "after setup swaps"
+# Swaps keep the nets, so the extracted parasitics still hold, but the
+# buffers that follow change nets, which are estimated again from
+# placement, as in the second stage: with cells swapped and no fresh read
+# of the parasitics, the first hold buffer stopped on EST-0104
+# (inconsistent parasitics state) in run 023, three times.
+eco_read_parasitics $build_dir/5_5_trim.input.spef $corners
 
 # ============================================================================
 # 2 Hold
