@@ -52,6 +52,7 @@ Run   Design                       Stage      WNS (ps)  TNS (ps)   Hold (ps) Ove
 021   mrx_top, empty build         sign-off   +7.8      0.0        +5.3      0        0     12,439     14c5f4b (e)
 022   mrx_lane, empty build        sign-off   +16.2     0.0        +3.5      0        0     2,671      24954b6
 022   mrx_top, empty build         sign-off   +13.3     0.0        +2.1      0        0     12,438     24954b6 (f)
+023   mrx_top, trim stage          sign-off   +7.7      0.0        -2.3      0        0     12,438     d9921c2 (g)
 ===== ============================ ========== ========= ========== ========= ======== ===== ========== ============
 
 (a) Sign-off's DRC on its 155 windows; the trim stage's detailed route had
@@ -77,3 +78,8 @@ and shift FF failed at -2.1 ps on scan_in[22] into
 u_pilot_det0.digit_two[1]_reg/SI, whose input delay the ECO stages had
 counted from a reference register picked before the parasitics were read
 (run 022).
+
+(g) Started from an empty build at 24954b6; second ECO stage at 2a35943,
+trim stage at d9921c2. Sign-off failed on hold at FF, scan_in[24] into
+u_inv_engine.datapath_g[0].u_datapath.product_imag[55]_reg/SI, whose wire
+the trim stage's route had shortened (run 023).

@@ -37,7 +37,10 @@ from run to run; the flow now connects them in name order after the tree
 run 016's until a run of the present flow renews them. The latest
 from-empty run (run 021, 14c5f4b) gave SIGNOFF PASS on the lane and
 failed the top only on its rebuilt views, while the project's flat timing
-check failed at -4.2 ps on lane1_valid (see What is open).
+check failed at -4.2 ps on lane1_valid; run 022 (24954b6) passed flat
+setup and missed flat hold at FF by 2.1 ps on scan_in[22], and run 023
+(trim stage at d9921c2) missed sign-off hold at FF by 2.3 ps on
+scan_in[24] (see What is open).
 
 ## RTL freeze and outline
 
@@ -131,6 +134,17 @@ timing func SS is not met (below). Open are:
   such buffers, and a run of it has not ended yet. Next: one `make
   signoff` of the present flow, its top views and record committed, and a
   second from-empty run at that commit that reproduces them.
+- Hold at FF on the scan inputs into the top's registers: run 022
+  (`runs/022_top_port_hold_reference.rst`) missed flat hold by 2.1 ps on
+  scan_in[22], which the ECO stages had timed from a reference register
+  picked before the parasitics were read; the trim stage now reads its SDC
+  on the extracted wires and keeps 8 ps on such endpoints (d9921c2). Run
+  023 (`runs/023_top_trim_port_hold.rst`) then missed sign-off hold by
+  2.3 ps (flat -5.8 ps) on scan_in[24], whose wire the trim stage's own
+  route had shortened after the stage judged it; the stage does not time
+  its routed result. The first two ECO stages still read their SDC before
+  the parasitics. Next: time the trim stage's result on its routed wires
+  and mend what its route moved, then one `make signoff` from empty.
 - Repeatability of the top: up to run 021 the leaf balance took its nets
   in the order of their handles' text (an address), so the top's clock
   cells were numbered differently from run to run and its routes differed
