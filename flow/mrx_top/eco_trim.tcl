@@ -20,7 +20,9 @@
 #   2 hold by one delay buffer ahead of each endpoint within a small margin,
 #     and at a lane input by buffers beside its net's driver
 #   3 setup again by swaps
-# New cells are legalised with every other cell locked.
+# New cells are legalised with every other cell locked. Each route is
+# extracted and timed again, and steps 2 and 3 repeat on what it moved into
+# the margin, up to three routes in all.
 
 set block      mrx_top
 set build_dir  build/$block
@@ -239,55 +241,110 @@ proc lane_pin {pin} {
                 && [get_property [get_cells -of_objects $pin] ref_name] eq "mrx_lane"}]
 }
 
-# The lane inputs within the margin, listed before any edit
-set lane_hold_pins [lane_hold_list $trim_hold_margin]
-
-set hold_buffers 0
-dict for {name entry} [hold_endpoints $trim_hold_margin $trim_port_hold_margin] {
-  lassign $entry pin slack
-  if {[get_property $pin is_port]} {
-    puts [format "hold: %s at %.1f ps is a port, left to the second stage's margin" $name $slack]
-    continue
+# One round of hold buffers on the parasitics read last: endpoints within
+# the margin get one delay buffer each, lane inputs their buffers beside
+# the driver. Returns the number of buffers added.
+proc trim_hold_round {round spef} {
+  global trim_hold_margin trim_port_hold_margin trim_hold_buffer trim_lane_target
+  global trim_lane_step trim_lane_most lane_setup_margin trim_lane_setup_step corners
+  # The lane inputs within the margin, listed before any edit
+  set lane_hold_pins [lane_hold_list $trim_hold_margin]
+  set hold_buffers 0
+  dict for {name entry} [hold_endpoints $trim_hold_margin $trim_port_hold_margin] {
+    lassign $entry pin slack
+    if {[get_property $pin is_port]} {
+      puts [format "hold %d: %s at %.1f ps is a port, left to the second stage's margin" $round $name $slack]
+      continue
+    }
+    if {[lane_pin $pin]} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    puts [format "hold %d: %s at %.1f ps, %s ahead of it" $round $name $slack $trim_hold_buffer]
+    insert_buffer -buffer_cell $trim_hold_buffer -net $net -load_pins [list $pin] \
+      -location [pin_point $pin] -buffer_name trim${round}_hold -net_name trim${round}_hold_net
+    incr hold_buffers
   }
-  if {[lane_pin $pin]} {
-    continue
+  puts "hold $round: $hold_buffers delay buffers"
+  incr hold_buffers [lane_hold_repair $lane_hold_pins $trim_lane_target $trim_lane_step $trim_lane_most \
+    $lane_setup_margin $trim_lane_setup_step $trim_hold_buffer trim${round}_lane_hold]
+  eco_read_parasitics $spef $corners
+  report_eco "after hold buffers, round $round"
+  # The parasitics read back are the extraction's, which lacks the new
+  # buffers' input pins: a changed net's wire delay up to its new buffer
+  # then reads as zero (run 017: lane1_data[36] read -7.2 ps after its
+  # buffer where its last wire had carried 26.6 ps), so these lines
+  # under-read the gain; the next round's extraction of the routed result
+  # reads it. Ports stay on the list.
+  foreach name [dict keys [hold_endpoints $trim_hold_margin $trim_port_hold_margin]] {
+    puts "hold $round: $name still within the margin"
   }
-  set net [get_nets -of_objects $pin]
-  puts [format "hold: %s at %.1f ps, %s ahead of it" $name $slack $trim_hold_buffer]
-  insert_buffer -buffer_cell $trim_hold_buffer -net $net -load_pins [list $pin] \
-    -location [pin_point $pin] -buffer_name trim_hold -net_name trim_hold_net
-  incr hold_buffers
-}
-puts "hold: $hold_buffers delay buffers"
-lane_hold_repair $lane_hold_pins $trim_lane_target $trim_lane_step $trim_lane_most \
-  $lane_setup_margin $trim_lane_setup_step $trim_hold_buffer trim_lane_hold
-eco_read_parasitics $build_dir/5_5_trim.input.spef $corners
-report_eco "after hold buffers"
-# The parasitics read back are the extraction's, which lacks the new
-# buffers' input pins: a changed net's wire delay up to its new buffer then
-# reads as zero (run 017: lane1_data[36] read -7.2 ps after its buffer
-# where its last wire had carried 26.6 ps), so these lines under-read the
-# gain, and only sign-off, on the routed result, judges it. Ports stay on
-# the list.
-foreach name [dict keys [hold_endpoints $trim_hold_margin $trim_port_hold_margin]] {
-  puts "hold: $name still within the margin"
+  return $hold_buffers
 }
 
 # ============================================================================
-# 3 Setup again
+# 2 Hold, 3 setup again, and the route, in rounds
 # ============================================================================
 
-swap_setup $trim_setup_margin $trim_swap_rounds
-report_eco "after second swaps"
+# A rerouted net leaves its neighbours' coupling behind. In run 023 this
+# stage's buffer ahead of u_pilot_det0.digit_two[1]_reg/SI rerouted
+# scan_chain22_in, which had run beside scan_chain24_in: that wire's
+# coupling fell from 7.5 to 0.3 fF, its delay from 29.7 to 16.6 ps, and
+# scan_in[24] into u_inv_engine.datapath_g[0].u_datapath.product_imag[55]_reg/SI
+# went from +13.1 ps of hold at FF, left alone here, to -2.5 ps on the
+# routed result (sign-off -2.3 ps). Each route is therefore extracted and
+# timed again, and what it moved into the margin takes another round,
+# with fewer nets each time, up to trim_rounds routes.
+set trim_rounds 3
+set spef $build_dir/5_5_trim.input.spef
+set round 1
+set saved 0
+while 1 {
+  set edits [trim_hold_round $round $spef]
+  swap_setup $trim_setup_margin $trim_swap_rounds
+  report_eco "after setup swaps, round $round"
 
-# ============================================================================
-# Legalise the changes and route them
-# ============================================================================
+  # Legalise the changes and route them. Saved by a session of its own
+  # where the incremental route fell back to a full one.
+  set saved [eco_route_incremental 5_5_trim $antenna_margin [eco_legalise before]]
+  if {$round > 1 && $edits == 0} {
+    puts "trim: round $round found nothing that this stage mends"
+    break
+  }
+  if {$saved} {
+    puts "trim: round $round fell back to a full reroute, which saved the stage; its result is not timed again in this stage"
+    break
+  }
 
-# Saved by a session of its own where the incremental route fell back to a
-# full one
-set saved [eco_route_incremental 5_5_trim $antenna_margin [eco_legalise before]]
-
+  # The routed result, extracted in a session of its own
+  set routed $build_dir/5_5_trim.round$round.odb
+  write_db $routed
+  set spef $build_dir/5_5_trim.round$round.spef
+  eco_extract $routed $spef
+  file delete $routed
+  eco_read_parasitics $spef $corners
+  report_eco "routed, round $round"
+  set left [hold_endpoints $trim_hold_margin $trim_port_hold_margin]
+  dict for {name entry} $left {
+    puts [format "trim: after round %d's route %s reads %.1f ps of hold" $round $name [lindex $entry 1]]
+  }
+  foreach entry [lane_hold_list $trim_hold_margin] {
+    puts [format "trim: after round %d's route lane input %s reads %.1f ps of hold" $round [lindex $entry 1] [lindex $entry 2]]
+  }
+  if {[dict size $left] == 0 && [llength [lane_hold_list $trim_hold_margin]] == 0} {
+    break
+  }
+  if {$round == $trim_rounds} {
+    puts "trim: $trim_rounds routes done; the endpoints above are left"
+    break
+  }
+  incr round
+  eco_snapshot before
+  global_route -start_incremental
+}
+foreach file [glob -nocomplain $build_dir/5_5_trim.round*.spef] {
+  file delete $file
+}
 file delete $build_dir/5_5_trim.input.spef
 if {!$saved} {
   save_stage 5_5_trim
