@@ -11,36 +11,31 @@ the 16 SRAMs, the sequencer, the channel and coefficient stores, the
 inversion engine, the pilot detectors, the combiner, the demapper and the
 AHB-Lite control.
 
-![Top level after routing, run 016](doc/images/mrx_top_final_016.png)
+![Top level after routing, run 024](doc/images/mrx_top_final_024.png)
 
 Both levels are routed, streamed to GDS and signed off in whole sign-off
 runs: the lane with SIGNOFF PASS (run 015, rebuilt from an empty build
-folder) and the top with SIGNOFF PASS, timed against the lane's committed
-hand-off abstracts (run 016). Every own check passes on the final
-databases, among them flat timing across the levels in both modes and the
-clock report (trunk, gate spread, insertion and skew on every clock,
-within each level and across levels). Each level's hand-off abstracts in
-`handoff/` equal the ones that `make handoff` builds from its final
-database. The figures below come from working build folders carried from
-stage to stage.
+folder, and again in every from-empty run since, last run 023) and the top
+with SIGNOFF PASS, timed against the lane's committed hand-off abstracts
+(run 024). Every own check passes on run 024's final databases, among
+them flat timing across the levels in both modes and the clock report
+(trunk, gate spread, insertion and skew on every clock, within each level
+and across levels). The committed hand-off abstracts in `handoff/` are
+the lane's of run 015 (equal in every lane rebuild since) and the top's
+of run 024, and `runs/signoff.csv` holds run 024's figures.
 
-Release 1.0 is not made, and the design is not signed off as a release.
-The release run, one `make signoff` from an empty build folder at commit
-5ac3099 and 8 threads (run 017, `runs/017_release_1_0.rst`), gave SIGNOFF
-PASS on the lane, which it rebuilt byte for byte, and passed every own
-check, but gave SIGNOFF FAIL on the top: hold -9.4 ps at FF at one lane
-antenna input (lane1_data[36]), and the rebuilt Liberty views of the top
-differ from the committed ones. The top's routes did not repeat run 016's,
-since the tree builder lists the pins of some nets in an order that varies
-from run to run; the flow now connects them in name order after the tree
-(commit 1b93777), so the committed top views and `runs/signoff.csv` remain
-run 016's until a run of the present flow renews them. The latest
-from-empty run (run 021, 14c5f4b) gave SIGNOFF PASS on the lane and
-failed the top only on its rebuilt views, while the project's flat timing
-check failed at -4.2 ps on lane1_valid; run 022 (24954b6) passed flat
-setup and missed flat hold at FF by 2.1 ps on scan_in[22], and run 023
-(trim stage at d9921c2) missed sign-off hold at FF by 2.3 ps on
-scan_in[24] (see What is open).
+Run 024 is not a from-empty run of one commit: it ran the top's trim
+stage and later steps at commit 969ea59 on run 023's database of the
+second ECO stage, made from an empty build folder at 24954b6 and 2a35943,
+whose flow files equal 969ea59's. Release 1.0 is not made, and the design
+is not signed off as a release: the release condition, one `make signoff`
+from an empty build folder at one commit with SIGNOFF PASS on both levels
+and every own check passing, has not yet been met. The last from-empty
+runs failed the top on its views (run 021, made before the top's routes
+repeated), on flat hold at FF by 2.1 ps (run 022) and on sign-off hold at
+FF by 2.3 ps (run 023, where the trim stage's own route took coupling off
+a scan input's wire); the trim stage now times each of its routes and
+mends what the route moved (commit 969ea59, run 024).
 
 ## RTL freeze and outline
 
@@ -88,69 +83,65 @@ and IR figures are estimates where the SRAMs take part.
 | Lane clock insertion | <= 595 ps | 232 ps (clk_lane) | run 012, 30237df |
 | Lane clock skew | <= 80 ps | 17.9 ps | run 012, 30237df |
 | Lane static IR drop, its share of the limit | <= 0.5% per rail | 0.16% | run 012, 30237df |
-| Whole sign-off run, each level | SIGNOFF PASS | lane: PASS, 28 checks (run 015), and as a release run, 29 checks (run 016); top: PASS, 30 checks, and as a release run, 31 checks (run 016). From an empty build folder (run 017, 5ac3099): lane PASS, top FAIL (hold, rebuilt views); run 021 (14c5f4b), from empty: lane PASS, top FAIL (rebuilt views only) | runs 015 and 016, ce4f75e; run 017, 5ac3099; run 021, 14c5f4b |
+| Whole sign-off run, each level | SIGNOFF PASS | lane: PASS, 28 checks (run 015), and as a release run, 29 checks (runs 016, 021 to 023, each from an empty build folder); top: PASS, 30 checks (run 024, with `--record`). From an empty build folder, the top: run 017 FAIL (hold, rebuilt views), run 021 FAIL (rebuilt views only), run 023 FAIL (hold -2.3 ps at FF) | run 015, 484bf05; run 016, ce4f75e; run 023, 24954b6 to d9921c2; run 024, 969ea59 |
 | Top placed WNS at SS, scan flops and 5% OCV in | >= -47 ps | -2.3 ps (TNS -2.3 ps) | run 015, 37ddc62 (as run 013) |
-| Top setup slack at SS, routed, extracted, 5% OCV | >= 0 ps | +4.9 ps (sign-off, whole run) | run 016, ce4f75e |
-| Top hold slack, routed, extracted | >= 0 ps | +3.5 ps at FF (lane2_data[15] into u_lane2), +15.8 ps at TT, +22.1 ps at SS (sign-off, whole run) | run 016, ce4f75e |
-| Top routing and DRC markers beyond the kit's stock ones | 0 | 0 (routing and DRC in the whole run) | run 016, ce4f75e |
-| Top static IR drop, its share of the limit | <= 2.0% per rail | 1.44% (VDD), 1.13% (VSS) (sign-off, 560 bump points a rail) | run 016, ce4f75e |
-| Top slew, every pin, every corner | <= 320 ps | 0 pins over; worst 299.4 ps at SS (_069755_/A1) | run 016, ce4f75e |
-| Trunk, root to every regional gate output | <= 220 ps | 186.4 ps, routed and extracted (run 011: 293.9 ps) | run 016, ce4f75e |
-| Spread of the regional gate outputs | <= 15 ps | 6.8 ps, routed and extracted (run 011: 56.4 ps) | run 016, ce4f75e |
-| Top clk_core insertion | <= 595 ps | 523.7 ps, routed and extracted (run 011: 712.4 ps) | run 016, ce4f75e |
-| Insertion of clk_fab and clk_lane0..3 | <= 595 ps | 135.5 ps; 266.6 to 267.3 ps in the flat clock report, 283.9 to 284.4 ps in the hand-off clock report (lane tree counted from its own port) | run 016, ce4f75e |
-| Top clk_core skew, and across levels | <= 80 ps, <= 100 ps | 58.8 ps at the top; 54.1 ps across levels in the flat clock report, 45.7 ps in the hand-off clock report (run 011: 198.0 ps, 138.5 ps) | run 016, ce4f75e |
-| Skew of clk_fab, and of clk_core and clk_lane in each lane | <= 80 ps | 16.7 ps; 19.8 ps and 17.7 ps | run 016, ce4f75e |
-| Clock slew at TT | <= 60 ps | 51.9 ps at a register clock pin (sign-off) | run 016, ce4f75e |
-| Flat timing across the levels | >= 0 ps | setup +4.9 ps at SS, hold +6.0 ps at FF, in func and shift; 0 unconstrained endpoints | run 016, ce4f75e |
+| Top setup slack at SS, routed, extracted, 5% OCV | >= 0 ps | +7.7 ps (sign-off, whole run) | run 024, 969ea59 |
+| Top hold slack, routed, extracted | >= 0 ps | +4.3 ps at FF (u_coef_store.stream_data[112]_reg into u_pilot_det1.carry_reduced[27]_reg/SI), +8.4 ps at TT, +8.6 ps at SS (sign-off, whole run) | run 024, 969ea59 |
+| Top routing and DRC markers beyond the kit's stock ones | 0 | 0 (routing and DRC in the whole run) | run 024, 969ea59 |
+| Top static IR drop, its share of the limit | <= 2.0% per rail | 1.41% (VDD), 1.13% (VSS) (sign-off, 560 bump points a rail) | run 024, 969ea59 |
+| Top slew, every pin, every corner | <= 320 ps | 0 pins over; worst 297.5 ps at SS (_069563_/A) | run 024, 969ea59 |
+| Trunk, root to every regional gate output | <= 220 ps | 187.4 ps, routed and extracted (run 011: 293.9 ps) | run 024, 969ea59 |
+| Spread of the regional gate outputs | <= 15 ps | 5.8 ps, routed and extracted (run 011: 56.4 ps) | run 024, 969ea59 |
+| Top clk_core insertion | <= 595 ps | 512.2 ps, routed and extracted (run 011: 712.4 ps) | run 024, 969ea59 |
+| Insertion of clk_fab and clk_lane0..3 | <= 595 ps | 136.4 ps; 266.6 to 267.3 ps in the flat clock report, 283.9 to 284.4 ps in the hand-off clock report (lane tree counted from its own port) | run 024, 969ea59 |
+| Top clk_core skew, and across levels | <= 80 ps, <= 100 ps | 52.2 ps at the top; 42.4 ps across levels in the flat clock report, 51.6 ps in the hand-off clock report (run 011: 198.0 ps, 138.5 ps) | run 024, 969ea59 |
+| Skew of clk_fab, and of clk_core and clk_lane in each lane | <= 80 ps | 16.8 ps; 19.8 ps and 17.7 ps | run 024, 969ea59 |
+| Clock slew at TT | <= 60 ps | 51.2 ps at a register clock pin (sign-off) | run 024, 969ea59 |
+| Flat timing across the levels | >= 0 ps | setup +7.7 ps at SS, hold +4.3 ps at FF, in func and shift; 0 unconstrained endpoints | run 024, 969ea59 |
 | Lane utilization | 58% +- 2 | 59.9% in the sign-off run | run 012, 30237df |
-| Top utilization | 52% +- 2 | 53.0% at 6_final | run 016, ce4f75e |
-| Channels between lanes | <= 12 um | 2.14 to 2.18 um at 6_final | run 016, ce4f75e |
-| Scan chains | <= 1,000 flops, one clock each | 16 at the top (15 of 781 or 782 flops on clk_core, 1 of 331 on clk_fab), 4 per lane, longest 833, 20,559 scan flops each on one chain, every chain shifted on both final databases | run 016, ce4f75e |
-| SLVT share | <= 25% | 0% (top 0 of 88,607 cells, lane 0 of 18,381) | run 016, ce4f75e |
-| Idle power against workload, standard cells at TT | <= 15% | 4.21% (2.616 against 62.095 mW) on both final databases with their SPEF | run 016, ce4f75e |
-| Top power at full load, TT, workload | none set | 179.2 mW, of which 140.1 mW in the SRAMs (sign-off; SRAMs from typical-only views) | run 016, ce4f75e |
-| Control outputs known after reset, four-state | every one | 86 of 86 on the RTL and on both final netlists | run 016, ce4f75e |
-| Line and branch coverage, top bench | >= 90% | 99.8% and 99.5% | run 016, ce4f75e |
+| Top utilization | 52% +- 2 | 53.0% at 6_final | run 024, 969ea59 |
+| Channels between lanes | <= 12 um | 2.14 to 2.18 um at 6_final | run 024, 969ea59 |
+| Scan chains | <= 1,000 flops, one clock each | 16 at the top (15 of 781 or 782 flops on clk_core, 1 of 331 on clk_fab), 4 per lane, longest 833, 20,559 scan flops each on one chain, every chain shifted on both final databases | run 024, 969ea59 (lane: run 023) |
+| SLVT share | <= 25% | 0% (top 0 of 88,466 cells, lane 0 of 18,381) | run 024, 969ea59 (lane: run 016) |
+| Idle power against workload, standard cells at TT | <= 15% | 4.28% (2.649 against 61.870 mW) on both final databases with their SPEF | run 024, 969ea59 |
+| Top power at full load, TT, workload | none set | 178.9 mW (sign-off; SRAMs from typical-only views, so an estimate) | run 024, 969ea59 |
+| Control outputs known after reset, four-state | every one | 86 of 86 on the RTL and on both final netlists | run 024, 969ea59 (RTL: run 023) |
+| Line and branch coverage, top bench | >= 90% | 99.8% and 99.5% | run 024, 969ea59 |
 | Lane die area | <= 4,840 um2 | 4,773.8 um2 | run 012, 30237df |
 | Top die area | <= 75,200 um2 | 74,620 um2 | run 013, 4e9ec73 |
 
 ## What is open
 
 `signoff/pending` is empty: no sign-off check and no own check is open on
-the databases of runs 015 (lane) and 016 (top). On run 021's top, flat
-timing func SS is not met (below). Open are:
+the databases of runs 015 and 023 (lane) and 024 (top). Open are:
 
-- Release 1.0: the release run at 5ac3099 (run 017) failed on the top's
-  hold (-9.4 ps at FF, lane1_data[36]) and rebuilt views. The last
-  from-empty run (run 021, commit 14c5f4b,
-  `runs/021_top_flat_lane_valid.rst`) built both levels to the end: the
-  lane gave SIGNOFF PASS, and the top's sign-off passed every check but the
-  rebuilt views (setup +7.8 ps, hold +5.3 ps at FF; its views differ from
-  the committed ones of run 016). Of the own checks, flat timing func SS
-  failed at -4.2 ps on lane1_valid, through 4 lane-input delay buffers that
-  the top's own timing allowed (+104.1 ps there); every other own check
-  passed. Commit 24954b6 keeps 125 ps of setup on a lane input that takes
-  such buffers, and a run of it has not ended yet. Next: one `make
-  signoff` of the present flow, its top views and record committed, and a
-  second from-empty run at that commit that reproduces them.
-- Hold at FF on the scan inputs into the top's registers: run 022
-  (`runs/022_top_port_hold_reference.rst`) missed flat hold by 2.1 ps on
-  scan_in[22], which the ECO stages had timed from a reference register
-  picked before the parasitics were read; the trim stage now reads its SDC
-  on the extracted wires and keeps 8 ps on such endpoints (d9921c2). Run
-  023 (`runs/023_top_trim_port_hold.rst`) then missed sign-off hold by
-  2.3 ps (flat -5.8 ps) on scan_in[24], whose wire the trim stage's own
-  route had shortened after the stage judged it; the stage does not time
-  its routed result. The first two ECO stages still read their SDC before
-  the parasitics. Next: time the trim stage's result on its routed wires
-  and mend what its route moved, then one `make signoff` from empty.
-- Repeatability of the top: up to run 021 the leaf balance took its nets
-  in the order of their handles' text (an address), so the top's clock
-  cells were numbered differently from run to run and its routes differed
-  from the global route on (runs 020 and 021). Since commit 144879d two
-  tree stages from one placed database are byte for byte equal; whether
-  the detailed route repeats is not yet shown.
+- Release 1.0: no `make signoff` from an empty build folder at one commit
+  has yet given SIGNOFF PASS on both levels. The release run at 5ac3099
+  (run 017) failed on the top's hold and rebuilt views; run 021 (14c5f4b)
+  on the top's rebuilt views and flat setup on lane1_valid; run 022
+  (24954b6, `runs/022_top_port_hold_reference.rst`) on flat hold at FF,
+  -2.1 ps on scan_in[22]; run 023 (`runs/023_top_trim_port_hold.rst`) on
+  sign-off hold at FF, -2.3 ps on scan_in[24]. Run 024
+  (`runs/024_top_trim_rounds.rst`) passed sign-off and every own check
+  with the trim stage of 969ea59, resumed from run 023's second ECO stage,
+  and its trim stage ran at 6 threads, not the 8 of a `make signoff`.
+  Next: one `make signoff` from an empty build folder, at 8 threads, at
+  the commit that carries run 024's top views and record.
+- Hold at FF on the scan inputs into the top's registers: the trim stage
+  reads its SDC on the extracted wires and keeps 8 ps on endpoints fed from
+  input ports (d9921c2), and times each of its routes and mends what the
+  route moved, up to three routes (969ea59): in run 023 its buffer on one
+  scan input's wire had rerouted that wire away from another's, whose
+  coupling fell from 7.5 to 0.3 fF and whose hold went from +13.1 to
+  -2.5 ps. In run 024 the second round mended that endpoint and the third
+  found nothing. The first two ECO stages still read their SDC before
+  the parasitics, so they time port paths from a reference register a
+  few ps off; left as it is, since the trim stage times them again.
+- Repeatability of the top: since commit 144879d the lane databases and
+  the top's databases up to the first ECO stage repeat byte for byte (runs
+  022 and 023, 8 threads), and run 022's detailed route equals a probe's
+  from the same global route. Whether the trim stage's second round
+  repeats at 8 threads is not yet shown.
 - The trim stage's incremental route: in run 020 it kept 2 shorts on M3
   through every pass and through two more tries with the nets around them
   freed; in run 021 the route of its 18 nets passed on the first try.
@@ -280,7 +271,11 @@ path stays as the second stage left it. Where the router stops on a pin
 without an access point (DRT-1231), the nets around the changed cells and
 around that pin lose their wires and the route runs again, up to four
 tries; only then is every signal wire routed again, in a session of its
-own (`flow/lib/eco_reroute.tcl`). The shared procedures are in
+own (`flow/lib/eco_reroute.tcl`). Each of the trim stage's routes is
+extracted in a session of its own and timed again, and what it moved into
+the margin, such as a wire that lost its coupling to a rerouted
+neighbour, takes another round of buffers and swaps and another
+incremental route, up to three routes (run 024). The shared procedures are in
 `flow/lib/eco_procs.tcl`.
 
 The GDS is streamed by KLayout with the flow's `def2stream.py`. The top's
