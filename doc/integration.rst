@@ -111,12 +111,12 @@ the chip is given below.
 Item                            VDD                      VSS
 =============================== ======================== ========================
 Limit at the top                2.0%                     2.0%
-Drop inside the block           1.44%                    1.13%
-Share left to the chip          0.56%                    0.87%
+Drop inside the block           1.41%                    1.13%
+Share left to the chip          0.59%                    0.87%
 =============================== ======================== ========================
 
 The drop inside the block is sign-off's static figure on the final database
-of run 016, with its sources at the 560 points a rail under the bump pads
+of run 024, with its sources at the 560 points a rail under the bump pads
 above. Run 011 measured 3.99% on VDD and 3.05% on VSS with the earlier grid
 and one source point a strap every 43.2 um. Each lane adds its own drop
 inside its outline, 0.16% (run 007) against the lane's share of 0.5%. The
@@ -165,13 +165,13 @@ own registers, not from the clock pin. The hand-off SDC names, for each
 clock, the register nearest that mean on the final layout as the
 ``-reference_pin`` of its port delays. A chip register that talks to a
 block port therefore sees the block's insertion, which is given below
-(hand-off clock report, run 016).
+(hand-off clock report, run 024).
 
 6.3 Insertion
 -------------
 
 The mean and latest late arrival at the registers of each clock are given
-below in ps, with 5% OCV (hand-off clock report, run 016,
+below in ps, with 5% OCV (hand-off clock report, run 024,
 ``doc/clock_report.txt``). Lane registers count from the top's arrival at
 the lane's clock pin plus the lane's own tree, and a range gives the four
 lanes' means.
@@ -179,18 +179,18 @@ lanes' means.
 ============ ========= ============== ========= ============== ========= ============== =========
 Clock        Registers SS mean        SS latest TT mean        TT latest FF mean        FF latest
 ============ ========= ============== ========= ============== ========= ============== =========
-clk_core     top       488.8          523.7     369.4          403.2     300.8          336.3
-clk_core     lanes     491.4 to 500.5 510.6     363.1 to 369.8 377.6     290.5 to 296.0 302.5
+clk_core     top       485.8          512.2     367.6          397.2     299.7          331.6
+clk_core     lanes     491.7 to 501.5 511.6     363.5 to 370.8 378.6     291.0 to 297.0 303.5
 clk_lane<j>  lane j    273.3 to 273.8 284.4     189.8 to 190.2 198.5     144.8 to 145.3 152.2
-clk_fab      top       129.3          135.5     93.4           97.9      73.8           77.3
+clk_fab      top       129.3          136.4     93.4           98.6      73.7           77.7
 ============ ========= ============== ========= ============== ========= ============== =========
 
 The port budgets count from sign-off's mean arrival, which takes each
 register midway between its early and late arrival. For clk_core it is
-456.4 ps at SS, 345.3 ps at TT and 281.7 ps at FF, and for clk_fab 120.2,
-86.9 and 68.8 ps (sign-off, run 016). Every clock is within the
-specification's 595 ps of insertion, and clk_core's skew is 58.8 ps within
-the top and 45.7 ps across the levels at SS in the hand-off report (54.1 ps
+453.6 ps at SS, 343.7 ps at TT and 280.7 ps at FF, and for clk_fab 120.1,
+86.8 and 68.8 ps (sign-off, run 024). Every clock is within the
+specification's 595 ps of insertion, and clk_core's skew is 52.2 ps within
+the top and 51.6 ps across the levels at SS in the hand-off report (42.4 ps
 in the flat clock report, which times the lanes in place).
 
 The regional clock gates and their trunk are inside the block and need
@@ -278,7 +278,7 @@ shift     1         1          every clock 10 ns (100 MHz)
 scan_en selects every scan input and opens every clock gate.
 
 The block has 32 scan chains, each on one clock and within one level. Bit
-i of scan_in and scan_out is chain i. The chains of run 016, each shifted
+i of scan_in and scan_out is chain i. The chains of run 024, each shifted
 through the final netlist, are given below. An inverted chain delivers the
 complement of the loaded bit.
 
@@ -313,17 +313,17 @@ The power of the block at TT is given below. Full load is the testbench's
 sustained 4x4 256-QAM workload. Idle has the link down and the control port
 alive.
 
-============================== ========== ===========================================
+============================== ========== ================================================
 Figure                         Value      Source
-============================== ========== ===========================================
-Full load, whole block         179.2 mW   sign-off power, run 016 (estimate)
-of which SRAMs                 140.1 mW   sign-off power, run 016 (estimate)
-of which clock network         12.6 mW    sign-off power, run 016
-of which leakage               2.1 mW     sign-off power, run 016
-Standard cells, full load      62.1 mW    idle power check, run 016
-Standard cells, idle           2.62 mW    idle power check, run 016
-Idle against full load         4.21%      idle power check, run 016 (limit 15%)
-============================== ========== ===========================================
+============================== ========== ================================================
+Full load, whole block         178.9 mW   sign-off power, run 024 (estimate)
+of which SRAMs                 140.1 mW   sign-off power, run 016 of 179.2 mW (estimate)
+of which clock network         12.6 mW    sign-off power, run 016 of 179.2 mW
+of which leakage               2.1 mW     sign-off power, run 024, per instance
+Standard cells, full load      61.9 mW    idle power check, run 024
+Standard cells, idle           2.65 mW    idle power check, run 024
+Idle against full load         4.28%      idle power check, run 024 (limit 15%)
+============================== ========== ================================================
 
 The SRAMs' share comes from their typical-only timing and power views, so
 the whole-block figure is an estimate. The sign-off figure counts each lane
@@ -345,13 +345,11 @@ layout in the kit and are empty cells in the GDS.
 =============
 
 Every target of the specification is met on the final databases of runs
-015 (lane) and 016 (top): both levels give SIGNOFF PASS in their whole
-sign-off runs, and every own check passes (the README's table gives each
-figure with its run). Release 1.0 is not made: the release run from an
-empty build folder at commit 5ac3099 (run 017) gave SIGNOFF PASS on the
-lane and SIGNOFF FAIL on the top (hold -9.4 ps at FF at lane1_data[36],
-and Liberty views that differ from the committed ones, since the top's
-routes did not repeat run 016's). The views in ``handoff/`` are run 016's.
-A later run of the top (run 018, not a release run) failed in the same
-class: hold -19.3 ps at FF at lane2_data[26], and one pin at 346.8 ps of
-slew at SS, both at delay buffers on lane antenna inputs.
+015 and 023 (lane) and 024 (top): both levels give SIGNOFF PASS in their
+whole sign-off runs, and every own check passes (the README's table gives
+each figure with its run). The views in ``handoff/`` are the lane's of run
+015 and the top's of run 024. Release 1.0 is not made: no ``make
+signoff`` from an empty build folder at one commit has yet given SIGNOFF
+PASS on both levels (runs 017, 021, 022 and 023 failed on the top), and
+run 024 ran only the top's last ECO stage and later steps, on run 023's
+database.
