@@ -54,6 +54,8 @@ Run   Design                       Stage      WNS (ps)  TNS (ps)   Hold (ps) Ove
 022   mrx_top, empty build         sign-off   +13.3     0.0        +2.1      0        0     12,438     24954b6 (f)
 023   mrx_top, trim stage          sign-off   +7.7      0.0        -2.3      0        0     12,438     d9921c2 (g)
 024   mrx_top, trim in rounds      sign-off   +7.7      0.0        +4.3      0        0     12,438     969ea59 (h)
+025   mrx_lane, empty build        sign-off   +16.2     0.0        +3.5      0        0     2,671      969ea59
+025   mrx_top, empty build         sign-off   +7.7      0.0        +4.3      0        0     12,438     969ea59 (i)
 ===== ============================ ========== ========= ========== ========= ======== ===== ========== ============
 
 (a) Sign-off's DRC on its 155 windows; the trim stage's detailed route had
@@ -88,3 +90,7 @@ the trim stage's route had shortened (run 023).
 (h) Trim stage and later steps at 969ea59 on run 023's second ECO stage;
 every sign-off check passed (``--record``) and every own check of the top
 (run 024).
+
+(i) Every sign-off check passed but the rebuilt views (the committed ones
+at 969ea59 are run 016's); the top's final layout and views are byte for
+byte run 024's (run 025).

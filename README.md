@@ -35,7 +35,12 @@ runs failed the top on its views (run 021, made before the top's routes
 repeated), on flat hold at FF by 2.1 ps (run 022) and on sign-off hold at
 FF by 2.3 ps (run 023, where the trim stage's own route took coupling off
 a scan input's wire); the trim stage now times each of its routes and
-mends what the route moved (commit 969ea59, run 024).
+mends what the route moved (commit 969ea59, run 024). Run 025, one `make
+signoff` from an empty build folder at 969ea59 with 8 threads, built the
+top's final layout and views byte for byte equal to run 024's, gave
+SIGNOFF PASS on the lane and failed the top only on its rebuilt views,
+since the views committed at 969ea59 were run 016's; every own check
+passed. Those views have since been replaced by run 024's.
 
 ## RTL freeze and outline
 
@@ -83,7 +88,7 @@ and IR figures are estimates where the SRAMs take part.
 | Lane clock insertion | <= 595 ps | 232 ps (clk_lane) | run 012, 30237df |
 | Lane clock skew | <= 80 ps | 17.9 ps | run 012, 30237df |
 | Lane static IR drop, its share of the limit | <= 0.5% per rail | 0.16% | run 012, 30237df |
-| Whole sign-off run, each level | SIGNOFF PASS | lane: PASS, 28 checks (run 015), and as a release run, 29 checks (runs 016, 021 to 023, each from an empty build folder); top: PASS, 30 checks (run 024, with `--record`). From an empty build folder, the top: run 017 FAIL (hold, rebuilt views), run 021 FAIL (rebuilt views only), run 023 FAIL (hold -2.3 ps at FF) | run 015, 484bf05; run 016, ce4f75e; run 023, 24954b6 to d9921c2; run 024, 969ea59 |
+| Whole sign-off run, each level | SIGNOFF PASS | lane: PASS, 28 checks (run 015), and as a release run, 29 checks (runs 016, 021 to 023, each from an empty build folder); top: PASS, 30 checks (run 024, with `--record`). From an empty build folder, the top: run 017 FAIL (hold, rebuilt views), run 021 FAIL (rebuilt views only), run 023 FAIL (hold -2.3 ps at FF), run 025 FAIL (rebuilt views only, the run 016 views of its commit) | run 015, 484bf05; run 016, ce4f75e; run 023, 24954b6 to d9921c2; runs 024 and 025, 969ea59 |
 | Top placed WNS at SS, scan flops and 5% OCV in | >= -47 ps | -2.3 ps (TNS -2.3 ps) | run 015, 37ddc62 (as run 013) |
 | Top setup slack at SS, routed, extracted, 5% OCV | >= 0 ps | +7.7 ps (sign-off, whole run) | run 024, 969ea59 |
 | Top hold slack, routed, extracted | >= 0 ps | +4.3 ps at FF (u_coef_store.stream_data[112]_reg into u_pilot_det1.carry_reduced[27]_reg/SI), +8.4 ps at TT, +8.6 ps at SS (sign-off, whole run) | run 024, 969ea59 |
@@ -125,6 +130,9 @@ the databases of runs 015 and 023 (lane) and 024 (top). Open are:
   (`runs/024_top_trim_rounds.rst`) passed sign-off and every own check
   with the trim stage of 969ea59, resumed from run 023's second ECO stage,
   and its trim stage ran at 6 threads, not the 8 of a `make signoff`.
+  Run 025 (`runs/025_empty_build_trim_rounds.rst`), from an empty build
+  folder at 969ea59 and 8 threads, repeated run 024's top byte for byte
+  and failed only the rebuilt check, on the run 016 views of that commit.
   Next: one `make signoff` from an empty build folder, at 8 threads, at
   the commit that carries run 024's top views and record.
 - Hold at FF on the scan inputs into the top's registers: the trim stage
@@ -140,8 +148,8 @@ the databases of runs 015 and 023 (lane) and 024 (top). Open are:
 - Repeatability of the top: since commit 144879d the lane databases and
   the top's databases up to the first ECO stage repeat byte for byte (runs
   022 and 023, 8 threads), and run 022's detailed route equals a probe's
-  from the same global route. Whether the trim stage's second round
-  repeats at 8 threads is not yet shown.
+  from the same global route. Run 025 (8 threads) repeated run 024's top
+  (trim stage at 6 threads) in its final DEF, netlist and views.
 - The trim stage's incremental route: in run 020 it kept 2 shorts on M3
   through every pass and through two more tries with the nets around them
   freed; in run 021 the route of its 18 nets passed on the first try.
