@@ -76,9 +76,10 @@ foreach lane $lanes {
   set_input_delay {*}$outside -min 0 $antenna_inputs
 }
 
-# A raw lane reset feeds only the reset synchroniser inside its lane. Each
-# is tied to its lane clock, then bounded to one lane period with no hold
-# check.
+# A raw lane reset feeds the reset synchroniser inside its lane and the
+# top's two-stage watch of it on clk_core, which holds the lane's gate open.
+# Each is tied to its lane clock, then bounded to one lane period with no
+# hold check.
 foreach lane $lanes {
   set_input_delay -clock clk_lane$lane 0 [get_ports rst_lane${lane}_n]
 }

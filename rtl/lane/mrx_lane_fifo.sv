@@ -255,9 +255,16 @@ module mrx_lane_fifo (
   assign words_held     = write_bin_core - read_word;
   assign pop_taken      = pop & link;
 
+  // With link low the read side flushes one word a cycle up to the
+  // synchronised write pointer. A jump would change several bits of
+  // read_gray at once while the write side may still sample it.
   always_comb begin
     if (!link) begin
-      read_pointer_next = {write_bin_core, 1'b0};
+      if (read_word == write_bin_core) begin
+        read_pointer_next = {read_word, 1'b0};
+      end else begin
+        read_pointer_next = {read_word + 5'd1, 1'b0};
+      end
     end else if (pop_taken) begin
       read_pointer_next = read_pointer + 6'd1;
     end else begin

@@ -35,6 +35,7 @@ module mrx_bin_seq (
   output logic [8:0]      train_bin,
   output logic [1:0]      train_column,
   output logic            train_block,
+  output logic            train_flight,
   output logic            mode_2x2,
 
   output logic            pilot,
@@ -79,7 +80,7 @@ module mrx_bin_seq (
   localparam int          LANES        = 4;
   localparam logic [5:0]  DRAIN_CYCLES = 6'd32;
   localparam logic [5:0]  LATE_LEVEL   = 6'd16;
-  localparam logic [3:0]  REHUNT_CYCLES = 4'd8;
+  localparam logic [5:0]  REHUNT_CYCLES = 6'd32;
   localparam logic [8:0]  LAST_BIN     = 9'd511;
   localparam logic [8:0]  HEADER_BINS  = 9'd8;
   localparam int          TRAIN_DELAY  = 6;
@@ -131,7 +132,7 @@ module mrx_bin_seq (
   logic [3:0]             ready;
   logic [3:0]             late;
   logic [3:0]             rehunting;
-  logic [3:0][3:0]        rehunt_count;
+  logic [3:0][5:0]        rehunt_count;
   logic [3:0]             rehunt_last;
   logic                   any_empty;
   logic                   acquiring;
@@ -153,6 +154,7 @@ module mrx_bin_seq (
   logic                   is_pilot_last;
   logic                   is_train_write;
   logic                   training_end;
+  logic                   training_popped;
 
   // bin tags from the pop on
   logic                   tag_valid;
@@ -358,22 +360,23 @@ module mrx_bin_seq (
     assign ready[j]     = settled[j] & holds_one[j] & lane_start[j];
 
     // A lane with a flagged bin and more than 16 bins while another active
-    // lane is empty caught an earlier frame. Its cfg_link drops for a few
-    // cycles, so it empties and waits for the next frame gap like the others.
+    // lane is empty caught an earlier frame. Its cfg_link drops for 32
+    // cycles, long enough for its FIFO to flush one word a cycle, and it
+    // then waits for the next frame gap like the others.
     assign late[j]      = acquiring & lane_mask[j] & ~rehunting[j] & ready[j]
                         & level_high[j] & any_empty;
-    assign rehunting[j]   = (rehunt_count[j] != 4'd0);
-    assign rehunt_last[j] = (rehunt_count[j] == 4'd1);
+    assign rehunting[j]   = (rehunt_count[j] != 6'd0);
+    assign rehunt_last[j] = (rehunt_count[j] == 6'd1);
 
     always_ff @(posedge clk) begin
       if (!rst_n || link_start || link_drop) begin
-        rehunt_count[j] <= 4'd0;
+        rehunt_count[j] <= 6'd0;
       end
       else if (late[j]) begin
         rehunt_count[j] <= REHUNT_CYCLES;
       end
       else if (rehunting[j]) begin
-        rehunt_count[j] <= rehunt_count[j] - 4'd1;
+        rehunt_count[j] <= rehunt_count[j] - 6'd1;
       end
     end
 
@@ -493,8 +496,20 @@ module mrx_bin_seq (
   assign meta_header = header_pipe[META_DELAY];
   assign meta_apply  = apply_pipe[META_DELAY];
 
-  // engine reads wait through training symbols and their bins in flight
-  assign train_block = ((link_state == LINK_RUN) & in_training) | tag_train | |train_pipe;
+  // Engine reads wait from a frame's first training pop until its last
+  // training write. They go on in the gap before that pop, which can last
+  // as long as the lanes send nothing.
+  always_ff @(posedge clk) begin
+    if (!rst_n || link_start || link_drop) begin
+      training_popped <= 1'b0;
+    end
+    else if (popping) begin
+      training_popped <= in_training & ~training_end;
+    end
+  end
+
+  assign train_flight = tag_train | |train_pipe;
+  assign train_block  = training_popped | train_flight;
 
   // ==========================================================================
   // Engine passes

@@ -18,6 +18,7 @@ module mrx_chan_store (
   output logic [3:0][27:0] expected,
 
   input  logic             train_block,
+  input  logic             train_flight,
   input  logic             rd_req,
   input  logic [8:0]       rd_bin,
   output logic             rd_valid,
@@ -129,15 +130,17 @@ module mrx_chan_store (
   // Arbitration
   // ==========================================================================
 
-  // Engine reads wait while a training bin is anywhere between its pop and
-  // its write. Both banks share one read return, so an engine read also
-  // waits for a cycle without a pilot read, and a debug access for a cycle
-  // without any other request.
+  // Engine reads wait through a frame's training symbols from their first
+  // pop. Both banks share one read return, so an engine read also waits for
+  // a cycle without a pilot read, and a debug access for a cycle without
+  // any other request. A debug access waits only for the training bins in
+  // flight and for an engine read being issued, so that a pass parked on a
+  // training symbol or a stalled training sequence cannot hold the bus.
   assign engine_bank = rd_bin[0];
   assign engine_go   = rd_req & ~engine_busy & ~train_block & ~train_slot & ~pilot_req;
 
-  assign dbg_go = dbg_request & ~train_block & ~train_slot & ~pilot_req & ~pilot_slot
-                & ~rd_req & ~engine_busy;
+  assign dbg_go = dbg_request & ~train_flight & ~train_slot & ~pilot_req & ~pilot_slot
+                & ~engine_go & ~engine_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -354,7 +354,7 @@ module mrx_demap (
 
     always_ff @(posedge clk) begin
       llr_word <= '0;
-      if (valid_8) begin
+      if (rst_n && valid_8) begin
         case (modulation_8)
           2'd0:    llr_word[9:0]  <= {llr_part[1][4:0], llr_part[0][4:0]};
           2'd1:    llr_word[19:0] <= {llr_part[1][9:0], llr_part[0][9:0]};
@@ -368,10 +368,14 @@ module mrx_demap (
     // Cycle 19: output registers
     // ------------------------------------------------------------------------
 
-    // The data registers need no reset: invalid bins carry zeros, so they
-    // clear within two cycles of a reset with the clock running.
+    // The data clears with its valid in reset, since the port's data must be
+    // zero whenever its valid is low.
     always_ff @(posedge clk) begin
-      llr_data[s] <= llr_word;
+      if (!rst_n) begin
+        llr_data[s] <= '0;
+      end else begin
+        llr_data[s] <= llr_word;
+      end
     end
 
   end

@@ -70,7 +70,9 @@ module mrx_inv_engine #(
     end
   end
 
-  assign busy = running || queued;
+  // Busy holds through pass_done, so that the status word in which it falls
+  // already counts the pass.
+  assign busy = running || queued || pass_done;
 
   // ==========================================================================
   // Channel reads

@@ -58,6 +58,8 @@ module mrx_top #(
   output logic [31:0] scan_out
 );
 
+  localparam logic [5:0] LANE_HOLD_CYCLES = 6'd40;
+
   // ==========================================================================
   // Signals
   // ==========================================================================
@@ -73,6 +75,12 @@ module mrx_top #(
   logic                  rst_pilot_q;
   logic                  rst_comb_q;
   logic                  rst_cfg_q;
+
+  // lane resets seen on clk_core
+  logic [3:0]            rst_lane_port_n;
+  logic [3:0]            lane_reset_seen_n;
+  logic [3:0][5:0]       lane_hold_count;
+  logic [3:0]            lane_hold;
 
   // regional clocks and their enables
   logic [3:0]            clk_lane_core;
@@ -196,6 +204,7 @@ module mrx_top #(
   logic [8:0]            train_bin;
   logic [1:0]            train_column;
   logic                  train_block;
+  logic                  train_flight;
   logic                  mode_2x2;
   logic                  pilot;
   logic                  pilot_last;
@@ -275,8 +284,36 @@ module mrx_top #(
     (* keep *)
     always_ff @(posedge clk_core) begin
       if (!core_rst_sync_n) gate_enable_lane[j] <= 1'b1;
-      else                  gate_enable_lane[j] <= gate_lane[j];
+      else                  gate_enable_lane[j] <= gate_lane[j] | lane_hold[j];
     end
+  end
+
+  // A lane reset holds its lane's gate open from the time clk_core sees it
+  // until 40 cycles after its release. The FIFO's read side learns of the
+  // write side's reset and release only on that clock, and the write side
+  // takes about 16 core cycles to leave reset.
+  assign rst_lane_port_n = {rst_lane3_n, rst_lane2_n, rst_lane1_n, rst_lane0_n};
+
+  for (genvar j = 0; j < 4; j++) begin : g_lane_hold
+    mrx_reset_sync u_lane_reset_watch (
+      .clk         (clk_core),
+      .rst_async_n (rst_lane_port_n[j]),
+      .rst_sync_n  (lane_reset_seen_n[j])
+    );
+
+    always_ff @(posedge clk_core) begin
+      if (!core_rst_sync_n) begin
+        lane_hold_count[j] <= 6'd0;
+      end
+      else if (!lane_reset_seen_n[j]) begin
+        lane_hold_count[j] <= LANE_HOLD_CYCLES;
+      end
+      else if (lane_hold[j]) begin
+        lane_hold_count[j] <= lane_hold_count[j] - 6'd1;
+      end
+    end
+
+    assign lane_hold[j] = (lane_hold_count[j] != 6'd0);
   end
 
   (* keep *)
@@ -550,6 +587,7 @@ module mrx_top #(
     .train_bin         (train_bin),
     .train_column      (train_column),
     .train_block       (train_block),
+    .train_flight      (train_flight),
     .mode_2x2          (mode_2x2),
     .pilot             (pilot),
     .pilot_last        (pilot_last),
@@ -758,6 +796,7 @@ module mrx_top #(
     .pilot_bin      (stream_bin),
     .expected       (expected),
     .train_block    (train_block),
+    .train_flight   (train_flight),
     .rd_req         (engine_rd_req),
     .rd_bin         (engine_rd_bin),
     .rd_valid       (engine_rd_valid),
