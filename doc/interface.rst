@@ -51,10 +51,12 @@ scan_out             out   32     --           chain outputs, numbered as scan_i
 ==================== ===== ====== ============ ===============================================
 
 The lane clocks have no phase or frequency relation to the core clock, to
-each other or to the fabric clock. A lane may deliver at most one word per
-lane cycle. Over a frame a lane must not deliver more bins than the core
-can pop, which holds for back-to-back symbols on a lane clock of exactly half
-the core clock.
+each other or to the fabric clock. The clock of a lane that the link does
+not use (lanes 2 and 3 in 2x2 mode, every lane while the link is down) may
+stop. It must run while its reset is low and before a link-up that uses the
+lane. A lane may deliver at most one word per lane cycle. Over a frame a
+lane must not deliver more bins than the core can pop, which holds for
+back-to-back symbols on a lane clock of exactly half the core clock.
 
 Scan chains that the top does not use (scan_in bits above the top's last
 chain) are unconnected, and their scan_out bits are driven low. In the RTL
@@ -103,11 +105,12 @@ Bits    Field        Meaning
 ======= ============ ===============================================
 
 A header whose CHECK field is wrong leaves the stream's previous modulation
-and scale in force and sets HDR_ERR for the stream. Bits 7:6 are not
-checked. After a link-up the modulation is QPSK and the scale 8 until the
-first good header. Headers are decoded whether or not the coefficient set is
-valid, so a header that arrives before COEF_VALID is set gives an undefined
-modulation and scale for its frame.
+and scale in force and sets HDR_ERR for the stream. CHECK is compared with
+the inverse of bits 7:0 as received, whatever bits 7:6 hold. After a link-up
+the modulation is QPSK and the scale 8 until the first good header. Headers
+are decoded whether or not the coefficient set is valid, so a header that
+arrives before COEF_VALID is set gives an undefined modulation and scale for
+its frame.
 
 1.4 LLR output
 --------------
@@ -141,17 +144,17 @@ rst_fab_n rises is accepted, and its data phase is held with wait states
 until the register file has left reset. It then completes normally, so no
 transfer is acknowledged and lost.
 
-Every register access completes in the cycle after its address phase,
-except a write to DBG_CTRL, whose data phase is held with wait states until
-the store access has completed in the core domain. If the core domain is in
-reset when that write is taken, or enters reset before the access has
-completed, the transfer ends with a two-cycle ERROR response and DBG_DATA
-is unchanged. A debug write that the store completed just before the core
-reset may then already have reached the store. DBG_CTRL keeps the written
-value in either case. A read of the coefficient store leaves DBG_DATA2 and
-DBG_DATA3 zero. The core domain copies a debug request when it takes it, so
-a fabric reset during an access cannot corrupt a store; the access then
-completes in the core domain without an acknowledge.
+Every register access completes in the cycle after its address phase, except
+a write to DBG_CTRL, whose data phase is held with wait states until the
+store access has completed in the core domain. If CORE_RESET is set when
+that write is taken, or becomes set before the access has completed, the
+transfer ends with a two-cycle ERROR response and DBG_DATA is unchanged. A
+debug write that the store completed just before the core reset may then
+already have reached the store. DBG_CTRL keeps the written value in either
+case. A read of the coefficient store leaves DBG_DATA2 and DBG_DATA3 zero.
+The core domain copies a debug request when it takes it, so a fabric reset
+during an access cannot corrupt a store; the access then completes in the
+core domain without an acknowledge.
 
 While rst_fab_n is low, ahb_hreadyout is driven high from the first clk_fab
 edge of the reset.
@@ -171,7 +174,8 @@ Offset    Name       Access Fields
 0x0C      PILOT      RW     8:0 PILOT_OFFSET, 24:16 PILOT_SPACING
 0x10      LOOP       RW     3:0 KP_SHIFT, 11:8 KI_SHIFT
 0x14      NOISE      RW     15:0 SIGMA2 (unsigned)
-0x18      STATUS     RO     0 LINK_UP, 1 COEF_VALID, 2 ENGINE_BUSY,
+0x18      STATUS     RO     0 LINK_UP (the link is in RUN), 1 COEF_VALID,
+                            2 ENGINE_BUSY (a pass is running or queued),
                             3 CORE_RESET, 4 CFG_BUSY (a configuration
                             transfer is pending or in flight), 5 DBG_BUSY
                             (a debug access is in flight)
@@ -186,7 +190,8 @@ Offset    Name       Access Fields
 0x34      PASSES     RO     15:0 engine passes completed since core reset
 ========= ========== ====== ==================================================
 
-The reset values are given below. Every field not listed resets to zero.
+Bits outside the listed fields read zero and ignore writes. The reset values
+are given below. Every field not listed resets to zero.
 
 =============== =========
 Field           Reset
@@ -247,14 +252,17 @@ PASS_REQ         queues a pass at the next load
 
 The core domain sends LINK_UP, COEF_VALID, ENGINE_BUSY, the PASSES count and
 the events gathered since the previous transfer to the fabric domain by the
-same four-phase scheme in the other direction, continuously. The fabric
-side ORs the events into EVENTS, where each bit stays set until software
-writes 1 to it; an event that arrives in the cycle of a clearing write stays
-set. CORE_RESET is set from the core domain's synchronised reset, taken
-through a two-stage synchroniser into clk_fab, until the configuration sent
-after that reset has been loaded, so that even a core reset shorter than two
-fabric cycles is followed by a resend. While the core domain is in reset,
-STATUS bits 0 to 2 and PASSES read zero.
+same four-phase scheme in the other direction, continuously. ENGINE_BUSY
+falls in the same status word in which PASSES counts the pass and COEF_VALID
+takes it, so a read of PASSES after ENGINE_BUSY has read clear counts every
+pass that has ended. The fabric side ORs the events into EVENTS, where each
+bit stays set until software writes 1 to it; an event that arrives in the
+cycle of a clearing write stays set. CORE_RESET is set from the core
+domain's synchronised reset, taken through a two-stage synchroniser into
+clk_fab, until the configuration sent after that reset has been loaded, so
+that even a core reset shorter than two fabric cycles is followed by a
+resend. While the core domain is in reset, STATUS bits 0 to 2 and PASSES
+read zero.
 
 2 Lane partition (mrx_lane)
 ===========================
@@ -341,18 +349,26 @@ flag. It is written on clk_lane, behind the lane's clock gate, and read on
 clk_core. Its pointers cross as Gray codes through two-stage synchronisers.
 A FIFO is reset as a unit: the write side is held in reset by rst_lane_n and
 by core_rst_n synchronised into clk_lane, and the read side by core_rst_n
-and by rst_lane_n synchronised into clk_core, so both pointers restart
-together.
+and by the write side's reset synchronised into clk_core, so both pointers
+restart together. The read side's clock comes from the lane's regional gate,
+which the top holds open from a lane reset until 40 core cycles after its
+release (design specification, section 6.3), so the handshake completes in
+both directions whatever the link does.
 
 cfg_link and cfg_frame_gap cross into clk_lane as follows. cfg_link passes
 a two-stage synchroniser. cfg_frame_gap is held stable while cfg_link is
 high, and the write side copies it on the synchronised rising edge of
 cfg_link.
 
-While cfg_link is low, the read side empties the FIFO by moving its read
-pointer to the synchronised write pointer, and fifo_level reads zero. The
-write side drops every word. A word that arrives when the FIFO holds 16
-words is dropped, and sts_overflow pulses once in clk_core.
+While cfg_link is low, the read side empties the FIFO by stepping its read
+pointer one word a cycle up to the synchronised write pointer, and
+fifo_level reads zero. The Gray read pointer therefore changes in at most
+one bit per core cycle outside reset. A full FIFO, with the words that the
+write side still takes before its synchronised cfg_link falls, is empty
+within 20 core cycles, inside the 32 cycles for which a re-hunt or a
+link-down holds cfg_link low. The write side drops every word. A word that
+arrives when the FIFO holds 16 words is dropped, and sts_overflow pulses
+once in clk_core.
 
 The clk_lane gate is open while the synchronised cfg_link is high, while
 the write side is in reset, and while scan_en is high.
@@ -401,9 +417,13 @@ training write and any read            They never meet: the write-back takes the
                                        apart.
 training read and pilot read           They never meet: training symbols carry no pilots.
 pilot read and engine read             The pilot read wins; the engine waits.
-engine read during a training symbol   Not issued: the engine reads only outside training.
+engine read during a training symbol   Not issued: the engine waits from the pop of a frame's
+                                       first training bin until its last training write. It
+                                       reads in the gap before that pop.
 AHB debug access and any other         The debug access waits for a cycle with no other request
-                                       on that bank and no engine read outstanding.
+                                       on that bank, no engine read being issued or outstanding
+                                       and no training bin between its pop and its write. An
+                                       engine waiting on training does not hold it.
 ====================================== ==========================================================
 
 3.3 Other meetings
@@ -429,8 +449,11 @@ Pass request during a pass                          One more pass is queued; fur
                                                     section 4.3 of the design specification gives.
 AHB debug access in idle                            The store's regional gate opens for the access,
                                                     which completes.
-AHB debug access during a core reset                ERROR response at once.
+AHB debug access while CORE_RESET is set            ERROR response at once.
 AHB access during a fabric reset                    Not taken; ahb_hreadyout stays high.
 Lane reset during traffic                           The lane's FIFO empties, LANE_RESET is set and
-                                                    the link goes down on every stream.
+                                                    the link goes down on every stream. The next
+                                                    link-up works.
+Lane reset while the link is down                   The lane's FIFO empties, nothing is set, and the
+                                                    next link-up works.
 =================================================== ====================================================

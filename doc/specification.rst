@@ -159,8 +159,9 @@ In ACQUIRE the sequencer pops nothing until every active lane shows
 fifo_start with a bin available, then enters RUN at bin 0 of symbol 0 of a
 frame. While one active lane is empty and another holds more than 16 bins,
 the fuller lane caught an earlier frame than the empty one. The sequencer
-then drops that lane's cfg_link for 8 core cycles, so that its FIFO empties
-and it waits for the next frame gap, as the empty lane does.
+then drops that lane's cfg_link for 32 core cycles, in which its FIFO
+flushes one word a cycle (interface specification, section 2.3), and the
+lane then waits for the next frame gap, as the empty lane does.
 
 In RUN the sequencer pops all active lanes in every cycle in which each holds
 a bin, counting bins 0 to 511, symbols 0 to FRAME_LEN - 1 and frames. It
@@ -170,12 +171,13 @@ The link goes down (state DOWN) when LINK_EN is loaded as 0, when an active
 lane pulses sts_overflow or sts_align_err, or when an active lane's
 sts_lane_reset is high, within 40 core cycles of the overflow or the lane
 reset. The matching EVENTS bit is set only by a loss of a live link (ACQUIRE
-or RUN); a lane reset while the link is down sets nothing. sts_lane_reset is
-also high while the core domain is in reset and for about 14 cycles after,
-because the FIFO is reset as a unit. A core reset starts the 32-cycle drain
-of section 4.2, and no link-up starts before the drain ends, so a link never
-sees it. After a loss the link
-stays down until LINK_EN is loaded as 0 and then as 1.
+or RUN); a lane reset while the link is down sets nothing. When several
+causes arrive before the link is down, the first sets its bit; whether the
+others do is free. sts_lane_reset is also high while the core domain is in
+reset and for about 14 cycles after, because the FIFO is reset as a unit. A
+core reset starts the 32-cycle drain of section 4.2, and no link-up starts
+before the drain ends, so a link never sees it. After a loss the link stays
+down until LINK_EN is loaded as 0 and then as 1.
 
 4.2 Link-down and idle
 ----------------------
@@ -184,15 +186,17 @@ At link-down the sequencer clears every valid and request register it owns
 in the same cycle: pops, store requests, pilot and training requests and the
 output metadata. Store reads already issued finish within three cycles, and
 the bins already in the lanes, the combiner and the demapper drain, so the
-LLR valids fall within ten cycles. The regional gates stay open for 32 more
-core cycles, so that the zeros reach every region and the LLR ports, and then
-close. A pass in
-progress completes first, and a debug access opens its store's gate for its
-duration. While the core domain is in reset every regional gate is open.
+LLR valids fall within ten cycles. Bins popped in the last ten cycles up to
+the link-down are not output; every earlier bin is. The regional gates stay
+open for 32 more core cycles, so that the zeros reach every region and the
+LLR ports, and then close. A pass in progress completes first, and a debug
+access opens its store's gate for its duration. A lane reset opens its
+lane's gate as section 6.3 gives. While the core domain is in reset every
+regional gate is open.
 
-Idle is the link-down state with no pass and no debug access. Every regional
-gate and every clk_lane gate is then closed; the trunk, the always-on branch
-and the fabric domain run.
+Idle is the link-down state with no pass, no debug access and no lane reset
+in progress. Every regional gate and every clk_lane gate is then closed; the
+trunk, the always-on branch and the fabric domain run.
 
 4.3 Engine passes and coefficient valid
 ---------------------------------------
@@ -207,14 +211,18 @@ queued:
 - by PASS_REQ.
 
 A request during a pass queues one more pass. The engine does not read the
-channel store during training symbols; a pass that reaches such a symbol
-waits.
+channel store from the pop of a frame's first training bin until the last
+training write of that frame; a pass that reaches such a symbol waits. It
+does read in the gap before a frame's first training bin is popped, however
+long the lanes stay silent, since the store then holds the last complete
+training sequence.
 
 COEF_VALID is cleared by a core reset and at every link-up. With N_TRAIN
 above zero it is set when a pass completes that started after the first
 training sequence of the link. With N_TRAIN zero it is set when the pass
-queued at link-up completes. The 4x4 or 2x2 setting used by a pass is the one
-sampled at the last link-up.
+queued at link-up completes. The 4x4 or 2x2 setting used by a pass is the
+one sampled at the last link-up, or 4x4 when no link-up has followed the
+core reset.
 
 4.4 Training
 ------------
@@ -278,6 +286,29 @@ it the loop updates
 and at every pop phase = phase + freq. When both happen in one cycle, both
 terms are added, and the pop adds the frequency word from before the
 update.
+
+At the unit amplitudes of section 5.1 (|y| = 512 and |g| = 256 on a pilot),
+a symbol with P pilots and a small phase error phi, in radians, sends e = 32
+P phi. Both steps of an update scale alike with P and with the power of each
+antenna's row sum of H. The loop is stable when one update's frequency step,
+taken over the 512 pops of the next symbol, turns the phase no further than
+its proportional step:
+
+    KI_SHIFT >= KP_SHIFT + 9
+
+so KP_SHIFT may be 0 to 6. This is exact for symbols back to back whenever
+the update lands in the next symbol, as it does for the reset pilot pattern
+(last pilot at bin 504, update 24 cycles later). Where the last pilot comes
+before bin 488, so that the update lands in its own symbol, KI_SHIFT =
+KP_SHIFT + 8 is also stable. The bound was found as the spectral radius of
+the loop's linear map over one symbol (model/loop_stability.py), for 4 to
+126 pilots at unit power and for 32 pilots at row-sum powers of 1/16 to 16
+times the unit. Far stronger loops overshoot: with 126 pilots and 16 times
+the unit power, KP_SHIFT must also be 2 or more. The loop slows as the power
+falls, so a weak row sum tracks a drift less well. The reset values,
+KP_SHIFT 3 and KI_SHIFT 8, lie outside the stable range, and LOOP must be
+written (KP_SHIFT 0 and KI_SHIFT 10 to 14, for example) before LOOP_EN is
+set.
 
 5.4 Column multiply and combiner
 --------------------------------
@@ -403,7 +434,8 @@ clock gates: one per lane, placed at the top beside the lane's clk_core pin,
 and one each for the coefficient store, channel store, engine, pilot
 detector, combiner and demapper, and sequencer. An always-on branch leaves
 the trunk at a gate site and is balanced to the region trees. It clocks the
-reset synchroniser and the configuration receiver. Each gate's enable is
+reset synchronisers, the lane reset watch of section 6.3 and the
+configuration receiver. Each gate's enable is
 launched by its own flop beside the gate, clocked from the gate's ungated
 trunk leaf through a delay chain (section 6.2). The long hop from the
 control logic to that flop has a full cycle. Every gate's test enable is
@@ -485,6 +517,16 @@ reaches every top unit and each lane's core_rst_n through registers of equal
 depth. While the core domain is in reset every regional gate is open, and
 while a lane is in reset its clk_lane gate is open.
 
+A lane FIFO's read side learns of its write side's reset and release only
+on the lane's gated clk_core. The top therefore watches each rst_lane<j>_n
+through a two-stage synchroniser on the ungated clk_core and holds lane j's
+regional gate open while it is low and for 40 core cycles after its release.
+The write side leaves reset about six lane cycles after the release, and the
+read side sees it two core cycles later, so the read side takes both the
+reset and the release even while the link is down or the lane is outside
+the link. In idle no lane reset is in progress, so the hold adds nothing to
+the idle power.
+
 A reset of one domain alone has the effects below.
 
 ========== =========================================================================
@@ -497,7 +539,8 @@ Core       Core registers and every lane FIFO return to reset values, and the li
            section 4.3 gives.
 Lane j     Lane j's FIFO empties and the link goes down on every stream, with
            LANE_RESET set for lane j. The other lanes are unharmed and the link
-           returns at the next link-up.
+           returns at the next link-up. While the link is down, or for a lane
+           outside the link, the FIFO empties and nothing is set.
 Fabric     Registers return to their reset values. The core keeps its last
            configuration until the next transfer. During the reset ahb_hreadyout is
            high and no transfer is taken.
@@ -516,7 +559,7 @@ synchroniser has two stages.
 Crossing                                                 Scheme
 ======================================================== ================
 FIFO Gray write pointer into clk_core, read pointer      synchroniser
-into clk_lane
+into clk_lane, each moving one step a cycle at most
 FIFO data words, qualified by the write pointer          qualified
 Each FIFO side's reset into the other side's clock       synchroniser
 cfg_link into clk_lane                                   synchroniser
@@ -529,6 +572,7 @@ Status request and acknowledge, held status bus          synchroniser,
 Debug request and acknowledge, held debug bus            synchroniser,
                                                          qualified
 Core reset into clk_fab                                  synchroniser
+Lane resets into clk_core, for the lane gates            synchroniser
 Raw resets                                               reset
 ======================================================== ================
 

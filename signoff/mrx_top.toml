@@ -98,6 +98,14 @@ to     = ["u_ctrl_regs.data_valid_reg", "u_ctrl_regs.debug_phase[*]_reg"]
 modes  = ["func"]
 reason = "HRESETn is released synchronously to clk_fab, and its assertion only clears the data phase"
 
+# The top watches each lane reset on the ungated clk_core, to hold that
+# lane's regional gate open while the lane's FIFO resets.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_lane0_n", "rst_lane1_n", "rst_lane2_n", "rst_lane3_n"]
+to     = ["g_lane_hold*.u_lane_reset_watch.meta_reg"]
+reason = "raw lane resets into two-stage synchronisers on clk_core, which open the lanes' gates"
+
 [[crossing]]
 scheme = "other"
 from   = ["rst_lane0_n", "rst_lane1_n", "rst_lane2_n", "rst_lane3_n"]
