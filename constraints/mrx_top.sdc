@@ -58,13 +58,13 @@ set_false_path -hold -from [get_ports rst_core_n]
 # arrival at those registers. Where the lanes enter as timing views, the
 # mean is taken at each lane's clock pin, ahead of the lane's own tree, so
 # the lane's own mean clk_lane arrival at SS is added to the latest arrival
-# (run 012: 224.7 ps in the slow view), which errs late at the other
+# (run 026: 222.2 ps in the slow view), which errs late at the other
 # corners. The earliest arrival stays at the clock pin, since sign-off
 # holds a written minimum to at most 0, and hold at these inputs is timed
 # that much early where the lanes are views. Flat timing sees the registers
 # and takes the budget alone. The top's clock stage stops when the figure
 # differs from the lane's slow view.
-set lane_register_arrival_max 225
+set lane_register_arrival_max 222
 foreach lane $lanes {
   set antenna_inputs [get_ports "lane${lane}_data\[*\] lane${lane}_valid"]
   set outside [at_mean_arrival clk_lane$lane]

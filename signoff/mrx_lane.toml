@@ -85,9 +85,9 @@ reason = "raw lane reset into its two-stage reset synchroniser"
 # write_ready_n on clk_lane.
 [[crossing]]
 scheme   = "synchroniser"
-from     = ["u_fifo.write_gray[*]_reg", "u_fifo.read_gray[*]_reg"]
+from     = ["u_fifo.write_gray[*]_reg", "u_fifo.read_gray[*]_reg", "u_fifo.read_pointer[5]_reg"]
 gated_by = ["core_rst_q_reg", "u_fifo.u_write_reset_sync.sync_reg", "u_fifo.write_rst_delay_n[2]_reg"]
-reason   = "FIFO Gray pointers, one bit changes per step"
+reason   = "FIFO Gray pointers, one bit changes per step; the top bit of the read Gray code equals read_pointer[5], into which synthesis merges it"
 
 [[crossing]]
 scheme   = "synchroniser"
