@@ -376,15 +376,21 @@ module mrx_tb;
   // the rising edge at which it was sampled.
   always @(posedge clk_core) begin
     core_cycle++;
-    if (checks_on && rst_core_n) begin
+
+    // The data check holds in a core reset as well.
+    if (checks_on) begin
       for (int s = 0; s < 4; s++) begin
-        if (!llr_valid[s] && llr_data[s] != 40'd0) begin
+        if (llr_valid[s] === 1'b0 && llr_data[s] !== 40'd0) begin
           idle_data_errors++;
           if (idle_data_errors <= 4) begin
-            error($sformatf("llr%0d_data %h while its valid is low", s, llr_data[s]));
+            error($sformatf("llr%0d_data %h while its valid is low%s", s, llr_data[s],
+                            rst_core_n ? "" : ", rst_core_n low"));
           end
         end
       end
+    end
+
+    if (checks_on && rst_core_n) begin
       if ($isunknown(llr_valid)) begin
         error($sformatf("llr_valid unknown: %b", llr_valid));
       end else if (llr_valid != 4'b0000) begin
