@@ -13,10 +13,13 @@ BENCH_RUNS   := workload:1 modulations:2 twobytwo:3 lane_fabric_reset:4 core_res
 
 # The testbench tasks are inlined into its processes, so the C++ is built
 # at -O1 as the sign-off build does; higher levels take minutes longer.
+# INTERNAL_CHECKS builds the FIFO read pointer check, which looks inside the
+# lanes. Sign-off runs the bench on netlists and builds it without.
 BENCH_VERILATOR := verilator --binary --timing -j 4 --timescale 1ns/1ps \
                    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
                    -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-INITIALDLY -Wno-MULTIDRIVEN \
-                   -Wno-SPECIFYIGN -DFUNCTIONAL --x-initial unique --x-assign unique \
+                   -Wno-SPECIFYIGN -DFUNCTIONAL -DINTERNAL_CHECKS \
+                   --x-initial unique --x-assign unique \
                    --output-groups 4 --output-split-cfuncs 1000 \
                    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
                    -Itb --top-module mrx_tb --Mdir $(BENCH_DIR)/obj -o mrx_tb

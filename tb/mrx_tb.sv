@@ -447,6 +447,97 @@ module mrx_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // FIFO read pointer inside the lanes
+  // --------------------------------------------------------------------------
+
+  // This is the bench's only check inside the design. The read pointer of
+  // each lane FIFO crosses into clk_lane as a Gray code through a two-stage
+  // synchroniser, which is safe only while it moves by at most one step
+  // between two edges of the lane's core clock. A zero-delay simulation
+  // samples every bit of a jump at once, so no port can show the fault.
+  // Sign-off runs the bench on netlists and at the ports alone, so only
+  // make bench defines INTERNAL_CHECKS and builds the check.
+  int gray_samples     [4];
+  int gray_flush_steps [4];
+  int gray_jumps = 0;
+
+`ifdef INTERNAL_CHECKS
+  logic [3:0] gray_clock;
+  logic [3:0] gray_reset_n;
+  logic [3:0] gray_link;
+  logic [4:0] gray_pointer [4];
+
+  assign gray_clock[0]   = dut.u_lane0.u_fifo.clk_core;
+  assign gray_clock[1]   = dut.u_lane1.u_fifo.clk_core;
+  assign gray_clock[2]   = dut.u_lane2.u_fifo.clk_core;
+  assign gray_clock[3]   = dut.u_lane3.u_fifo.clk_core;
+  assign gray_reset_n[0] = dut.u_lane0.u_fifo.read_rst_n;
+  assign gray_reset_n[1] = dut.u_lane1.u_fifo.read_rst_n;
+  assign gray_reset_n[2] = dut.u_lane2.u_fifo.read_rst_n;
+  assign gray_reset_n[3] = dut.u_lane3.u_fifo.read_rst_n;
+  assign gray_link[0]    = dut.u_lane0.u_fifo.link;
+  assign gray_link[1]    = dut.u_lane1.u_fifo.link;
+  assign gray_link[2]    = dut.u_lane2.u_fifo.link;
+  assign gray_link[3]    = dut.u_lane3.u_fifo.link;
+  assign gray_pointer[0] = dut.u_lane0.u_fifo.read_gray;
+  assign gray_pointer[1] = dut.u_lane1.u_fifo.read_gray;
+  assign gray_pointer[2] = dut.u_lane2.u_fifo.read_gray;
+  assign gray_pointer[3] = dut.u_lane3.u_fifo.read_gray;
+
+  // A pair of samples counts only when the read side is out of reset in
+  // both, which holds whether a sample shows the values before or after
+  // the edge.
+  for (genvar j = 0; j < 4; j++) begin : gray
+    logic [4:0] previous;
+    logic       previous_reset_n = 1'b0;
+
+    always @(posedge gray_clock[j]) begin
+      if (checks_on && previous_reset_n === 1'b1 && gray_reset_n[j] === 1'b1) begin
+        gray_samples[j]++;
+        if ($countones(previous ^ gray_pointer[j]) > 1 || $isunknown(gray_pointer[j])) begin
+          gray_jumps++;
+          if (gray_jumps <= 4) begin
+            error($sformatf("lane %0d FIFO read pointer (Gray) moved from %05b to %05b in one core cycle%s", j,
+                            previous, gray_pointer[j], gray_link[j] ? "" : " with its link low"));
+          end
+        end else if (!gray_link[j] && previous != gray_pointer[j]) begin
+          gray_flush_steps[j]++;
+        end
+      end
+      previous = gray_pointer[j];
+      previous_reset_n = gray_reset_n[j];
+    end
+  end
+`endif
+
+  // Every run fails if the check saw no cycle of a lane out of reset. A
+  // build without it says so in its log.
+  task automatic gray_summary();
+`ifdef INTERNAL_CHECKS
+    for (int j = 0; j < 4; j++) begin
+      if (gray_samples[j] == 0) begin
+        error($sformatf("the FIFO read pointer check saw no core cycle of lane %0d out of reset", j));
+      end
+    end
+    info($sformatf("FIFO read pointer check: %0d, %0d, %0d and %0d core cycles, %0d, %0d, %0d and %0d flush steps",
+                   gray_samples[0], gray_samples[1], gray_samples[2], gray_samples[3],
+                   gray_flush_steps[0], gray_flush_steps[1], gray_flush_steps[2], gray_flush_steps[3]));
+`else
+    info("the FIFO read pointer check is not built in this bench");
+`endif
+  endtask
+
+  // A run that needs a flush in a lane fails when the check is built and saw
+  // none, since the case it was written for did not happen.
+  task automatic gray_expect_flush(input int j, input string what);
+`ifdef INTERNAL_CHECKS
+    if (gray_flush_steps[j] == 0) begin
+      error($sformatf("%s: the read pointer of lane %0d made no flush step", what, j));
+    end
+`endif
+  endtask
+
+  // --------------------------------------------------------------------------
   // Comparison with the expected words
   // --------------------------------------------------------------------------
 

@@ -131,6 +131,7 @@
   endtask
 
   task automatic finish();
+    gray_summary();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
