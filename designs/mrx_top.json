@@ -36,7 +36,11 @@
       "+test=core_reset +seed=5",
       "+test=overflow +seed=6",
       "+test=phase_loop +seed=7",
-      "+test=link_header +seed=9"
+      "+test=link_header +seed=9",
+      "+test=lane_reset_gate +seed=10",
+      "+test=debug_gap +seed=11",
+      "+test=core_reset_llr +seed=12",
+      "+test=status_passes +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

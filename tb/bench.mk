@@ -9,7 +9,8 @@ BENCH_CELLS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT
 BENCH_TB      = tb/mrx_tb.sv $(wildcard tb/*.svh)
 BENCH_PERIOD := 0.941
 BENCH_RUNS   := workload:1 modulations:2 twobytwo:3 lane_fabric_reset:4 core_reset:5 \
-                overflow:6 phase_loop:7 link_header:9
+                overflow:6 phase_loop:7 link_header:9 lane_reset_gate:10 debug_gap:11 \
+                core_reset_llr:12 status_passes:13
 
 # The testbench tasks are inlined into its processes, so the C++ is built
 # at -O1 as the sign-off build does; higher levels take minutes longer.

@@ -136,6 +136,9 @@ module mrx_tb;
   bit              clocks_on = 1'b0;
   bit              checks_on = 1'b0;
   longint          core_cycle = 0;
+  realtime         core_edge_time = 0.0;
+  longint          fab_cycle = 0;
+  realtime         fab_edge_time = 0.0;
   int              errors = 0;
   realtime         watchdog_ns = 400_000.0;
   longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
@@ -251,6 +254,11 @@ module mrx_tb;
         fatal($sformatf("watchdog: run still going after %0.0f ns", watchdog_ns));
       end
     end
+  end
+
+  always @(posedge clk_fab) begin
+    fab_cycle++;
+    fab_edge_time = $realtime;
   end
 
   task automatic core_edges(input int count);
@@ -376,6 +384,7 @@ module mrx_tb;
   // the rising edge at which it was sampled.
   always @(posedge clk_core) begin
     core_cycle++;
+    core_edge_time = $realtime;
 
     // The data check holds in a core reset as well.
     if (checks_on) begin

@@ -151,6 +151,10 @@
       "overflow":          watchdog_ns = 100_000.0;
       "phase_loop":        watchdog_ns = 150_000.0;
       "link_header":       watchdog_ns = 200_000.0;
+      "lane_reset_gate":   watchdog_ns = 250_000.0;
+      "debug_gap":         watchdog_ns = 250_000.0;
+      "core_reset_llr":    watchdog_ns = 150_000.0;
+      "status_passes":     watchdog_ns = 400_000.0;
       default:             fatal({"unknown test ", test_name});
     endcase
     if (test_name == "phase_loop") begin
@@ -165,6 +169,10 @@
       "core_reset":        run_core_reset();
       "overflow":          run_overflow();
       "link_header":       run_link_header();
+      "lane_reset_gate":   run_lane_reset_gate();
+      "debug_gap":         run_debug_gap();
+      "core_reset_llr":    run_core_reset_llr();
+      "status_passes":     run_status_passes();
       default:             run_phase_loop();
     endcase
     finish();
@@ -1653,4 +1661,437 @@
       error($sformatf("second link: stream 1 is not demapped as QPSK after a bad first header (%0d words)", wide));
     end
     events_expect(32'h2000, "after the second link, with a bad header on stream 1");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // lane_reset_gate: lane resets while the lane's core clock is gated
+  // --------------------------------------------------------------------------
+
+  localparam int MID_FRAME_WORDS   = 402;
+  localparam int LONG_RESET_CYCLES = 100;
+  localparam int RELINK_CYCLES     = 1000;
+
+  longint lane_release_cycle;
+
+  // The lane clock keeps running, and EVENTS and ID are read in the first
+  // fabric cycle after the release.
+  task automatic lane_reset_hold(input int j, input int cycles, input bit live);
+    lane_edge(j);
+    rst_lane_n[j] <= 1'b0;
+    if (live) begin
+      expect_silence(40);
+      link_known = 1'b0;
+    end
+    core_edges(cycles);
+    rst_lane_n[j] <= 1'b1;
+    lane_release_cycle = core_cycle;
+    bus_clear();
+    bus_add(1'b0, REG_EVENTS);
+    bus_add(1'b0, REG_ID);
+    bus_run();
+    if (bus_rdata[1] !== ID_VALUE) begin
+      error($sformatf("ID read in the first cycle after the reset of lane %0d gives 0x%08h", j, bus_rdata[1]));
+    end
+  endtask
+
+  task automatic wait_after_release(input int cycles);
+    while (core_cycle < lane_release_cycle + cycles) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // A reset of a lane in a live link outlasts the 32 cycles after which the
+  // link-down closes the lane's gate. The link then returns at the next
+  // link-up with no event.
+  task automatic lane_reset_live(input int j, input string what);
+    lane_reset_hold(j, LONG_RESET_CYCLES, 1'b1);
+    events_wait(32'h10 << j, 3_000.0, what);
+    #500;
+    events_expect(32'h10 << j, what);
+    expect_link(1'b0);
+    poll();
+  endtask
+
+  task automatic relink_after_release(input string what);
+    events_clear();
+    wait_after_release(RELINK_CYCLES);
+    relink();
+    core_edges(400);
+    events_expect(32'h0, what);
+  endtask
+
+  // The training and the first pass, then the start of the last frame
+  // followed by extra words, so that the FIFO pointers end away from zero.
+  task automatic program_short_words(input int extra_words);
+    program_clear();
+    program_add_all(frame_start[0], SHORT_SYMBOLS * SYMBOL_WORDS);
+    program_add_all(frame_start[frames - 1], (n_train + CUT_SYMBOLS) * SYMBOL_WORDS + extra_words);
+  endtask
+
+  task automatic run_lane_reset_gate();
+    int order [4];
+    int j;
+
+    load_case("workload");
+    train_symbols = n_train;
+    order = '{0, 1, 2, 3};
+    for (int k = 3; k > 0; k--) begin
+      j = random_range(0, k);
+      {order[k], order[j]} = {order[j], order[k]};
+    end
+
+    // The lane of the 2x2 session is inactive there, so it must be lane 2
+    // or 3, and its pointers must be away from zero before its reset.
+    if (order[3] < 2) begin
+      for (int k = 0; k < 3; k++) begin
+        if (order[k] >= 2) begin
+          {order[k], order[3]} = {order[3], order[k]};
+          break;
+        end
+      end
+    end
+    configure_case(SHORT_SYMBOLS);
+
+    // Two lanes reset in acquire with idle lanes
+    for (int k = 0; k < 2; k++) begin
+      lane_reset_live(order[k], $sformatf("reset of lane %0d in acquire", order[k]));
+      relink_after_release($sformatf("link-up %0d core cycles after the reset of lane %0d", RELINK_CYCLES, order[k]));
+    end
+
+    // Link-down in the middle of a frame with words in the FIFOs, then a
+    // lane reset while the link is down
+    j = order[2];
+    for (int k = 0; k < lanes; k++) begin
+      lane_skew[k] = random_range(0, 3);
+    end
+    program_clear();
+    program_add_all(frame_start[0], MID_FRAME_WORDS + 128);
+    traffic_start();
+    wait_link_up("link-up before the link-down in the middle of a frame");
+    wait_sent(0, MID_FRAME_WORDS);
+    link_down();
+    core_edges(300);
+    lane_reset_hold(j, random_range(50, 100), 1'b0);
+    traffic_wait();
+    for (int k = 0; k < lanes; k++) begin
+      lane_skew[k] = 0;
+    end
+    events_expect(32'h0, $sformatf("reset of lane %0d while the link is down", j));
+
+    link_up();
+    program_short_words(0);
+    traffic_start();
+    wait_link_up($sformatf("link-up after the reset of lane %0d with the link down", j));
+
+    // A reset of another lane while the streams are valid
+    wait_sent(0, last_frame_data_word(SHORT_SYMBOLS, 8) + random_range(0, SYMBOL_WORDS - 1));
+    if (!valid_seen) begin
+      error($sformatf("no LLR valid after the link-up that followed the reset of lane %0d", j));
+    end
+    j = order[3];
+    lane_reset_live(j, $sformatf("reset of lane %0d while the streams are valid", j));
+    compare_overlap($sformatf("up to the reset of lane %0d", j), 6 * BINS);
+    relink_after_release($sformatf("link-up %0d core cycles after the reset of lane %0d", RELINK_CYCLES, j));
+    traffic_wait();
+    events_expect(32'h0, "after the rest of the frame with the link in acquire");
+
+    // The pass queued by the training of the last frame is still running,
+    // and the next link needs its own pass before its last frame.
+    poll_until(ENGINE_BUSY, 1'b0, 60_000.0, "pass of the last training");
+
+    program_short_words(77);
+    traffic_start();
+    wait_link_up($sformatf("link-up after the reset of lane %0d in a live link", j));
+    traffic_wait();
+    compare_overlap($sformatf("after the reset of lane %0d in a live link", j), 8 * BINS);
+    events_expect(32'h0, $sformatf("after the traffic that followed the reset of lane %0d", j));
+
+    // The same lane reset in a 2x2 session, where its gate stays closed,
+    // then a 4x4 link-up
+    link_down();
+    ctrl_in_use = case_ctrl | CTRL_MODE_2X2;
+    active_streams = 4'b0011;
+    link_up();
+    core_edges(200);
+    lane_reset_hold(j, LONG_RESET_CYCLES, 1'b0);
+    #500;
+    events_expect(32'h0, $sformatf("reset of lane %0d, inactive in a 2x2 session", j));
+    wait_after_release(RELINK_CYCLES);
+    link_down();
+    ctrl_in_use = case_ctrl;
+    active_streams = 4'b1111;
+    link_up();
+    program_clear();
+    program_add_all(frame_start[0], (n_train + 2) * SYMBOL_WORDS);
+    traffic_start();
+    wait_link_up($sformatf("4x4 link-up after the reset of lane %0d in a 2x2 session", j));
+    traffic_wait();
+    events_expect(32'h0, $sformatf("after the 4x4 link-up that followed the reset of lane %0d in 2x2", j));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // debug_gap: channel store debug access while no training bin is popped
+  // --------------------------------------------------------------------------
+
+  localparam int DEBUG_WAIT_BOUND = 200;
+  localparam int GAP_CYCLES       = 20_000;
+
+  // A wait beyond the bound ends the run in the bus block, since the data
+  // phase of a hung access never completes.
+  task automatic debug_read_bounded(input string what);
+    logic [127:0] data;
+    logic         resp;
+    int           waits;
+    int           macro;
+    int           row;
+
+    macro = random_range(0, 5);
+    row = random_range(0, 255);
+    info($sformatf("%s: debug read of channel macro %0d row %0d, at most %0d wait states", what, macro, row,
+                   DEBUG_WAIT_BOUND));
+    bus_wait_limit = DEBUG_WAIT_BOUND;
+    debug_read(1'b1, macro, row, data, resp, waits);
+    bus_wait_limit = 5000;
+    if (resp !== 1'b0) begin
+      error($sformatf("%s: debug read ends with ERROR", what));
+    end
+    info($sformatf("%s: debug read took %0d wait states", what, waits));
+  endtask
+
+  // One frame of N_TRAIN training and two data symbols, then no lane word
+  // for 20,000 core cycles with the link up.
+  task automatic gap_after_frame(input int training, input bit two_by_two);
+    string  what;
+    longint last_cycle;
+
+    what = $sformatf("%0s link, N_TRAIN %0d, FRAME_LEN %0d, %0d core cycles after the frame", two_by_two ? "2x2" : "4x4",
+                     training, training + 2, GAP_CYCLES);
+    active_streams = two_by_two ? 4'b0011 : 4'b1111;
+    configure({case_frame[31:11], 3'(training), 8'(training + 2)}, case_pilot, case_loop, case_noise,
+              case_ctrl | (two_by_two ? CTRL_MODE_2X2 : 32'h0));
+    program_head(training + 2);
+    traffic_start();
+    wait_link_up(what);
+    traffic_wait();
+    last_cycle = core_cycle - 200;
+    while (core_cycle < last_cycle + GAP_CYCLES) begin
+      #2000;
+      poll();
+    end
+
+    debug_read_bounded(what);
+    poll_until(ENGINE_BUSY, 1'b0, 80_000.0, what);
+    poll();
+    if (passes_seen != passes_at_link + 1 || !status_seen[COEF_VALID]) begin
+      error($sformatf("%s: STATUS 0x%08h and PASSES %0d, expected COEF_VALID and %0d", what, status_seen, passes_seen,
+                      passes_at_link + 1));
+    end
+    link_down();
+    events_expect(32'h0, what);
+  endtask
+
+  task automatic run_debug_gap();
+    string what;
+
+    load_case("workload");
+    gap_after_frame(1, 1'b0);
+    gap_after_frame(4, 1'b1);
+
+    // Lanes stop in the middle of the second training symbol, with a pass
+    // requested that then waits for the training.
+    what = "4x4 link, lanes stopped in training symbol 1";
+    active_streams = 4'b1111;
+    configure({case_frame[31:11], 3'd2, 8'd4}, case_pilot, case_loop, case_noise, case_ctrl);
+    program_clear();
+    program_add_all(frame_start[0], SYMBOL_WORDS + 100);
+    traffic_start();
+    wait_link_up(what);
+    traffic_wait();
+    ahb_write(REG_CTRL, ctrl_in_use | CTRL_PASS_REQ);
+    wait_config();
+    core_edges(2000);
+    poll();
+    debug_read_bounded(what);
+    link_down();
+    poll_until(ENGINE_BUSY, 1'b0, 80_000.0, {what, ", pass after the link-down"});
+    poll();
+    if (passes_seen != passes_at_link + 1) begin
+      error($sformatf("%s: PASSES %0d after the link-down, expected %0d", what, passes_seen, passes_at_link + 1));
+    end
+    events_expect(32'h0, what);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // core_reset_llr: re-hunt at link-up, asynchronous core reset in the streams
+  // --------------------------------------------------------------------------
+
+  // The link comes up while lane 0 is idle and lanes 1 to 3 send the
+  // middle of a frame. Lane 0 alone catches the next frame start, so it
+  // fills while the others are empty, and the sequencer re-hunts it.
+  task automatic run_core_reset_llr();
+    int  hold;
+    real offset;
+
+    load_case("workload");
+    train_symbols = n_train;
+    configure(frame_with_length(SHORT_SYMBOLS), case_pilot, case_loop, case_noise, case_ctrl & ~CTRL_LINK_EN);
+    program_clear();
+    program_add_all(frame_start[0], 2 * SYMBOL_WORDS);
+    program_add(0, frame_start[0], 2 * SYMBOL_WORDS, 6 * SYMBOL_WORDS);
+    for (int j = 1; j < lanes; j++) begin
+      program_add(j, frame_start[0] + 2 * SYMBOL_WORDS, 6 * SYMBOL_WORDS, 0);
+      program_add(j, frame_start[0], 2 * SYMBOL_WORDS, 0);
+    end
+    program_add_all(frame_start[0], SHORT_SYMBOLS * SYMBOL_WORDS);
+    program_add_all(frame_start[frames - 1], (n_train + CUT_SYMBOLS) * SYMBOL_WORDS);
+    traffic_start();
+    wait_sent(1, 3 * SYMBOL_WORDS);
+    link_up();
+    wait_link_up("link-up at the frame after the re-hunt of lane 0");
+    events_expect(32'h0, "after the re-hunt of lane 0");
+    gray_expect_flush(0, "re-hunt of lane 0");
+
+    // Asynchronous core reset while the streams are valid
+    wait_sent(0, 4 * SYMBOL_WORDS + last_frame_data_word(SHORT_SYMBOLS, 7) + random_range(0, SYMBOL_WORDS - 1));
+    if (!valid_seen) begin
+      error("no LLR valid before the core reset");
+    end
+    offset = core_period_ns * (0.1 + 0.8 * random_real());
+    hold = random_range(20, 200);
+    info($sformatf("core reset %0.3f ns after a core edge, for %0d core cycles", offset, hold));
+    @(posedge clk_core);
+    #(offset);
+    rst_core_n = 1'b0;
+    core_reset_window = 1'b1;
+    expect_silence(16);
+    link_known = 1'b0;
+    core_edges(hold);
+    #(core_period_ns * (0.1 + 0.8 * random_real()));
+    rst_core_n = 1'b1;
+
+    // The fabric has seen the reset by now, and keeps CORE_RESET until the
+    // configuration sent again is loaded.
+    fab_edges(4);
+    poll_until(CORE_RESET, 1'b0, 2_000.0, "end of the core reset");
+    poll_until(CFG_BUSY, 1'b0, 5_000.0, "configuration sent again");
+    fab_edges(4);
+    core_reset_window = 1'b0;
+    passes_previous = 0;
+    poll();
+    if (status_seen[COEF_VALID] || passes_seen != 0) begin
+      error($sformatf("after the core reset STATUS is 0x%08h and PASSES %0d", status_seen, passes_seen));
+    end
+    traffic_wait();
+    compare_overlap("after the re-hunt, up to the core reset", 6 * BINS);
+    events_expect(32'h0, "after the core reset");
+
+    restart_link_count();
+    program_head(4);
+    traffic_start();
+    wait_link_up("link-up after the core reset");
+    traffic_wait();
+    events_expect(32'h0, "after the link returned");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // status_passes: ENGINE_BUSY against PASSES at the end of each pass
+  // --------------------------------------------------------------------------
+
+  localparam int STATUS_PASSES = 24;
+  localparam int STATUS_PHASES = 4;
+  localparam int STATUS_CYCLES = 6;
+
+  // Waits for a fabric edge whose count modulo STATUS_CYCLES is residue and
+  // which falls in the given quarter of a core cycle after a core edge. The
+  // bus block then starts the write at the next fabric edge.
+  task automatic wait_fabric_phase(input int residue, input int phase);
+    real position;
+
+    forever begin
+      @(posedge clk_fab);
+      #0.01;
+      position = (fab_edge_time - core_edge_time) / core_period_ns;
+      position -= $floor(position);
+      if (fab_cycle % STATUS_CYCLES == residue && $floor(position * STATUS_PHASES) == phase) begin
+        return;
+      end
+    end
+  endtask
+
+  // STATUS and PASSES are read back to back, eight pairs a list, from
+  // shortly before each pass ends. The engine takes the mode of the last
+  // link-up, so a 2x2 link comes up and goes down first. A status word with
+  // ENGINE_BUSY clear and the old count would exist in a single core cycle
+  // of the pass, so the requests are placed in turn in six consecutive
+  // fabric cycles and four phases of the core clock, which moves the end
+  // of the pass across every position against the status transfers.
+  task automatic run_status_passes();
+    logic [31:0] passes_before;
+    logic [31:0] status;
+    logic [31:0] passes;
+    realtime     start;
+    realtime     length;
+    realtime     deadline;
+    bit          busy_seen;
+    bit          done;
+    int          lists;
+
+    configure(FRAME_RESET, PILOT_RESET, LOOP_RESET, NOISE_RESET, CTRL_MODE_2X2 | CTRL_LINK_EN);
+    link_down();
+    length = 0.0;
+    for (int k = 0; k < STATUS_PASSES; k++) begin
+      poll();
+      passes_before = passes_seen;
+      if (status_seen[ENGINE_BUSY]) begin
+        error($sformatf("pass %0d: ENGINE_BUSY set before the request", k));
+      end
+      wait_fabric_phase(k % STATUS_CYCLES, (k / STATUS_CYCLES) % STATUS_PHASES);
+      ahb_write(REG_CTRL, ctrl_in_use | CTRL_PASS_REQ);
+      start = $realtime;
+      if (length > 0.0) begin
+        #(length - 1_000.0);
+      end
+
+      deadline = $realtime + 80_000.0;
+      busy_seen = 1'b0;
+      done = 1'b0;
+      lists = 0;
+      while (!done && $realtime < deadline) begin
+        bus_clear();
+        for (int i = 0; i < 8; i++) begin
+          bus_add(1'b0, REG_STATUS);
+          bus_add(1'b0, REG_PASSES);
+        end
+        bus_run();
+        lists++;
+        for (int i = 0; i < 8 && !done; i++) begin
+          status = bus_rdata[2 * i];
+          passes = bus_rdata[2 * i + 1];
+          if (status[ENGINE_BUSY]) begin
+            busy_seen = 1'b1;
+          end else if (busy_seen) begin
+            if (passes != passes_before + 1) begin
+              error($sformatf("pass %0d: STATUS 0x%08h shows ENGINE_BUSY clear, and PASSES read right after gives %0d, expected %0d",
+                              k, status, passes, passes_before + 1));
+            end
+            done = 1'b1;
+          end else if (lists == 1 && i == 0 && length > 0.0) begin
+            error($sformatf("pass %0d ended before the watch began", k));
+            done = 1'b1;
+          end
+        end
+      end
+      if (!done) begin
+        error($sformatf("pass %0d: ENGINE_BUSY did not clear within 80 us", k));
+      end
+      if (k == 0) begin
+        length = $realtime - start;
+        info($sformatf("a 2x2 pass takes about %0.0f ns from the request", length));
+      end
+    end
+    poll();
+    if (passes_seen != STATUS_PASSES) begin
+      error($sformatf("PASSES %0d after %0d requested passes", passes_seen, STATUS_PASSES));
+    end
+    events_expect(32'h0, "after the passes");
   endtask
