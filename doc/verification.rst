@@ -109,7 +109,21 @@ Every configuration write reads back                        interface 1.6, 1.7
 While rst_fab_n is low HREADYOUT is high and HRESP OKAY     interface 1.5
 from its first edge on; an ERROR response takes two
 cycles
+llr<s>_data is zero in every cycle in which llr<s>_valid    interface 1.4
+is low, in a core reset as well
+The Gray read pointer of each lane FIFO changes in at most  design 6.4
+one bit between two edges of the lane's core clock while
+its read side is out of reset (``make bench`` only)
 =========================================================== ==============================
+
+The read pointer check is the bench's only look inside the design, at
+``u_fifo.read_gray`` of each lane. A zero-delay simulation samples every bit
+of a pointer jump in the same edge, so no port can show the fault that such
+a jump causes in silicon. The sign-off command runs the bench on netlists
+and at the ports alone, so the check is built only where ``INTERNAL_CHECKS``
+is defined, which ``make bench`` does. In that build every run fails if the
+check saw no core cycle of a lane out of reset, and ``core_reset_llr`` fails
+if lane 0 made no flush step. A build without the check says so in each log.
 
 3 Runs
 ======
@@ -216,6 +230,44 @@ link_header         One training sequence of case ``modulations`` fills the   R6
                     demapped as QPSK (no LLR slot above those of QPSK in its
                     1,016 words after the header bins), EVENTS exactly
                     HDR_ERR of stream 1.
+lane_reset_gate     Lane resets of 100 core cycles, longer than the 32-cycle  R1, R2, S3    design 4.1, 4.2, 6.3,
+                    drain, on two lanes in acquire with idle lanes: each                    interface 2.3, 3.3
+                    sets LANE_RESET, and LINK_EN 0 then 1 about 1,000 core
+                    cycles after the release gives no event. LINK_EN 0
+                    after 402 words of a frame, with lanes up to 3 cycles
+                    apart, and a third lane reset for 50 to 100 core cycles
+                    300 cycles later: no event, the link comes up at the
+                    next frame and the streams are bit-exact. The fourth
+                    lane reset while the streams are valid, then LINK_EN 0
+                    then 1: no event, streams bit-exact after the next
+                    pass. That lane, 2 or 3, reset again in a 2x2 session
+                    with its pointers away from zero, then a 4x4 link-up:
+                    LINK_UP and no event.
+debug_gap           One frame of N_TRAIN training and two data symbols,       R5            interface 1.5, 3.2,
+                    N_TRAIN 1 in 4x4 and 4 in 2x2, then no lane word for                    design 4.3
+                    20,000 core cycles with the link up: a channel store
+                    debug read completes within 200 wait states, and then
+                    ENGINE_BUSY clears, PASSES counts one pass and
+                    COEF_VALID is set. Lanes stopped in the middle of the
+                    second training symbol with a pass requested: the debug
+                    read completes within 200 wait states, and the pass
+                    completes after LINK_EN 0.
+core_reset_llr      A link-up while lane 0 is idle and lanes 1 to 3 send the  R2            interface 1.4, 1.8,
+                    middle of a frame, so that lane 0 alone catches the                     design 4.1, 6.3, 6.4
+                    next frame start and is re-hunted: the link comes up at
+                    the frame after with no event. rst_core_n is then
+                    asserted between two core edges while the streams are
+                    valid and held for 20 to 200 core cycles: LLR data zero
+                    in every cycle with valid low, streams bit-exact up to
+                    the reset, STATUS and PASSES cleared, and the link
+                    returns after the reset.
+status_passes       A 2x2 link-up and link-down, then 24 passes requested                   interface 1.6, 1.8,
+                    by PASS_REQ with the link down. From 1 us before each                   design 4.3
+                    pass ends STATUS and PASSES are read back to back, and
+                    once a STATUS read shows ENGINE_BUSY clear, the PASSES
+                    read right after must count the pass. The requests are
+                    placed in turn in six consecutive fabric cycles and in
+                    the four quarters of the core cycle.
 =================== ========================================================= ============= ======================
 
 Findings R7 and R10 are covered by the clock report (section 11.3) and the
@@ -488,6 +540,15 @@ them only in part.
 - ``link_header`` checks that stream 1 is demapped as QPSK after a bad first
   header by the LLR slots that its words use. The scale of 8 is not
   compared there.
+- A status word with ENGINE_BUSY clear and the old PASSES count could exist
+  only in the one core cycle between the two, and only when a status
+  transfer samples that cycle. A status transfer takes six fabric cycles in
+  simulation, so ``status_passes`` places its requests over six fabric
+  cycles and four phases of the core clock. A window narrower than a quarter
+  of a core cycle in phase could still fall between its 24 passes.
+- The bound of 200 wait states on a debug access in ``debug_gap`` is the
+  bench's own, as for the idle accesses of ``overflow``. The interface
+  specification sets none.
 
 8 Scan and layout checks
 ========================
