@@ -61,6 +61,10 @@ signoff_step() {
 background top_function signoff run signoff/mrx_top.toml \
     --only lock,design,bench,coverage,mutants -j 4 --out "$out/signoff_top_function"
 
+# The bench with the FIFO read pointer check inside the lanes, which the
+# sign-off bench cannot build
+background bench make bench
+
 # Model
 step model python3 -m pytest model -q
 
@@ -91,6 +95,7 @@ step handoff_clock_bad make check-handoff-clock-bad
 
 wait
 collect top_function
+collect bench
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -204,8 +204,11 @@ The test command is `make ci`; `.ci/run` installs pytest if it is missing,
 checks that the tools are present and calls it. `scripts/ci.sh` runs the
 steps below, logs each one under `build/ci/` and fails if any step fails.
 
-1. `signoff run --only lock,design,bench,coverage,mutants` on the top, in
-   the background beside the steps below, which need none of its output.
+1. `signoff run --only lock,design,bench,coverage,mutants` on the top, and
+   `make bench`, in the background beside the steps below, which need none
+   of their output. `make bench` builds the bench with the check of each
+   lane FIFO's Gray read pointer, which looks inside the lanes and which the
+   sign-off bench, run at the ports and on netlists, cannot build.
 2. The model's tests (pytest).
 3. `signoff run --only lock,design,bench,coverage` on the lane.
 4. `make ci-flow`, the lane through placement and the top's synthesis.
@@ -307,7 +310,7 @@ A check that reads a level's database builds it first if it is out of date.
 
 | Target | Check |
 |---|---|
-| `make bench` | the eight testbench runs in Verilator |
+| `make bench` | the twelve testbench runs in Verilator, with the FIFO read pointer check |
 | `make check-floorplan` | floorplan targets of the placed level |
 | `make check-scan` | scan shift through every chain of `SCAN_STAGE` (3_place by default) |
 | `make check-final` | utilization, lane channels and SLVT share of `FINAL_STAGE` (6_final by default) |
