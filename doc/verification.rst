@@ -377,35 +377,39 @@ NCO table and the derotator that the runs missed before (section 6.2).
 6 Results
 =========
 
-The results below come from one ``make bench`` on the RTL with the stream
-gates opened at link_start, on a loaded machine. Times are the wall-clock
-seconds that ``make bench`` prints for each run, with the build excluded,
-and the CPU seconds that the simulator reports for the same run. They vary
-with machine load.
+The results below come from one ``make bench`` at commit 4efe2b6, in a
+clean clone under CI, beside a layout run. Times are the wall-clock seconds
+that ``make bench`` prints for each run, with the build excluded, and the
+CPU seconds that the simulator reports for the same run. They vary with
+machine load.
 
 =================== ======= ============== ======== ======== ===================================
 Run                 Result  Simulated (us) Time (s) CPU (s)  Figures
 =================== ======= ============== ======== ======== ===================================
-workload            pass    131            11.6     8.6      llr_gbps 34.006
-modulations         pass    136            10.1     9.7
-twobytwo            pass    66             3.1      2.9
-lane_fabric_reset   pass    97             6.3      6.0
-core_reset          pass    72             5.4      4.4
-overflow            pass    69             2.7      2.0
-phase_loop          pass    83             5.5      5.3      loop_latency_cycles 24
-link_header         pass    100            6.5      6.3
+workload            pass    131            4.3      4.3      llr_gbps 34.006
+modulations         pass    136            5.4      5.4
+twobytwo            pass    66             2.2      2.2
+lane_fabric_reset   pass    97             2.7      2.7
+core_reset          pass    72             1.8      1.8
+overflow            pass    69             1.0      1.0
+phase_loop          pass    83             2.7      2.7      loop_latency_cycles 24
+link_header         pass    100            2.5      2.5
+lane_reset_gate     pass    171            4.3      4.3
+debug_gap           pass    123            2.9      2.9
+core_reset_llr      pass    67             1.9      1.9
+status_passes       pass    352            5.8      5.8
 =================== ======= ============== ======== ======== ===================================
 
-The runs take 51.2 s of wall-clock time and 45.1 s of CPU time in all, and
-38.8 s of CPU time without ``link_header``. The sign-off command asks for
-all runs together to stay under 40 s, because its gate-level and mutant
-checks repeat them. The lane's whole sign-off run measured 42.6 s
-(``rtl_simulation_s``) for the eight runs. The loop frame adds 6.5 us to
-``modulations``. The runs simulate about 16 us per second, so each run that
-checks words after a link-up spends about 3 s on the first engine pass. The
-first pass of ``workload`` was seen 50.2 us after the start of its traffic.
-The shortened first frame of 104 symbols leaves about three symbols of
-margin over that pass, and must grow if the pass does.
+The runs take 37.5 s of wall-clock time and of CPU time in all. The
+sign-off command asks for all runs together to stay under 40 s, because its
+gate-level and mutant checks repeat them. The lane's whole sign-off run
+of run 027 measured 18.9 s (``rtl_simulation_s``) for the eight runs that its
+configuration lists. The loop frame adds 6.5 us to ``modulations``. Each
+run that checks words after a link-up spends a large share of its time on
+the first engine pass. The first pass of ``workload`` was seen 50.2 us
+after the start of its traffic. The shortened first frame of 104 symbols
+leaves about three symbols of margin over that pass, and must grow if the
+pass does.
 
 ``link_header`` failed on the RTL before the stream gates opened at
 link_start. After LINK_EN 0 then 1, stream 1, whose first header has a wrong
@@ -467,17 +471,19 @@ saturated phase error       The sum of a symbol's pilot errors reaches 2^27 only
 -----------
 
 The top's sign-off mutant check (``signoff run signoff/mrx_top.toml --only
-bench,mutants -j 4``, 14 to 17 minutes on the loaded machine), on the same
-seven runs and RTL as the coverage figures, catches 29 of 30 mutants over
-all modules (97 %, the bar is 85 %) and 16 of 20 in control logic (80 %, the
-bar is 70 %). Eleven drawn mutants were set aside by the tool's rule for RAM
-idle pins, unused reads and scan mode, and redrawn, and one was proved to
-change no output. Five mutants that survived the runs before are now caught.
-The loop frame of section 5 catches two Booth digit controls of lane 0's
-pilot stage, a bit of the phasor table in lane 3 in the quadrants of
-negative sine or cosine, and a cosine digit of lane 0's derotator. The
-engine check of ``overflow``, with SIGMA2 below 16, catches a constant bit
-of a carry-save stage of the engine. The survivors are listed below.
+lock,design,bench,coverage,mutants -j 4``, 11 minutes in CI at commit
+4efe2b6), on the twelve runs, catches 28 of 30 mutants over all modules (93
+%, the bar is 85 %) and 16 of 20 in control logic (80 %, the bar is 70 %).
+Twelve drawn mutants were set aside by the tool's rule for RAM idle pins,
+unused reads and scan mode, and redrawn, and one was proved to change no
+output. The line and branch coverage of the same check are 99.8 % (1,907 of
+1,911) and 99.6 % (668 of 671). In earlier draws on the seven runs of the
+time, five mutants that survived were later caught. The loop frame of
+section 5 catches two Booth digit controls of lane 0's pilot stage, a bit of
+the phasor table in lane 3 in the quadrants of negative sine or cosine, and
+a cosine digit of lane 0's derotator. The engine check of ``overflow``, with
+SIGMA2 below 16, catches a constant bit of a carry-save stage of the engine.
+The survivors are listed below.
 
 ===================================================== ==================================================
 Survivor                                              Why no run sees it
@@ -494,6 +500,10 @@ The load of the expected pilot value inverted         The inverted load gives th
                                                       later, still before the pilot stage takes it in
                                                       cycle 6 of its bin. Pilots are at least four
                                                       bins apart, so it does not change before then.
+Bit 4 of lane 3's gate hold count stuck at 0          The hold after a lane reset's release falls from
+                                                      40 to 24 core cycles, still past the 16 or so
+                                                      that the FIFO's write side takes to leave reset,
+                                                      so the read side still sees the release.
 ===================================================== ==================================================
 
 The lane's whole sign-off run draws its own mutants in the lane, on all
@@ -510,7 +520,7 @@ mrx_phase_loop.sv:23                     ``!rst_n || !perr_valid || !loop_en`` s
 mrx_clock_gate.sv:12 (FIFO write gate)   test_enable stuck at 1 at the SE pin of the gate
 mrx_column_mult.sv:37                    ``~window[2*i+1]`` stuck at 0, in the logic of w_real
 mrx_lane_fifo.sv:72                      core_rst_lane_n stuck at 1 in the FIFO's reset request
-mrx_lane_fifo.sv:286                     pop_taken stuck at 1 as the condition of the bin_data load
+mrx_lane_fifo.sv:308                     pop_taken stuck at 1 as the condition of the bin_data load
 mrx_sync.sv:18                           first stage of the FIFO's core reset synchroniser stuck at 1
 ======================================== ===============================================================
 
