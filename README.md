@@ -50,6 +50,23 @@ enable is formed from registers, so that lane_valid meets it in one gate
 instead of eight (run 012). Later RTL changes need a reason from a report,
 a review or a failing test.
 
+Five repairs followed at commit d4c293b. Each has a bench run that fails
+on the RTL before it and passes after it (verification plan, sections 2
+and 3), and both levels were laid out again from the repaired RTL (runs 026
+and 027).
+
+- A lane reset holds the lane's regional gate open until 40 core cycles
+  after its release, so the FIFO's read side sees the reset and its
+  release while the link is down (`lane_reset_gate`).
+- The FIFO's flush steps its Gray read pointer one word a cycle, and a
+  re-hunt lasts 32 core cycles (`core_reset_llr` and the Gray pointer
+  check of every run).
+- The engine reads in the gap before a frame's first training pop, and a
+  debug access no longer waits for a parked engine (`debug_gap`).
+- The LLR data registers clear in reset (`core_reset_llr`).
+- ENGINE_BUSY falls in the status word that counts the pass
+  (`status_passes`).
+
 The outlines below follow from the utilization targets by the derivation of
 the specification's section 8. The FIFO change took the lane's netlist just
 below a row boundary of that derivation, so the lane lost one row and the
