@@ -622,7 +622,7 @@ Quantity                           Derivation                                   
 Core height                        four lanes of 57.24 with 2.16 channels           237.60
 Coefficient column height          trunk channel 20, five macros of 42 with 1.08    234.32
                                    gaps
-Channel store column              both banks against the north edge, 1.08 apart     169.08
+Channel store column               both banks against the north edge, 1.08 apart    169.08
 Demapper corner                    below the channel store, less a 2 um halo, and   64.52
                                    the span of the LLR ports
 Free area                          (11,573 um2 of cells x 1.02 + 15,449 um2 of      52,410 um2
