@@ -287,12 +287,12 @@ and at every pop phase = phase + freq. When both happen in one cycle, both
 terms are added, and the pop adds the frequency word from before the
 update.
 
-At the unit amplitudes of section 5.1 (|y| = 512 and |g| = 256 on a pilot),
-a symbol with P pilots and a small phase error phi, in radians, sends e = 32
-P phi. Both steps of an update scale alike with P and with the power of each
-antenna's row sum of H. The loop is stable when one update's frequency step,
-taken over the 512 pops of the next symbol, turns the phase no further than
-its proportional step:
+At the unit amplitudes of section 5.1 (a pilot's y of magnitude 512 and g of
+magnitude 256), a symbol with P pilots and a small phase error phi, in
+radians, sends e = 32 P phi. Both steps of an update scale alike with P and
+with the power of each antenna's row sum of H. The loop is stable when one
+update's frequency step, taken over the 512 pops of the next symbol, turns
+the phase no further than its proportional step:
 
     KI_SHIFT >= KP_SHIFT + 9
 
