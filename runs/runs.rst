@@ -56,6 +56,10 @@ Run   Design                       Stage      WNS (ps)  TNS (ps)   Hold (ps) Ove
 024   mrx_top, trim in rounds      sign-off   +7.7      0.0        +4.3      0        0     12,438     969ea59 (h)
 025   mrx_lane, empty build        sign-off   +16.2     0.0        +3.5      0        0     2,671      969ea59
 025   mrx_top, empty build         sign-off   +7.7      0.0        +4.3      0        0     12,438     969ea59 (i)
+026   mrx_lane, repaired RTL       sign-off   +16.7     0.0        +2.5      0        0     2,675      d4c293b (j)
+026   mrx_top, repaired RTL        clock tree --        --         --        --       --    --         d4c293b (j)
+027   mrx_lane, repaired RTL       sign-off   +16.7     0.0        +2.5      0        0     2,675      e801aea
+027   mrx_top, repaired RTL        trim stage -7.5      -7.5       +4.4      0        0     --         e801aea (k)
 ===== ============================ ========== ========= ========== ========= ======== ===== ========== ============
 
 (a) Sign-off's DRC on its 155 windows; the trim stage's detailed route had
@@ -94,3 +98,12 @@ every sign-off check passed (``--record``) and every own check of the top
 (i) Every sign-off check passed but the rebuilt views (the committed ones
 at 969ea59 are run 016's); the top's final layout and views are byte for
 byte run 024's (run 025).
+
+(j) From an empty build folder. The lane's sign-off failed on its rebuilt
+views (run 015's were committed) and one unlisted crossing; the top's
+clock stage stopped on the lane's new slow-view clk_lane mean, 222.2 ps
+against 225 ps in the constraints (run 026).
+
+(k) Resumed in run 026's build folder; the trim stage read a setup miss on
+its extraction of the second ECO stage's route that no swap could mend
+and was stopped (run 027).
