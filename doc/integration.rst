@@ -42,12 +42,12 @@ the ones just built.
 =========
 
 The block is a rectangle. Its sizes come from the design specification,
-section 8, and from the floorplan of run 013.
+section 8, and from the floorplan of run 027.
 
 ========== ===================== ===================== ===================
 Level      Die (um)              Core (um)             Core margin (um)
 ========== ===================== ===================== ===================
-mrx_top    308.448 x 241.920     304.128 x 237.600     2.16 on every side
+mrx_top    308.880 x 241.920     304.560 x 237.600     2.16 on every side
 mrx_lane   83.400 x 57.240       81.648 x 55.080       0.864 to 1.08
 ========== ===================== ===================== ===================
 

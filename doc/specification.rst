@@ -625,16 +625,16 @@ Coefficient column height          trunk channel 20, five macros of 42 with 1.08
 Channel store column               both banks against the north edge, 1.08 apart    169.08
 Demapper corner                    below the channel store, less a 2 um halo, and   64.52
                                    the span of the LLR ports
-Free area                          (11,573 um2 of cells x 1.02 + 15,449 um2 of      52,410 um2
+Free area                          (11,599 um2 of cells x 1.02 + 15,449 um2 of      52,462 um2
                                    SRAM) / 0.52
-Core width                         lane width 83.4 + free area / core height,       304.128
+Core width                         lane width 83.4 + free area / core height,       304.560
                                    in steps of 0.432
 Lane channel                       lane gates, pilot stages, boundary registers     20.0
 Coefficient banks and channel      two macros of 16.72 facing a 20 um channel       53.44
 Channel store                      three columns of 16.72 with 8 um channels        66.16
 East strip                         LLR output registers                             12.0
-Central region                     what remains                                     69.13
-Die                                core with 2.16 margins on every side             308.448 x
+Central region                     what remains                                     69.56
+Die                                core with 2.16 margins on every side             308.880 x
                                                                                     241.920
 ================================== ================================================ ============
 
@@ -758,5 +758,5 @@ fixed at RTL freeze and held by the limits as die areas.
 Level           Planned cells  Limit (cells)  Die (um)           Die area limit
 =============== ============== ============== ================== ==================
 ``mrx_lane``    18,000         36,000         83.400 x 57.240    4,840 um2
-``mrx_top``     80,000         160,000        308.448 x 241.920  75,200 um2
+``mrx_top``     80,000         160,000        308.880 x 241.920  75,200 um2
 =============== ============== ============== ================== ==================

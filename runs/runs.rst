@@ -60,6 +60,7 @@ Run   Design                       Stage      WNS (ps)  TNS (ps)   Hold (ps) Ove
 026   mrx_top, repaired RTL        clock tree --        --         --        --       --    --         d4c293b (j)
 027   mrx_lane, repaired RTL       sign-off   +16.7     0.0        +2.5      0        0     2,675      e801aea
 027   mrx_top, repaired RTL        trim stage -7.5      -7.5       +4.4      0        0     --         e801aea (k)
+028   mrx_top, trim with sizing    final      +6.2      0.0        +4.8      0        0     12,543     8423eab (l)
 ===== ============================ ========== ========= ========== ========= ======== ===== ========== ============
 
 (a) Sign-off's DRC on its 155 windows; the trim stage's detailed route had
@@ -107,3 +108,8 @@ against 225 ps in the constraints (run 026).
 (k) Resumed in run 026's build folder; the trim stage read a setup miss on
 its extraction of the second ECO stage's route that no swap could mend
 and was stopped (run 027).
+
+(l) Trim stage and later steps at 8423eab on run 027's second ECO stage.
+Timing figures from the flat timing check on the final netlists (func SS
+setup, func and shift FF hold); the clock report failed on clk_core skew
+at the top, 97.5 ps; the top's sign-off run had not ended (run 028).

@@ -11,36 +11,21 @@ the 16 SRAMs, the sequencer, the channel and coefficient stores, the
 inversion engine, the pilot detectors, the combiner, the demapper and the
 AHB-Lite control.
 
-![Top level after routing, run 024](doc/images/mrx_top_final_024.png)
+![Top level after routing, run 028](doc/images/mrx_top_final_028.png)
 
-Both levels are routed, streamed to GDS and signed off in whole sign-off
-runs: the lane with SIGNOFF PASS (run 015, rebuilt from an empty build
-folder, and again in every from-empty run since, last run 023) and the top
-with SIGNOFF PASS, timed against the lane's committed hand-off abstracts
-(run 024). Every own check passes on run 024's final databases, among
-them flat timing across the levels in both modes and the clock report
-(trunk, gate spread, insertion and skew on every clock, within each level
-and across levels). The committed hand-off abstracts in `handoff/` are
-the lane's of run 015 (equal in every lane rebuild since) and the top's
-of run 024, and `runs/signoff.csv` holds run 024's figures.
+The RTL was repaired after freeze in five places (below), and both levels
+were laid out again from it. The lane gives SIGNOFF PASS as a release run
+(run 027, from an empty build folder in run 026 at d4c293b, constraints at
+e801aea) and every own check of the lane passes. The top reached its final
+database in run 028: the trim stage, now sizing the drivers of setup paths
+that threshold swaps cannot mend (commit 8423eab), and the steps after it,
+on run 027's database of the second ECO stage. On run 028's final databases every own check of the top passes but the clock report: clk_core skew at the top is 97.5 ps against 80 ps, from registers at 455.2 to 552.7 ps, the latest being u_coef_store.sram_addr[4]_reg; the cause has not yet been traced. The top's sign-off run with `--record` on run 028's views had passed every check it had finished (rebuilt, crossings, slack, equiv, LVS, power, clocks, SDC and others) but had not ended when this was written, so the top has no sign-off verdict since the repairs, and the top's sign-off figures in the table below are still run 024's, from the layout before the repairs.
 
-Run 024 is not a from-empty run of one commit: it ran the top's trim
-stage and later steps at commit 969ea59 on run 023's database of the
-second ECO stage, made from an empty build folder at 24954b6 and 2a35943,
-whose flow files equal 969ea59's. Release 1.0 is not made, and the design
-is not signed off as a release: the release condition, one `make signoff`
-from an empty build folder at one commit with SIGNOFF PASS on both levels
-and every own check passing, has not yet been met. The last from-empty
-runs failed the top on its views (run 021, made before the top's routes
-repeated), on flat hold at FF by 2.1 ps (run 022) and on sign-off hold at
-FF by 2.3 ps (run 023, where the trim stage's own route took coupling off
-a scan input's wire); the trim stage now times each of its routes and
-mends what the route moved (commit 969ea59, run 024). Run 025, one `make
-signoff` from an empty build folder at 969ea59 with 8 threads, built the
-top's final layout and views byte for byte equal to run 024's, gave
-SIGNOFF PASS on the lane and failed the top only on its rebuilt views,
-since the views committed at 969ea59 were run 016's; every own check
-passed. Those views have since been replaced by run 024's.
+The committed hand-off abstracts in `handoff/` are the lane's of run 026
+and the top's of run 028, and `runs/signoff.csv` holds the lane's figures of run 027 and the top's of
+run 024. No `make signoff` from an empty build
+folder at one commit has been made since the repairs. Release 1.0 is not
+made, and the design is not signed off as a release.
 
 ## RTL freeze and outline
 
@@ -70,12 +55,13 @@ and 027).
 The outlines below follow from the utilization targets by the derivation of
 the specification's section 8. The FIFO change took the lane's netlist just
 below a row boundary of that derivation, so the lane lost one row and the
-top followed. The limits hold each die area.
+top followed. The repaired netlist of run 027 took the top one width step
+wider. The limits hold each die area.
 
 | Level | Die (um) | Die area (um2) | Limit (um2) | Utilization | Run |
 |---|---|---|---|---|---|
 | `mrx_lane` | 83.400 x 57.240 | 4,773.8 | 4,840 | 59.9% routed (target 58% +- 2) | run 012 |
-| `mrx_top` | 308.448 x 241.920 | 74,620 | 75,200 | 52% at the floorplan (target 52% +- 2) | run 013 |
+| `mrx_top` | 308.880 x 241.920 | 74,724 | 75,200 | 52% at the floorplan (target 52% +- 2) | run 027 |
 
 Each level's cell count is planned from the first synthesis (run 001), and
 the limits allow twice that.
@@ -99,59 +85,62 @@ and IR figures are estimates where the SRAMs take part.
 |---|---|---|---|
 | LLR throughput, 4x4 256-QAM workload | >= 34.0 Gb/s | 34.006 Gb/s | bench `workload`, run 012, 30237df |
 | Phase loop, last pilot write to new phasor | <= 24 cycles | 24 cycles | bench `phase_loop`, run 012, 30237df |
-| Lane setup slack at SS, routed, extracted, 5% OCV | >= 0 ps | +16.2 ps (run 012 and the rebuild of run 015) | run 015, 484bf05 |
-| Lane hold slack at FF, routed, extracted | >= 0 ps | +3.5 ps (run 012 and the rebuild of run 015) | run 015, 484bf05 |
+| Lane setup slack at SS, routed, extracted, 5% OCV | >= 0 ps | +16.7 ps | run 027, e801aea |
+| Lane hold slack at FF, routed, extracted | >= 0 ps | +2.5 ps | run 027, e801aea |
 | Lane routing and DRC markers beyond the kit's stock ones | 0 | 0 | run 012, 30237df |
 | Lane clock insertion | <= 595 ps | 232 ps (clk_lane) | run 012, 30237df |
-| Lane clock skew | <= 80 ps | 17.9 ps | run 012, 30237df |
-| Lane static IR drop, its share of the limit | <= 0.5% per rail | 0.16% | run 012, 30237df |
-| Whole sign-off run, each level | SIGNOFF PASS | lane: PASS, 28 checks (run 015), and as a release run, 29 checks (runs 016, 021 to 023, each from an empty build folder); top: PASS, 30 checks (run 024, with `--record`). From an empty build folder, the top: run 017 FAIL (hold, rebuilt views), run 021 FAIL (rebuilt views only), run 023 FAIL (hold -2.3 ps at FF), run 025 FAIL (rebuilt views only, the run 016 views of its commit) | run 015, 484bf05; run 016, ce4f75e; run 023, 24954b6 to d9921c2; runs 024 and 025, 969ea59 |
+| Lane clock skew | <= 80 ps | 18.9 ps | run 027, e801aea |
+| Lane static IR drop, its share of the limit | <= 0.5% per rail | 0.18% | run 027, e801aea |
+| Whole sign-off run, each level | SIGNOFF PASS | lane: PASS as a release run, 28 checks, on the repaired RTL (run 027, databases from an empty build folder in run 026); top: no verdict since the repairs (run 028's `--record` run unfinished); before the repairs PASS, 30 checks (run 024, with `--record`) | run 027, e801aea; run 028, 8423eab; run 024, 969ea59 |
 | Top placed WNS at SS, scan flops and 5% OCV in | >= -47 ps | -2.3 ps (TNS -2.3 ps) | run 015, 37ddc62 (as run 013) |
-| Top setup slack at SS, routed, extracted, 5% OCV | >= 0 ps | +7.7 ps (sign-off, whole run) | run 024, 969ea59 |
-| Top hold slack, routed, extracted | >= 0 ps | +4.3 ps at FF (u_coef_store.stream_data[112]_reg into u_pilot_det1.carry_reduced[27]_reg/SI), +8.4 ps at TT, +8.6 ps at SS (sign-off, whole run) | run 024, 969ea59 |
-| Top routing and DRC markers beyond the kit's stock ones | 0 | 0 (routing and DRC in the whole run) | run 024, 969ea59 |
-| Top static IR drop, its share of the limit | <= 2.0% per rail | 1.41% (VDD), 1.13% (VSS) (sign-off, 560 bump points a rail) | run 024, 969ea59 |
-| Top slew, every pin, every corner | <= 320 ps | 0 pins over; worst 297.5 ps at SS (_069563_/A) | run 024, 969ea59 |
-| Trunk, root to every regional gate output | <= 220 ps | 187.4 ps, routed and extracted (run 011: 293.9 ps) | run 024, 969ea59 |
-| Spread of the regional gate outputs | <= 15 ps | 5.8 ps, routed and extracted (run 011: 56.4 ps) | run 024, 969ea59 |
-| Top clk_core insertion | <= 595 ps | 512.2 ps, routed and extracted (run 011: 712.4 ps) | run 024, 969ea59 |
-| Insertion of clk_fab and clk_lane0..3 | <= 595 ps | 136.4 ps; 266.6 to 267.3 ps in the flat clock report, 283.9 to 284.4 ps in the hand-off clock report (lane tree counted from its own port) | run 024, 969ea59 |
-| Top clk_core skew, and across levels | <= 80 ps, <= 100 ps | 52.2 ps at the top; 42.4 ps across levels in the flat clock report, 51.6 ps in the hand-off clock report (run 011: 198.0 ps, 138.5 ps) | run 024, 969ea59 |
-| Skew of clk_fab, and of clk_core and clk_lane in each lane | <= 80 ps | 16.8 ps; 19.8 ps and 17.7 ps | run 024, 969ea59 |
-| Clock slew at TT | <= 60 ps | 51.2 ps at a register clock pin (sign-off) | run 024, 969ea59 |
-| Flat timing across the levels | >= 0 ps | setup +7.7 ps at SS, hold +4.3 ps at FF, in func and shift; 0 unconstrained endpoints | run 024, 969ea59 |
+| Top setup slack at SS, routed, extracted, 5% OCV | >= 0 ps | +7.7 ps (sign-off, whole run) | run 024, 969ea59 (before the RTL repairs) |
+| Top hold slack, routed, extracted | >= 0 ps | +4.3 ps at FF (u_coef_store.stream_data[112]_reg into u_pilot_det1.carry_reduced[27]_reg/SI), +8.4 ps at TT, +8.6 ps at SS (sign-off, whole run) | run 024, 969ea59 (before the RTL repairs) |
+| Top routing and DRC markers beyond the kit's stock ones | 0 | 0 (routing and DRC in the whole run) | run 024, 969ea59 (before the RTL repairs) |
+| Top static IR drop, its share of the limit | <= 2.0% per rail | 1.41% (VDD), 1.13% (VSS) (sign-off, 560 bump points a rail) | run 024, 969ea59 (before the RTL repairs) |
+| Top slew, every pin, every corner | <= 320 ps | 0 pins over; worst 297.5 ps at SS (_069563_/A) | run 024, 969ea59 (before the RTL repairs) |
+| Trunk, root to every regional gate output | <= 220 ps | 183.8 ps in the flat clock report (run 011: 293.9 ps) | run 028, 8423eab |
+| Spread of the regional gate outputs | <= 15 ps | 7.7 ps in the flat clock report (run 011: 56.4 ps) | run 028, 8423eab |
+| Top clk_core insertion | <= 595 ps | 552.7 ps at u_coef_store.sram_addr[4]_reg in the flat clock report (run 011: 712.4 ps) | run 028, 8423eab |
+| Insertion of clk_fab and clk_lane0..3 | <= 595 ps | 143.1 ps; 258.8 to 259.4 ps in the flat clock report | run 028, 8423eab |
+| Top clk_core skew, and across levels | <= 80 ps, <= 100 ps | **97.5 ps at the top, over the limit** (registers 455.2 to 552.7 ps, mean 479.7 ps); 94.6 ps across levels, in the flat clock report. Run 024, before the repairs: 52.2 ps and 42.4 ps | run 028, 8423eab |
+| Skew of clk_fab, and of clk_core and clk_lane in each lane | <= 80 ps | 21.7 ps; 21.3 ps and 12.7 ps | run 028, 8423eab |
+| Clock slew at TT | <= 60 ps | 51.2 ps at a register clock pin (sign-off) | run 024, 969ea59 (before the RTL repairs) |
+| Flat timing across the levels | >= 0 ps | setup +6.2 ps at SS, hold +4.8 ps at FF, in func and shift; 0 unconstrained endpoints | run 028, 8423eab |
 | Lane utilization | 58% +- 2 | 59.9% in the sign-off run | run 012, 30237df |
-| Top utilization | 52% +- 2 | 53.0% at 6_final | run 024, 969ea59 |
-| Channels between lanes | <= 12 um | 2.14 to 2.18 um at 6_final | run 024, 969ea59 |
-| Scan chains | <= 1,000 flops, one clock each | 16 at the top (15 of 781 or 782 flops on clk_core, 1 of 331 on clk_fab), 4 per lane, longest 833, 20,559 scan flops each on one chain, every chain shifted on both final databases | run 024, 969ea59 (lane: run 023) |
-| SLVT share | <= 25% | 0% (top 0 of 88,466 cells, lane 0 of 18,381) | run 024, 969ea59 (lane: run 016) |
-| Idle power against workload, standard cells at TT | <= 15% | 4.28% (2.649 against 61.870 mW) on both final databases with their SPEF | run 024, 969ea59 |
-| Top power at full load, TT, workload | none set | 178.9 mW (sign-off; SRAMs from typical-only views, so an estimate) | run 024, 969ea59 |
-| Control outputs known after reset, four-state | every one | 86 of 86 on the RTL and on both final netlists | run 024, 969ea59 (RTL: run 023) |
-| Line and branch coverage, top bench | >= 90% | 99.8% and 99.5% | run 024, 969ea59 |
+| Top utilization | 52% +- 2 | 53.1% at 6_final | run 028, 8423eab |
+| Channels between lanes | <= 12 um | 2.14 to 2.18 um at 6_final | run 028, 8423eab |
+| Scan chains | <= 1,000 flops, one clock each | 16 at the top (15 of 783 or 784 flops on clk_core, 1 of 331 on clk_fab), 4 per lane, longest 833, 20,600 scan flops each on one chain, every chain shifted on both final databases | run 028, 8423eab |
+| SLVT share | <= 25% | 0% (top 0 of 89,574 cells, lane 0 of 18,365) | run 028, 8423eab |
+| Idle power against workload, standard cells at TT | <= 15% | 4.28% (2.649 against 61.870 mW) on both final databases with their SPEF | run 024, 969ea59 (before the RTL repairs) |
+| Top power at full load, TT, workload | none set | 178.9 mW (sign-off; SRAMs from typical-only views, so an estimate) | run 024, 969ea59 (before the RTL repairs) |
+| Control outputs known after reset, four-state | every one | 86 of 86 on the RTL and on both final netlists | run 028, 8423eab |
+| Line and branch coverage, top bench | >= 90% | 99.8% and 99.6% (twelve runs) | CI at 4efe2b6 |
 | Lane die area | <= 4,840 um2 | 4,773.8 um2 | run 012, 30237df |
-| Top die area | <= 75,200 um2 | 74,620 um2 | run 013, 4e9ec73 |
+| Top die area | <= 75,200 um2 | 74,724 um2 (the repaired netlist's 11,599 um2 of cells took the core one 0.432 um step wider) | run 027, e801aea |
 
 ## What is open
 
-`signoff/pending` is empty: no sign-off check and no own check is open on
-the databases of runs 015 and 023 (lane) and 024 (top). Open are:
+`signoff/pending` lists the clock report's clk_core skew at the top (run 028). Open are:
 
 - Release 1.0: no `make signoff` from an empty build folder at one commit
-  has yet given SIGNOFF PASS on both levels. The release run at 5ac3099
-  (run 017) failed on the top's hold and rebuilt views; run 021 (14c5f4b)
-  on the top's rebuilt views and flat setup on lane1_valid; run 022
-  (24954b6, `runs/022_top_port_hold_reference.rst`) on flat hold at FF,
-  -2.1 ps on scan_in[22]; run 023 (`runs/023_top_trim_port_hold.rst`) on
-  sign-off hold at FF, -2.3 ps on scan_in[24]. Run 024
-  (`runs/024_top_trim_rounds.rst`) passed sign-off and every own check
-  with the trim stage of 969ea59, resumed from run 023's second ECO stage,
-  and its trim stage ran at 6 threads, not the 8 of a `make signoff`.
-  Run 025 (`runs/025_empty_build_trim_rounds.rst`), from an empty build
-  folder at 969ea59 and 8 threads, repeated run 024's top byte for byte
-  and failed only the rebuilt check, on the run 016 views of that commit.
-  Next: one `make signoff` from an empty build folder, at 8 threads, at
-  the commit that carries run 024's top views and record.
+  has given SIGNOFF PASS on both levels since the RTL repairs. Run 026
+  (`runs/026_rtl_repairs_lane_budget.rst`) stopped at the top's clock stage
+  on the lane's new clk_lane mean, run 027
+  (`runs/027_rtl_repairs_top_setup.rst`) in the trim stage on a setup miss
+  that no swap could mend, and run 028 (`runs/028_top_trim_sizing.rst`)
+  resumed the trim stage at 8423eab. Before the repairs, run 024 passed
+  sign-off and every own check with a resumed trim stage, and run 025,
+  from an empty build folder at 969ea59, repeated run 024's top byte for
+  byte and failed only on the views committed at that commit. Next: one
+  `make signoff` from an empty build folder, at 8 threads, at the commit
+  that carries run 028's top views and record.
+- The FIFO Gray read pointer check looks inside the lanes, so it runs in
+  `make bench` (and CI) but not in the sign-off command's bench, which runs
+  at the ports and on netlists. The lane's sign-off configuration still
+  lists the eight runs from before the repairs.
+- The integration notes' figures of IR share, clock insertion, mean
+  arrivals and power are run 024's, from the layout before the RTL
+  repairs, and `doc/clock_report.txt` is still run 024's, not renewed from run 028.
 - Hold at FF on the scan inputs into the top's registers: the trim stage
   reads its SDC on the extracted wires and keeps 8 ps on endpoints fed from
   input ports (d9921c2), and times each of its routes and mends what the
