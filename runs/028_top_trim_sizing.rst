@@ -61,6 +61,7 @@ Scan shift, 32 chains                pass, 20,600 scan flops, longest 833
 Final checks                         pass, utilization 53.1 %, channels 2.14
                                      to 2.18 um, SLVT 0 of 89,574 cells
 Four-state reset on both netlists    pass, 86 signals
+Idle power at TT                     pass, 4.47 % (2.814 against 62.972 mW)
 Clock report                         FAIL, clk_core skew at the top 97.5 ps
                                      against 80 ps
 ==================================== ==========================================
@@ -78,7 +79,6 @@ had finished (rebuilt, size, placement, structure, grid, equiv, crossings,
 design, bench, parasitics, electrical, slack, corners, coverage, LVS,
 power, constrained, clocks, exceptions, SDC, macros) when this record was
 written, and had not ended; its verdict and figures are not recorded here.
-The idle power check had not ended either.
 
 
 The top's die is 308.880 x 241.920 um, one 0.432 um step wider than before

@@ -111,7 +111,7 @@ and IR figures are estimates where the SRAMs take part.
 | Channels between lanes | <= 12 um | 2.14 to 2.18 um at 6_final | run 028, 8423eab |
 | Scan chains | <= 1,000 flops, one clock each | 16 at the top (15 of 783 or 784 flops on clk_core, 1 of 331 on clk_fab), 4 per lane, longest 833, 20,600 scan flops each on one chain, every chain shifted on both final databases | run 028, 8423eab |
 | SLVT share | <= 25% | 0% (top 0 of 89,574 cells, lane 0 of 18,365) | run 028, 8423eab |
-| Idle power against workload, standard cells at TT | <= 15% | 4.28% (2.649 against 61.870 mW) on both final databases with their SPEF | run 024, 969ea59 (before the RTL repairs) |
+| Idle power against workload, standard cells at TT | <= 15% | 4.47% (2.814 against 62.972 mW) on both final databases with their SPEF | run 028, 8423eab |
 | Top power at full load, TT, workload | none set | 178.9 mW (sign-off; SRAMs from typical-only views, so an estimate) | run 024, 969ea59 (before the RTL repairs) |
 | Control outputs known after reset, four-state | every one | 86 of 86 on the RTL and on both final netlists | run 028, 8423eab |
 | Line and branch coverage, top bench | >= 90% | 99.8% and 99.6% (twelve runs) | CI at 4efe2b6 |
