@@ -121,8 +121,8 @@ build/%/5_2_droute.odb: build/%/5_1_grt.odb
 # The top mends its last setup, hold and slew misses on the routed database,
 # and its fill follows that stage.
 build/mrx_top/stamps/eco: build/mrx_top/5_2_droute.odb FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) flow/mrx_top/eco.tcl flow/lib/eco_procs.tcl \
-	  flow/mrx_top/setup.tcl:Constraints flow/mrx_top/setup.tcl:Routing $(CLOCK_INPUTS) \
+	@$(STAMP) $@ $(filter-out FORCE,$^) flow/mrx_top/eco.tcl flow/lib/eco_procs.tcl flow/lib/clock_tree.tcl \
+	  flow/mrx_top/setup.tcl:Constraints flow/mrx_top/setup.tcl:Clocks flow/mrx_top/setup.tcl:Routing $(CLOCK_INPUTS) \
 	  $(call BLOCK_SDC,mrx_top) VT=$(VT) REPAIR_VT=$(REPAIR_VT)
 
 build/mrx_top/5_3_eco.odb: build/mrx_top/stamps/eco

@@ -170,37 +170,159 @@ proc net_driver {net} {
   return [get_cells -of_objects [lindex [get_pins -of_objects $net -filter "direction==output"] 0]]
 }
 
+# The net that a clock tree starts from: up through its buffers and
+# inverters to a clock gate's output or a port. Needs clock_tree.tcl.
+proc tree_root_net {net} {
+  while 1 {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq {} || ![tree_passes [$driver getInst]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# The leaves of the clock trees: clock nets that drive a register, by root
+proc clock_leaves_by_root {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && ![tree_passes $inst] && ![[$inst getMaster] isBlock] &&
+          [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        dict lappend leaves [[tree_root_net $net] getName] $net
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+proc iterm_point {iterm} {
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Mean late arrival of a leaf's registers, leaving one pin out
+proc leaf_register_arrival {net skip} {
+  set arrivals {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || $iterm eq $skip || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend arrivals [get_property [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+  }
+  if {$arrivals eq {}} {
+    return {}
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+
+# A register's clock pin moves from its leaf to the leaf of the same tree
+# whose driver stands nearest to it, if that driver is within reach and
+# nearer than its own, and the leaf's registers arrive within window of
+# the registers of its own leaf. Returns the new leaf's name, or nothing.
+proc rehang_far_sink {pin leaves reach window} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net   [$iterm getNet]
+  set root  [[tree_root_net $net] getName]
+  if {![dict exists $leaves $root]} {
+    return {}
+  }
+  lassign [iterm_point $iterm] x y
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      lassign [iterm_point $candidate] x_own y_own
+    }
+  }
+  set own_distance [expr {abs($x - $x_own) + abs($y - $y_own)}]
+  set own_arrival  [leaf_register_arrival $net $iterm]
+  set best {}
+  set best_distance $reach
+  foreach leaf [dict get $leaves $root] {
+    if {$leaf eq $net || [$leaf isDoNotTouch]} {
+      continue
+    }
+    foreach candidate [$leaf getITerms] {
+      if {[$candidate isOutputSignal]} {
+        lassign [iterm_point $candidate] x_leaf y_leaf
+        set distance [expr {abs($x - $x_leaf) + abs($y - $y_leaf)}]
+        if {$distance < $best_distance && $distance < $own_distance} {
+          set arrival [leaf_register_arrival $leaf {}]
+          if {$own_arrival eq {} || ($arrival ne {} && abs($arrival - $own_arrival) <= $window)} {
+            set best_distance $distance
+            set best $leaf
+          }
+        }
+      }
+    }
+  }
+  if {$best eq {}} {
+    return {}
+  }
+  puts [format "clock sink %s: %.1f um from its leaf %s, moved to %s at %.1f um" \
+    [get_full_name $pin] $own_distance [$net getName] [$best getName] $best_distance]
+  $iterm disconnect
+  $iterm connect $best
+  return [$best getName]
+}
+
+# The cells that drive each path within the margin, from the path's start
+# point on: what lies ahead of a register, clock gate, macro or lane is the
+# clock network. Returns the number of endpoints and, for each driver on
+# each path, its cell, master and output pin.
+proc setup_path_drivers {margin count} {
+  set ends [find_timing_paths -path_delay max -group_path_count $count \
+    -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+  set drivers {}
+  foreach path_end $ends {
+    foreach pin [[$path_end path] pins] {
+      # A port has no cell.
+      if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+        continue
+      }
+      set master [get_property $cell ref_name]
+      if {[regexp {^(DFF|SDF|ICG|DHL|DLL|fakeram|mrx_lane)} $master]} {
+        # The path's start: what lies before it is the clock network.
+        if {[get_property $pin direction] eq "output"} {
+          break
+        }
+        continue
+      }
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      lappend drivers [list $cell $master $pin]
+    }
+  }
+  return [list [llength $ends] $drivers]
+}
+
 # Every combinational cell on a path short of the margin moves to the low
 # threshold twin. Flops, clock gates and the clock network keep theirs.
 proc swap_setup {margin rounds} {
   set total 0
   for {set round 1} {$round <= $rounds} {incr round} {
-    set cells {}
-    set ends [find_timing_paths -path_delay max -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
-    if {[llength $ends] == 0} {
+    lassign [setup_path_drivers $margin 100000] ends drivers
+    if {$ends == 0} {
       break
     }
-    foreach path_end $ends {
-      foreach pin [[$path_end path] pins] {
-        # A port has no cell.
-        if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
-          continue
-        }
-        set master [get_property $cell ref_name]
-        if {[regexp {^(DFF|SDF|ICG|DHL|DLL|fakeram|mrx_lane)} $master]} {
-          # The path's start: what lies before it is the clock network.
-          if {[get_property $pin direction] eq "output"} {
-            break
-          }
-          continue
-        }
-        if {[get_property $pin direction] ne "output"} {
-          continue
-        }
-        if {[regexp {^(.*)_ASAP7_75t_R$} $master -> base]} {
-          dict set cells [get_full_name $cell] [list $cell ${base}_ASAP7_75t_L]
-        }
+    set cells {}
+    foreach driver $drivers {
+      lassign $driver cell master
+      if {[regexp {^(.*)_ASAP7_75t_R$} $master -> base]} {
+        dict set cells [get_full_name $cell] [list $cell ${base}_ASAP7_75t_L]
       }
     }
     set swapped 0
@@ -212,13 +334,62 @@ proc swap_setup {margin rounds} {
         incr swapped
       }
     }
-    puts "swap round $round: [llength $ends] endpoints within the margin, $swapped cells swapped"
+    puts "swap round $round: $ends endpoints within the margin, $swapped cells swapped"
     incr total $swapped
     if {$swapped == 0} {
       break
     }
   }
   return $total
+}
+
+# The next drive strength of a cell's family, in the same flavour
+proc larger_drive {master} {
+  if {![regexp {^(.+)x(\d+)(f?)_ASAP7_75t_([RLS]+)$} $master -> base drive fast flavour]} {
+    return {}
+  }
+  set best {}
+  set best_drive 1000
+  foreach lib_cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$flavour] {
+    set name [get_name $lib_cell]
+    if {![regexp "^[string map {. \\.} $base]x(\\d+)f?_ASAP7_75t_${flavour}\$" $name -> size]} {
+      continue
+    }
+    if {$size > $drive && $size < $best_drive} {
+      set best $lib_cell
+      set best_drive $size
+    }
+  }
+  return $best
+}
+
+# Setup by sizing: on each path still within the margin, every driver
+# whose output slew is over slew_limit takes the next drive strength of
+# its family. Sizes change footprints, so the cells must be legalised and
+# their nets routed again.
+proc size_setup {margin slew_limit} {
+  lassign [setup_path_drivers $margin 1000] ends drivers
+  set cells {}
+  foreach driver $drivers {
+    lassign $driver cell master pin
+    set slew [get_property $pin slew_max]
+    if {$slew > $slew_limit} {
+      dict set cells [get_full_name $cell] [list $cell $master $slew]
+    }
+  }
+  set sized 0
+  dict for {name entry} $cells {
+    lassign $entry cell master slew
+    set larger [larger_drive $master]
+    if {$larger eq ""} {
+      continue
+    }
+    puts [format "size: %s %s at %.1f ps to %s" $name $master $slew [get_name $larger]]
+    replace_cell $cell $larger
+    incr sized
+  }
+  puts "size: $sized cells"
+  return $sized
 }
 
 # ============================================================================

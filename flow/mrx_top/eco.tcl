@@ -5,7 +5,8 @@
 # The repairs read the routed wires' own parasitics, not an estimate:
 #   1 larger drivers on clock nets with slow sinks
 #   2 setup by threshold swaps, which keep every cell's footprint and pins
-#   3 buffers at clock sinks that are still slow
+#   3 clock sinks that are still slow: moved to a nearer leaf of their
+#     tree, or else given a buffer
 #   4 slew and capacitance with scan_en and test_mode free, as in shift
 #   5 hold by delay buffers
 #   6 setup again by swaps, for paths that the new buffers slowed
@@ -24,6 +25,7 @@ source flow/lib/report.tcl
 source flow/lib/save.tcl
 source flow/$block/setup.tcl
 source flow/lib/eco_procs.tcl
+source flow/lib/clock_tree.tcl
 
 set_thread_count $::env(THREADS)
 
@@ -118,9 +120,19 @@ report_eco "after setup swaps"
 # from here on, and the others keep their extracted parasitics.
 eco_read_parasitics $build_dir/5_3_eco.input.spef $corners
 
-# A sink still over the limit behind the largest driver gets a buffer of its
-# own beside it. The trunk's nets and gates are left as built, since a
-# buffer there would move one gate against the others.
+# The tree builder's clusters can stretch along the thin coefficient
+# columns. In run 028 one leaf reached u_coef_store.sram_addr[4]_reg 70 um
+# from its driver; that sink stayed over the limit behind the largest
+# driver, took a buffer of its own beside it, and ended 73 ps after the
+# mean of the top's registers (552.7 against 479.7 ps, skew 97.5 ps). A
+# sink still over the limit therefore moves first to the leaf of its own
+# tree whose driver stands nearest to it, within a cluster's diameter and
+# nearer than its own, if that leaf's registers arrive within half the
+# leaf window of its own leaf's. Only a sink with no such leaf gets a buffer
+# beside it. The trunk's nets and gates are left as built, since a change
+# there would move one gate against the others.
+set clock_leaves [clock_leaves_by_root]
+set sink_moves 0
 set sink_buffers 0
 set trunk_sinks 0
 dict for {name pins} [slow_clock_pins $eco_clock_slew] {
@@ -133,12 +145,17 @@ dict for {name pins} [slow_clock_pins $eco_clock_slew] {
       incr trunk_sinks
       continue
     }
+    if {[rehang_far_sink $pin $clock_leaves $sink_cluster_diameter [expr {$leaf_window / 2.0}]] ne {}} {
+      incr sink_moves
+      continue
+    }
     lassign [pin_point $pin] x y
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_$vt_primary -net [get_nets $name] -load_pins $pin \
       -location [list $x $y] -buffer_name eco_clock -net_name eco_clock_net
     incr sink_buffers
   }
 }
+puts "clock sinks: $sink_moves moved to a nearer leaf"
 puts "clock sinks: $sink_buffers buffers, $trunk_sinks trunk sinks left over the limit at SS"
 
 report_eco "after clock repair"

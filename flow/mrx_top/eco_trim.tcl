@@ -287,69 +287,6 @@ proc trim_hold_round {round spef} {
   return $hold_buffers
 }
 
-# The next drive strength of a cell's own family and flavour, or nothing
-proc larger_drive {master} {
-  if {![regexp {^(.+)x(\d+)(f?)_ASAP7_75t_([RLS]+)$} $master -> base drive fast flavour]} {
-    return {}
-  }
-  set best {}
-  set best_drive 1000
-  foreach lib_cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$flavour] {
-    set name [get_name $lib_cell]
-    if {![regexp "^[string map {. \\.} $base]x(\\d+)f?_ASAP7_75t_${flavour}\$" $name -> size]} {
-      continue
-    }
-    if {$size > $drive && $size < $best_drive} {
-      set best $lib_cell
-      set best_drive $size
-    }
-  }
-  return $best
-}
-
-# Setup by sizing: on each path still within the margin, every driver
-# whose output slew is over slew_limit takes the next drive strength of
-# its family. Sizes change footprints, so the cells must be legalised and
-# their nets routed again.
-proc size_setup {margin slew_limit} {
-  set cells {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
-                      -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
-    foreach pin [[$path_end path] pins] {
-      if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
-        continue
-      }
-      set master [get_property $cell ref_name]
-      if {[regexp {^(DFF|SDF|ICG|DHL|DLL|fakeram|mrx_lane)} $master]} {
-        if {[get_property $pin direction] eq "output"} {
-          break
-        }
-        continue
-      }
-      if {[get_property $pin direction] ne "output"} {
-        continue
-      }
-      set slew [get_property $pin slew_max]
-      if {$slew > $slew_limit} {
-        dict set cells [get_full_name $cell] [list $cell $master $slew]
-      }
-    }
-  }
-  set sized 0
-  dict for {name entry} $cells {
-    lassign $entry cell master slew
-    set larger [larger_drive $master]
-    if {$larger eq ""} {
-      continue
-    }
-    puts [format "size: %s %s at %.1f ps to %s" $name $master $slew [get_name $larger]]
-    replace_cell $cell $larger
-    incr sized
-  }
-  puts "size: $sized cells"
-  return $sized
-}
-
 # ============================================================================
 # 2 Hold, 3 setup again, and the route, in rounds
 # ============================================================================
