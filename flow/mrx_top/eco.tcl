@@ -133,6 +133,25 @@ eco_read_parasitics $build_dir/5_3_eco.input.spef $corners
 # there would move one gate against the others.
 set clock_leaves [clock_leaves_by_root]
 set sink_moves 0
+dict for {name pins} [slow_clock_pins $eco_clock_slew] {
+  if {[[sta::sta_to_db_net [get_nets $name]] isDoNotTouch]} {
+    continue
+  }
+  foreach pin $pins {
+    if {![[sta::sta_to_db_inst [get_cells -of_objects $pin]] isDoNotTouch] &&
+        [rehang_far_sink $pin $clock_leaves $sink_cluster_diameter [expr {$leaf_window / 2.0}]] ne {}} {
+      incr sink_moves
+    }
+  }
+}
+# A move edits the database behind the estimator's back, and the repairs
+# below refuse to start with nets left unestimated (EST-0104, run 029).
+# The moved pins' nets keep their extracted wires, which the next stage
+# extracts again.
+if {$sink_moves > 0} {
+  eco_read_parasitics $build_dir/5_3_eco.input.spef $corners
+}
+
 set sink_buffers 0
 set trunk_sinks 0
 dict for {name pins} [slow_clock_pins $eco_clock_slew] {
@@ -143,10 +162,6 @@ dict for {name pins} [slow_clock_pins $eco_clock_slew] {
   foreach pin $pins {
     if {[[sta::sta_to_db_inst [get_cells -of_objects $pin]] isDoNotTouch]} {
       incr trunk_sinks
-      continue
-    }
-    if {[rehang_far_sink $pin $clock_leaves $sink_cluster_diameter [expr {$leaf_window / 2.0}]] ne {}} {
-      incr sink_moves
       continue
     }
     lassign [pin_point $pin] x y
