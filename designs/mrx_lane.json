@@ -34,7 +34,8 @@
       "+test=core_reset +seed=5",
       "+test=overflow +seed=6",
       "+test=phase_loop +seed=7",
-      "+test=link_header +seed=9"
+      "+test=link_header +seed=9",
+      "+test=lane_reset_gate +seed=10"
     ]
   },
   "spec": "doc/specification.rst",
