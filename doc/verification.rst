@@ -403,8 +403,10 @@ status_passes       pass    352            5.8      5.8
 The runs take 37.5 s of wall-clock time and of CPU time in all. The
 sign-off command asks for all runs together to stay under 40 s, because its
 gate-level and mutant checks repeat them. The lane's whole sign-off run
-of run 027 measured 18.9 s (``rtl_simulation_s``) for the eight runs that its
-configuration lists. The loop frame adds 6.5 us to ``modulations``. Each
+of run 029 measured 22.2 s (``rtl_simulation_s``) for the nine runs that its
+configuration lists: the eight from before the RTL repairs and
+``lane_reset_gate``, the one later run that drives the lane's own repaired
+logic. The loop frame adds 6.5 us to ``modulations``. Each
 run that checks words after a link-up spends a large share of its time on
 the first engine pass. The first pass of ``workload`` was seen 50.2 us
 after the start of its traffic. The shortened first frame of 104 symbols
@@ -420,7 +422,7 @@ the demapper never restored QPSK and scale 8. The sequencer's gate_stream
 now includes link_start, and the run passes.
 
 The lane's whole sign-off run (``signoff run signoff/mrx_lane.toml``) gives
-SIGNOFF PASS. Its gate-level check runs the eight runs on the lane's
+SIGNOFF PASS (run 029). Its gate-level check runs the nine runs on the lane's
 synthesized and final netlists, each from three random starts and from all
 ones, and every one passes.
 
@@ -436,8 +438,8 @@ Coverage is measured by the sign-off command. The lane is measured where it
 stands in the top-level bench, as ``dut.u_lane0``. The figures are given
 below. Those on seven runs were taken before ``link_header`` was added and
 before the stream gates opened at link_start. The top has not been measured
-since. The lane's were measured again on all eight runs by its whole sign-off
-run.
+since. The lane's were measured again on all nine runs by its whole sign-off
+run of run 029, on the repaired RTL.
 
 ========= =========== ======================= ======================= =============
 Level     Runs        Lines                   Branches                Bar
@@ -445,6 +447,7 @@ Level     Runs        Lines                   Branches                Bar
 mrx_top   seven       99.6 % (1881 of 1888)   99.4 % (656 of 660)     90 % of each
 mrx_lane  seven       100 % (369 of 369)      100 % (60 of 60)        90 % of each
 mrx_lane  eight       100 % (369 of 369)      100 % (60 of 60)        90 % of each
+mrx_lane  nine        100 % (376 of 376)      100 % (62 of 62)        90 % of each
 ========= =========== ======================= ======================= =============
 
 The commands are ``signoff run signoff/mrx_top.toml --only coverage -j 4``
@@ -506,10 +509,11 @@ Bit 4 of lane 3's gate hold count stuck at 0          The hold after a lane rese
                                                       so the read side still sees the release.
 ===================================================== ==================================================
 
-The lane's whole sign-off run draws its own mutants in the lane, on all
-eight runs. It catches 26 of 30 over all modules (86.7 %, the bar is 85 %),
+The lane's whole sign-off run draws its own mutants in the lane. On all
+nine runs (run 029) it catches 26 of 30 over all modules (86.7 %, the bar is 85 %),
 with two more proved equivalent, and 18 of 20 in control logic (90 %, the bar
-is 70 %). Its survivors are listed below as the command reports them. Why no
+is 70 %), the same figures and the same six survivors as on the eight runs
+before it. Its survivors are listed below as the command reports them. Why no
 run sees them has not been worked out yet.
 
 ======================================== ===============================================================

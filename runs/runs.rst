@@ -61,6 +61,8 @@ Run   Design                       Stage      WNS (ps)  TNS (ps)   Hold (ps) Ove
 027   mrx_lane, repaired RTL       sign-off   +16.7     0.0        +2.5      0        0     2,675      e801aea
 027   mrx_top, repaired RTL        trim stage -7.5      -7.5       +4.4      0        0     --         e801aea (k)
 028   mrx_top, trim with sizing    final      +6.2      0.0        +4.8      0        0     12,543     8423eab (l)
+029   mrx_lane, nine bench runs    sign-off   +16.7     0.0        +2.5      0        0     2,675      a33989d
+029   mrx_top, ECO clock sinks     sign-off   +0.4      0.0        +5.4      0        0     12,543     8b61904 (m)
 ===== ============================ ========== ========= ========== ========= ======== ===== ========== ============
 
 (a) Sign-off's DRC on its 155 windows; the trim stage's detailed route had
@@ -113,3 +115,7 @@ and was stopped (run 027).
 Timing figures from the flat timing check on the final netlists (func SS
 setup, func and shift FF hold); the clock report failed on clk_core skew
 at the top, 97.5 ps; the top's sign-off run had not ended (run 028).
+
+(m) ECO stages and later steps at 8b61904 on run 027's detailed route;
+the top's sign-off passed with ``--record`` and every own check passed,
+the clock report among them (run 029).

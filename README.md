@@ -11,21 +11,27 @@ the 16 SRAMs, the sequencer, the channel and coefficient stores, the
 inversion engine, the pilot detectors, the combiner, the demapper and the
 AHB-Lite control.
 
-![Top level after routing, run 028](doc/images/mrx_top_final_028.png)
+![Top level after routing, run 029](doc/images/mrx_top_final_029.png)
 
 The RTL was repaired after freeze in five places (below), and both levels
 were laid out again from it. The lane gives SIGNOFF PASS as a release run
 (run 027, from an empty build folder in run 026 at d4c293b, constraints at
-e801aea) and every own check of the lane passes. The top reached its final
-database in run 028: the trim stage, now sizing the drivers of setup paths
-that threshold swaps cannot mend (commit 8423eab), and the steps after it,
-on run 027's database of the second ECO stage. On run 028's final databases every own check of the top passes but the clock report: clk_core skew at the top is 97.5 ps against 80 ps, from registers at 455.2 to 552.7 ps, the latest being u_coef_store.sram_addr[4]_reg; the cause has not yet been traced. The top's sign-off run with `--record` on run 028's views had passed every check it had finished (rebuilt, crossings, slack, equiv, LVS, power, clocks, SDC and others) but had not ended when this was written, so the top has no sign-off verdict since the repairs, and the top's sign-off figures in the table below are still run 024's, from the layout before the repairs.
+e801aea) and, with the bench's ninth run lane_reset_gate added to its
+configuration, again with `--record` (run 029, a33989d, same databases).
+The top gives SIGNOFF PASS with `--record` (run 029, 29 checks) on the
+final database of run 029, which reran the three ECO stages and the final
+stage at 8b61904 on run 027's detailed route: the first ECO stage now moves
+a clock sink that is over the slew limit far from its leaf's driver to a
+nearer leaf of its own tree before it would buffer it. Every own check of
+the top passes on run 029's final databases, the clock report among them
+(clk_core skew at the top 51.6 ps, against 97.5 ps in run 028). Setup at SS
+is met by only +0.4 ps (sign-off and flat timing alike).
 
 The committed hand-off abstracts in `handoff/` are the lane's of run 026
-and the top's of run 028, and `runs/signoff.csv` holds the lane's figures of run 027 and the top's of
-run 024. No `make signoff` from an empty build
-folder at one commit has been made since the repairs. Release 1.0 is not
-made, and the design is not signed off as a release.
+and the top's of run 029, and `runs/signoff.csv` holds both levels'
+figures of run 029. No `make signoff` from an empty build folder at one
+commit has been made since the repairs. Release 1.0 is not made, and the
+design is not signed off as a release.
 
 ## RTL freeze and outline
 
@@ -91,36 +97,36 @@ and IR figures are estimates where the SRAMs take part.
 | Lane clock insertion | <= 595 ps | 232 ps (clk_lane) | run 012, 30237df |
 | Lane clock skew | <= 80 ps | 18.9 ps | run 027, e801aea |
 | Lane static IR drop, its share of the limit | <= 0.5% per rail | 0.18% | run 027, e801aea |
-| Whole sign-off run, each level | SIGNOFF PASS | lane: PASS as a release run, 28 checks, on the repaired RTL (run 027, databases from an empty build folder in run 026); top: no verdict since the repairs (run 028's `--record` run unfinished); before the repairs PASS, 30 checks (run 024, with `--record`) | run 027, e801aea; run 028, 8423eab; run 024, 969ea59 |
+| Whole sign-off run, each level | SIGNOFF PASS | lane: PASS as a release run, 28 checks (run 027), and PASS with `--record` on nine bench runs (run 029); top: PASS with `--record`, 29 checks, on the repaired RTL (run 029) | run 027, e801aea; run 029, a33989d (lane), 8b61904 (top) |
 | Top placed WNS at SS, scan flops and 5% OCV in | >= -47 ps | -2.3 ps (TNS -2.3 ps) | run 015, 37ddc62 (as run 013) |
-| Top setup slack at SS, routed, extracted, 5% OCV | >= 0 ps | +7.7 ps (sign-off, whole run) | run 024, 969ea59 (before the RTL repairs) |
-| Top hold slack, routed, extracted | >= 0 ps | +4.3 ps at FF (u_coef_store.stream_data[112]_reg into u_pilot_det1.carry_reduced[27]_reg/SI), +8.4 ps at TT, +8.6 ps at SS (sign-off, whole run) | run 024, 969ea59 (before the RTL repairs) |
-| Top routing and DRC markers beyond the kit's stock ones | 0 | 0 (routing and DRC in the whole run) | run 024, 969ea59 (before the RTL repairs) |
-| Top static IR drop, its share of the limit | <= 2.0% per rail | 1.41% (VDD), 1.13% (VSS) (sign-off, 560 bump points a rail) | run 024, 969ea59 (before the RTL repairs) |
-| Top slew, every pin, every corner | <= 320 ps | 0 pins over; worst 297.5 ps at SS (_069563_/A) | run 024, 969ea59 (before the RTL repairs) |
-| Trunk, root to every regional gate output | <= 220 ps | 183.8 ps in the flat clock report (run 011: 293.9 ps) | run 028, 8423eab |
-| Spread of the regional gate outputs | <= 15 ps | 7.7 ps in the flat clock report (run 011: 56.4 ps) | run 028, 8423eab |
-| Top clk_core insertion | <= 595 ps | 552.7 ps at u_coef_store.sram_addr[4]_reg in the flat clock report (run 011: 712.4 ps) | run 028, 8423eab |
-| Insertion of clk_fab and clk_lane0..3 | <= 595 ps | 143.1 ps; 258.8 to 259.4 ps in the flat clock report | run 028, 8423eab |
-| Top clk_core skew, and across levels | <= 80 ps, <= 100 ps | **97.5 ps at the top, over the limit** (registers 455.2 to 552.7 ps, mean 479.7 ps); 94.6 ps across levels, in the flat clock report. Run 024, before the repairs: 52.2 ps and 42.4 ps | run 028, 8423eab |
-| Skew of clk_fab, and of clk_core and clk_lane in each lane | <= 80 ps | 21.7 ps; 21.3 ps and 12.7 ps | run 028, 8423eab |
-| Clock slew at TT | <= 60 ps | 51.2 ps at a register clock pin (sign-off) | run 024, 969ea59 (before the RTL repairs) |
-| Flat timing across the levels | >= 0 ps | setup +6.2 ps at SS, hold +4.8 ps at FF, in func and shift; 0 unconstrained endpoints | run 028, 8423eab |
+| Top setup slack at SS, routed, extracted, 5% OCV | >= 0 ps | +0.4 ps (sign-off, whole run; u_chan_store.read_select[3]_reg into a channel macro's wd_in[10]) | run 029, 8b61904 |
+| Top hold slack, routed, extracted | >= 0 ps | +5.4 ps at FF (u_bin_seq.pilot_enable[2]_reg into u_pilot_det2.sum_reduced[21]_reg/SI), +14.5 ps at TT, +20.2 ps at SS (sign-off, whole run) | run 029, 8b61904 |
+| Top routing and DRC markers beyond the kit's stock ones | 0 | 0 (routing and DRC in the whole run) | run 029, 8b61904 |
+| Top static IR drop, its share of the limit | <= 2.0% per rail | 1.28% (VDD), 1.13% (VSS) (sign-off, 560 bump points a rail; SRAM currents from the specification, so an estimate) | run 029, 8b61904 |
+| Top slew, every pin, every corner | <= 320 ps | 0 pins over; worst 298.8 ps at SS (_071474_/C) | run 029, 8b61904 |
+| Trunk, root to every regional gate output | <= 220 ps | 184.2 ps in the flat clock report (run 011: 293.9 ps) | run 029, 8b61904 |
+| Spread of the regional gate outputs | <= 15 ps | 7.4 ps in the flat clock report (run 011: 56.4 ps) | run 029, 8b61904 |
+| Top clk_core insertion | <= 595 ps | 507.3 ps at u_chan_store.pilot_partial[193]_reg in the flat clock report (run 011: 712.4 ps) | run 029, 8b61904 |
+| Insertion of clk_fab and clk_lane0..3 | <= 595 ps | 143.7 ps; 258.8 to 259.4 ps in the flat clock report | run 029, 8b61904 |
+| Top clk_core skew, and across levels | <= 80 ps, <= 100 ps | 51.6 ps at the top (registers 455.7 to 507.3 ps), 49.2 ps across levels, in the flat clock report. Run 028: 97.5 ps and 94.6 ps | run 029, 8b61904 |
+| Skew of clk_fab, and of clk_core and clk_lane in each lane | <= 80 ps | 22.4 ps; 21.3 ps and 12.7 ps | run 029, 8b61904 |
+| Clock slew at TT | <= 60 ps | 38.6 ps at a register clock pin (sign-off) | run 029, 8b61904 |
+| Flat timing across the levels | >= 0 ps | setup +0.4 ps at SS, hold +4.8 ps at FF, in func and shift; 0 unconstrained endpoints | run 029, 8b61904 |
 | Lane utilization | 58% +- 2 | 59.9% in the sign-off run | run 012, 30237df |
-| Top utilization | 52% +- 2 | 53.1% at 6_final | run 028, 8423eab |
-| Channels between lanes | <= 12 um | 2.14 to 2.18 um at 6_final | run 028, 8423eab |
-| Scan chains | <= 1,000 flops, one clock each | 16 at the top (15 of 783 or 784 flops on clk_core, 1 of 331 on clk_fab), 4 per lane, longest 833, 20,600 scan flops each on one chain, every chain shifted on both final databases | run 028, 8423eab |
-| SLVT share | <= 25% | 0% (top 0 of 89,574 cells, lane 0 of 18,365) | run 028, 8423eab |
-| Idle power against workload, standard cells at TT | <= 15% | 4.47% (2.814 against 62.972 mW) on both final databases with their SPEF | run 028, 8423eab |
-| Top power at full load, TT, workload | none set | 178.9 mW (sign-off; SRAMs from typical-only views, so an estimate) | run 024, 969ea59 (before the RTL repairs) |
-| Control outputs known after reset, four-state | every one | 86 of 86 on the RTL and on both final netlists | run 028, 8423eab |
+| Top utilization | 52% +- 2 | 53.1% at 6_final | run 029, 8b61904 |
+| Channels between lanes | <= 12 um | 2.14 to 2.18 um at 6_final | run 029, 8b61904 |
+| Scan chains | <= 1,000 flops, one clock each | 16 at the top (15 of 783 or 784 flops on clk_core, 1 of 331 on clk_fab), 4 per lane, longest 833, 20,600 scan flops each on one chain, every chain shifted on both final databases | run 029, 8b61904 |
+| SLVT share | <= 25% | 0% (top 0 of 89,577 cells, lane 0 of 18,365) | run 029, 8b61904 |
+| Idle power against workload, standard cells at TT | <= 15% | 4.46% (2.811 against 62.965 mW) on both final databases with their SPEF | run 029, 8b61904 |
+| Top power at full load, TT, workload | none set | 180.0 mW (sign-off; SRAMs from typical-only views, so an estimate) | run 029, 8b61904 |
+| Control outputs known after reset, four-state | every one | 86 of 86 on the RTL and on both final netlists | run 029, 8b61904 |
 | Line and branch coverage, top bench | >= 90% | 99.8% and 99.6% (twelve runs) | CI at 4efe2b6 |
 | Lane die area | <= 4,840 um2 | 4,773.8 um2 | run 012, 30237df |
 | Top die area | <= 75,200 um2 | 74,724 um2 (the repaired netlist's 11,599 um2 of cells took the core one 0.432 um step wider) | run 027, e801aea |
 
 ## What is open
 
-`signoff/pending` lists the clock report's clk_core skew at the top (run 028). Open are:
+`signoff/pending` is empty. Open are:
 
 - Release 1.0: no `make signoff` from an empty build folder at one commit
   has given SIGNOFF PASS on both levels since the RTL repairs. Run 026
@@ -128,19 +134,21 @@ and IR figures are estimates where the SRAMs take part.
   on the lane's new clk_lane mean, run 027
   (`runs/027_rtl_repairs_top_setup.rst`) in the trim stage on a setup miss
   that no swap could mend, and run 028 (`runs/028_top_trim_sizing.rst`)
-  resumed the trim stage at 8423eab. Before the repairs, run 024 passed
+  resumed the trim stage at 8423eab and failed only the clock report.
+  Run 029 (`runs/029_eco_clock_sink.rst`) reran the ECO stages at
+  8b61904 and passed sign-off with `--record` and every own check.
+  Before the repairs, run 024 passed
   sign-off and every own check with a resumed trim stage, and run 025,
   from an empty build folder at 969ea59, repeated run 024's top byte for
   byte and failed only on the views committed at that commit. Next: one
   `make signoff` from an empty build folder, at 8 threads, at the commit
-  that carries run 028's top views and record.
+  that carries run 029's top views and record.
 - The FIFO Gray read pointer check looks inside the lanes, so it runs in
   `make bench` (and CI) but not in the sign-off command's bench, which runs
-  at the ports and on netlists. The lane's sign-off configuration still
-  lists the eight runs from before the repairs.
+  at the ports and on netlists.
 - The integration notes' figures of IR share, clock insertion, mean
   arrivals and power are run 024's, from the layout before the RTL
-  repairs, and `doc/clock_report.txt` is still run 024's, not renewed from run 028.
+  repairs; `doc/clock_report.txt` is run 029's.
 - Hold at FF on the scan inputs into the top's registers: the trim stage
   reads its SDC on the extracted wires and keeps 8 ps on endpoints fed from
   input ports (d9921c2), and times each of its routes and mends what the
@@ -169,6 +177,13 @@ and IR figures are estimates where the SRAMs take part.
   session, with the database loaded (19.4 GB resident in run 020), while
   the reroute session runs (peak 20.4 GB), so nothing else of that size
   fits beside it on a 48 GB machine.
+- Top setup at SS is met by +0.4 ps on run 029's layout. The trim
+  stage's incremental route ended with markers and fell back to a full
+  reroute, whose result the stage does not time again; sign-off and flat
+  timing then read +0.4 ps, against +6.2 ps in run 028.
+- The tree builder's leaf clusters can stretch along the coefficient
+  columns (one leaf of run 027's tree reached 70 um). The ECO stage mends
+  the slow sink; the clustering itself is unchanged.
 - Figures that rest on the SRAMs' typical-only views (every path into or
   out of an SRAM, power and IR) are estimates.
 
