@@ -205,12 +205,18 @@ module mrx_lane_fifo (
   // Core clock resets
   // --------------------------------------------------------------------------
 
+  // The pointers take only the write side's reset, which the core side sees
+  // through u_write_reset_sync, so both restart together or neither does. A
+  // core reset that the write side does not take, with clk_lane stopped or
+  // with no lane edge while it is low, leaves both pointers where they were,
+  // and the read side's flush with link low empties the FIFO as after a
+  // link-down. The other core side registers also take core_rst_n.
   logic write_ready_core_n;
   logic read_rst_n;
 
   mrx_sync u_write_reset_sync (
     .clk   (clk_core),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (write_ready_n),
     .q     (write_ready_core_n)
   );
@@ -241,7 +247,7 @@ module mrx_lane_fifo (
     .WIDTH (5)
   ) u_write_pointer_sync (
     .clk   (clk_core),
-    .rst_n (read_rst_n),
+    .rst_n (write_ready_core_n),
     .d     (write_gray),
     .q     (write_gray_core)
   );
@@ -272,16 +278,23 @@ module mrx_lane_fifo (
     end
   end
 
-  // Pointer, level and head flag
+  // Pointer, on the write side's reset alone
   always_ff @(posedge clk_core) begin
-    if (!read_rst_n) begin
+    if (!write_ready_core_n) begin
       read_pointer <= 6'd0;
       read_gray    <= 5'd0;
-      level        <= 6'd0;
-      start        <= 1'b0;
     end else begin
       read_pointer <= read_pointer_next;
       read_gray    <= to_gray(read_pointer_next[5:1]);
+    end
+  end
+
+  // Level and head flag
+  always_ff @(posedge clk_core) begin
+    if (!read_rst_n) begin
+      level        <= 6'd0;
+      start        <= 1'b0;
+    end else begin
       if (link) begin
         level <= {words_held, 1'b0} - {5'd0, read_half};
         start <= (words_held != 5'd0) & head_flag;
@@ -316,20 +329,29 @@ module mrx_lane_fifo (
   logic overflow_toggle_core;
   logic overflow_seen;
 
+  // The toggle and its copy take the write side's reset alone, as the
+  // pointers do, so a core reset that the write side does not take leaves
+  // no difference between them to read as an overflow.
   mrx_sync u_overflow_sync (
     .clk   (clk_core),
-    .rst_n (read_rst_n),
+    .rst_n (write_ready_core_n),
     .d     (overflow_toggle),
     .q     (overflow_toggle_core)
   );
 
   always_ff @(posedge clk_core) begin
-    if (!read_rst_n) begin
+    if (!write_ready_core_n) begin
       overflow_seen <= 1'b0;
-      overflow      <= 1'b0;
     end else begin
       overflow_seen <= overflow_toggle_core;
-      overflow      <= overflow_toggle_core ^ overflow_seen;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!read_rst_n) begin
+      overflow <= 1'b0;
+    end else begin
+      overflow <= overflow_toggle_core ^ overflow_seen;
     end
   end
 

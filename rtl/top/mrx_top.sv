@@ -59,6 +59,7 @@ module mrx_top #(
 );
 
   localparam logic [5:0] LANE_HOLD_CYCLES = 6'd40;
+  localparam logic [2:0] CORE_HOLD_CYCLES = 3'd4;
 
   // ==========================================================================
   // Signals
@@ -75,6 +76,8 @@ module mrx_top #(
   logic                  rst_pilot_q;
   logic                  rst_comb_q;
   logic                  rst_cfg_q;
+  logic [2:0]            core_hold_count;
+  logic                  core_gates_open;
 
   // lane resets seen on clk_core
   logic [3:0]            rst_lane_port_n;
@@ -261,6 +264,18 @@ module mrx_top #(
     rst_lane_q <= {4{core_rst_sync_n}};
   end
 
+  // The units behind the regional gates take the reset two or three
+  // registers after core_rst_sync_n, so every gate stays open from the
+  // reset until four cycles after its release. A reset of one cycle then
+  // reaches each unit with its gate open, and so does its release. The
+  // sequencer leaves reset draining, and the drain holds the gates on.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_sync_n)            core_hold_count <= CORE_HOLD_CYCLES;
+    else if (core_hold_count != '0) core_hold_count <= core_hold_count - 3'd1;
+  end
+
+  assign core_gates_open = ~core_rst_sync_n | (core_hold_count != '0);
+
   always_ff @(posedge clk_core) begin
     rst_seq_q    <= rst_top_q;
     rst_coef_q   <= rst_top_q;
@@ -283,15 +298,18 @@ module mrx_top #(
   for (genvar j = 0; j < 4; j++) begin : g_lane_enable
     (* keep *)
     always_ff @(posedge clk_core) begin
-      if (!core_rst_sync_n) gate_enable_lane[j] <= 1'b1;
-      else                  gate_enable_lane[j] <= gate_lane[j] | lane_hold[j];
+      if (core_gates_open) gate_enable_lane[j] <= 1'b1;
+      else                 gate_enable_lane[j] <= gate_lane[j] | lane_hold[j] | sts_lane_reset[j];
     end
   end
 
   // A lane reset holds its lane's gate open from the time clk_core sees it
   // until 40 cycles after its release. The FIFO's read side learns of the
   // write side's reset and release only on that clock, and the write side
-  // takes about 16 core cycles to leave reset.
+  // takes about 16 core cycles to leave reset. While the read side sees the
+  // write side in reset (sts_lane_reset) the gate stays open as well, so a
+  // write side whose clk_lane stopped before it left reset, after a lane or
+  // a core reset, is seen to leave it once that clock runs again.
   assign rst_lane_port_n = {rst_lane3_n, rst_lane2_n, rst_lane1_n, rst_lane0_n};
 
   for (genvar j = 0; j < 4; j++) begin : g_lane_hold
@@ -318,38 +336,38 @@ module mrx_top #(
 
   (* keep *)
   always_ff @(posedge clk_core) begin
-    if (!core_rst_sync_n) gate_enable_coef <= 1'b1;
-    else                  gate_enable_coef <= gate_store | (dbg_valid & ~dbg_store);
+    if (core_gates_open) gate_enable_coef <= 1'b1;
+    else                 gate_enable_coef <= gate_store | (dbg_valid & ~dbg_store);
   end
 
   (* keep *)
   always_ff @(posedge clk_core) begin
-    if (!core_rst_sync_n) gate_enable_chan <= 1'b1;
-    else                  gate_enable_chan <= gate_store | (dbg_valid & dbg_store);
+    if (core_gates_open) gate_enable_chan <= 1'b1;
+    else                 gate_enable_chan <= gate_store | (dbg_valid & dbg_store);
   end
 
   (* keep *)
   always_ff @(posedge clk_core) begin
-    if (!core_rst_sync_n) gate_enable_engine <= 1'b1;
-    else                  gate_enable_engine <= gate_engine;
+    if (core_gates_open) gate_enable_engine <= 1'b1;
+    else                 gate_enable_engine <= gate_engine;
   end
 
   (* keep *)
   always_ff @(posedge clk_core) begin
-    if (!core_rst_sync_n) gate_enable_pilot <= 1'b1;
-    else                  gate_enable_pilot <= gate_stream;
+    if (core_gates_open) gate_enable_pilot <= 1'b1;
+    else                 gate_enable_pilot <= gate_stream;
   end
 
   (* keep *)
   always_ff @(posedge clk_core) begin
-    if (!core_rst_sync_n) gate_enable_comb <= 1'b1;
-    else                  gate_enable_comb <= gate_stream;
+    if (core_gates_open) gate_enable_comb <= 1'b1;
+    else                 gate_enable_comb <= gate_stream;
   end
 
   (* keep *)
   always_ff @(posedge clk_core) begin
-    if (!core_rst_sync_n) gate_enable_seq <= 1'b1;
-    else                  gate_enable_seq <= gate_seq | cfg_load | cfg_pass_req | cfg_load_q | cfg_pass_req_q;
+    if (core_gates_open) gate_enable_seq <= 1'b1;
+    else                 gate_enable_seq <= gate_seq | cfg_load | cfg_pass_req | cfg_load_q | cfg_pass_req_q;
   end
 
   always_ff @(posedge clk_core) begin
