@@ -228,9 +228,8 @@ test_mode, scan_en              none          static                        a ca
 
 The lanes need no alignment between their inputs beyond the two lane
 cycles that the interface specification, section 1.2, allows. The clock of
-a lane that the link does not use (lanes 2 and 3 in 2x2 mode, every lane
-while the link is down) may stop, but must run while that lane's reset is
-low and before a link-up that uses the lane.
+a lane that the link does not use may stop, as the interface specification,
+section 1.1, gives.
 
 8 Resets
 ========
@@ -246,16 +245,15 @@ also be asserted alone, at any time, with the effects below.
 ============== ===========================================================================
 Reset          Effect of this reset alone
 ============== ===========================================================================
-rst_core_n     Core registers and every lane FIFO return to reset values and the link
-               goes down. Fabric registers keep their values. The fabric side sees
+rst_core_n     Core registers return to reset values, every lane FIFO empties and the
+               link goes down. Fabric registers keep their values. The fabric side sees
                CORE_RESET and sends the whole configuration again. SRAM contents stay,
                and COEF_VALID is clear until an engine pass completes.
 rst_lane<j>_n  Lane j's FIFO empties and the link goes down on every stream, with
                LANE_RESET set for lane j. The other lanes are unharmed, and the link
                returns at the next link-up. While the link is down, or for a lane
-               outside the link, the FIFO empties and nothing is set. The lane's
-               regional gate opens from the reset until 40 core cycles after its
-               release, so clk_core and clk_lane<j> must both run in that time.
+               outside the link, the FIFO empties and nothing is set. clk_lane<j>
+               must run as the interface specification, section 1.1, gives.
 rst_fab_n      Registers return to their reset values. The core keeps its last
                configuration until the next transfer. ahb_hreadyout is high and no
                transfer is taken during the reset.

@@ -54,7 +54,8 @@ The lane clocks have no phase or frequency relation to the core clock, to
 each other or to the fabric clock. The clock of a lane that the link does
 not use (lanes 2 and 3 in 2x2 mode, every lane while the link is down) may
 stop. It must run while its reset is low and before a link-up that uses the
-lane. A lane may deliver at most one word per lane cycle. Over a frame a
+lane, and for at least ten lane cycles between the release of its reset and
+that link-up. A lane may deliver at most one word per lane cycle. Over a frame a
 lane must not deliver more bins than the core can pop, which holds for
 back-to-back symbols on a lane clock of exactly half the core clock.
 
@@ -347,13 +348,18 @@ cycle on. cfg_loop_en low ignores perr_valid.
 The FIFO holds 16 words of 49 bits: the 48-bit word and its frame-start
 flag. It is written on clk_lane, behind the lane's clock gate, and read on
 clk_core. Its pointers cross as Gray codes through two-stage synchronisers.
-A FIFO is reset as a unit: the write side is held in reset by rst_lane_n and
-by core_rst_n synchronised into clk_lane, and the read side by core_rst_n
-and by the write side's reset synchronised into clk_core, so both pointers
-restart together. The read side's clock comes from the lane's regional gate,
-which the top holds open from a lane reset until 40 core cycles after its
-release (design specification, section 6.3), so the handshake completes in
-both directions whatever the link does.
+A FIFO's pointers are reset as a unit. The write side is held in reset by
+rst_lane_n and by core_rst_n synchronised into clk_lane. The read pointer
+and the synchronisers of the write pointer and the overflow toggle take only
+the write side's reset synchronised into clk_core, so both pointers restart
+together or neither does. The other read-side registers also take
+core_rst_n. A core reset that the write side does not take, because clk_lane
+is stopped or has no edge while core_rst_n is low, leaves both pointers in
+place, and the flush below empties the FIFO. The read side's clock comes
+from the lane's regional gate, which the top holds open from a lane reset
+until 40 core cycles after its release and while sts_lane_reset is high
+(design specification, section 6.3), so the handshake completes in both
+directions whatever the link does.
 
 cfg_link and cfg_frame_gap cross into clk_lane as follows. cfg_link passes
 a two-stage synchroniser. cfg_frame_gap is held stable while cfg_link is
@@ -363,10 +369,10 @@ cfg_link.
 While cfg_link is low, the read side empties the FIFO by stepping its read
 pointer one word a cycle up to the synchronised write pointer, and
 fifo_level reads zero. The Gray read pointer therefore changes in at most
-one bit per core cycle outside reset. A full FIFO, with the words that the
-write side still takes before its synchronised cfg_link falls, is empty
-within 20 core cycles, inside the 32 cycles for which a re-hunt or a
-link-down holds cfg_link low. The write side drops every word. A word that
+one bit per core cycle outside the write side's reset. A full FIFO, with the
+words that the write side still takes before its synchronised cfg_link
+falls, is empty within 20 core cycles, inside the 32 cycles for which a
+re-hunt, a link-down or the drain after a core reset holds cfg_link low. The write side drops every word. A word that
 arrives when the FIFO holds 16 words is dropped, and sts_overflow pulses
 once in clk_core.
 

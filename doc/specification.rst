@@ -173,11 +173,12 @@ sts_lane_reset is high, within 40 core cycles of the overflow or the lane
 reset. The matching EVENTS bit is set only by a loss of a live link (ACQUIRE
 or RUN); a lane reset while the link is down sets nothing. When several
 causes arrive before the link is down, the first sets its bit; whether the
-others do is free. sts_lane_reset is also high while the core domain is in
-reset and for about 14 cycles after, because the FIFO is reset as a unit. A
-core reset starts the 32-cycle drain of section 4.2, and no link-up starts
-before the drain ends, so a link never sees it. After a loss the link stays
-down until LINK_EN is loaded as 0 and then as 1.
+others do is free. sts_lane_reset is also high when a lane's write side
+takes a core reset, until about 14 cycles after the core reset ends. A core
+reset starts the 32-cycle drain of section 4.2, in which every lane FIFO
+empties (section 6.3), and no link-up starts before the drain ends, so a
+link never sees it. After a loss the link stays down until LINK_EN is
+loaded as 0 and then as 1.
 
 4.2 Link-down and idle
 ----------------------
@@ -191,8 +192,11 @@ the link-down are not output; every earlier bin is. The regional gates stay
 open for 32 more core cycles, so that the zeros reach every region and the
 LLR ports, and then close. A pass in progress completes first, and a debug
 access opens its store's gate for its duration. A lane reset opens its
-lane's gate as section 6.3 gives. While the core domain is in reset every
-regional gate is open.
+lane's gate as section 6.3 gives. Every regional gate is open while the core
+domain is in reset and for four cycles after its release, because the units
+take the reset two or three registers after the synchroniser, on their
+gated clocks. The sequencer leaves reset with the drain running, and the
+drain keeps the gates open.
 
 Idle is the link-down state with no pass, no debug access and no lane reset
 in progress. Every regional gate and every clk_lane gate is then closed; the
@@ -514,27 +518,39 @@ own domain by a two-stage mrx_reset_sync. Every other register uses the
 synchronised reset synchronously, because no ASAP7 scan flop has an
 asynchronous reset. The core reset is synchronised once at the top, and
 reaches every top unit and each lane's core_rst_n through registers of equal
-depth. While the core domain is in reset every regional gate is open, and
-while a lane is in reset its clk_lane gate is open.
+depth. Every regional gate is open while the core domain is in reset and
+for four core cycles after (section 4.2), and while a lane is in reset its
+clk_lane gate is open.
 
 A lane FIFO's read side learns of its write side's reset and release only
 on the lane's gated clk_core. The top therefore watches each rst_lane<j>_n
 through a two-stage synchroniser on the ungated clk_core and holds lane j's
 regional gate open while it is low and for 40 core cycles after its release.
-The write side leaves reset about six lane cycles after the release, and the
-read side sees it two core cycles later, so the read side takes both the
-reset and the release even while the link is down or the lane is outside
-the link. In idle no lane reset is in progress, so the hold adds nothing to
-the idle power.
+It also holds the gate open while the lane's sts_lane_reset is high. The
+write side leaves reset six lane cycles after the release, and the read side
+sees it two core cycles later, so the read side takes both the reset and the
+release even while the link is down or the lane is outside the link. When
+clk_lane stops before the write side has left reset, the gate stays open
+until the clock runs again and the release has been seen. In idle no lane
+reset is in progress, so the hold adds nothing to the idle power.
+
+The FIFO's two pointers take only the write side's reset, which reaches the
+read side through its synchroniser, so they restart together or not at all.
+A core reset that the write side does not take, because clk_lane is stopped
+or has no edge while core_rst_n is low, leaves both pointers in place. The
+read side's flush with cfg_link low then empties the FIFO within 20 core
+cycles (interface specification, section 2.3), inside the drain that
+follows the reset.
 
 A reset of one domain alone has the effects below.
 
 ========== =========================================================================
 Reset      Effect
 ========== =========================================================================
-Core       Core registers and every lane FIFO return to reset values, and the link
-           is down. The fabric registers keep their values. The fabric side sees the
-           core reset through CORE_RESET and sends the whole configuration again.
+Core       Core registers return to reset values, every lane FIFO empties, and the
+           link is down. The fabric registers keep their values. The fabric side
+           sees the core reset through CORE_RESET and sends the whole
+           configuration again.
            SRAM contents stay, but COEF_VALID is clear until a pass completes as
            section 4.3 gives.
 Lane j     Lane j's FIFO empties and the link goes down on every stream, with

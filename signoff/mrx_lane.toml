@@ -80,19 +80,19 @@ from   = ["rst_lane_n"]
 modes  = ["func"]
 reason = "raw lane reset into its two-stage reset synchroniser"
 
-# Every synchroniser is cleared by a reset of its own side: core_rst_q and
-# the synchronised write-side reset on clk_core, the delayed write reset and
-# write_ready_n on clk_lane.
+# Every synchroniser but the write-side reset's own is cleared by a reset of
+# its own side: the synchronised write-side reset on clk_core, the delayed
+# write reset and write_ready_n on clk_lane.
 [[crossing]]
 scheme   = "synchroniser"
 from     = ["u_fifo.write_gray[*]_reg", "u_fifo.read_gray[*]_reg", "u_fifo.read_pointer[5]_reg"]
-gated_by = ["core_rst_q_reg", "u_fifo.u_write_reset_sync.sync_reg", "u_fifo.write_rst_delay_n[2]_reg"]
+gated_by = ["u_fifo.u_write_reset_sync.sync_reg", "u_fifo.write_rst_delay_n[2]_reg"]
 reason   = "FIFO Gray pointers, one bit changes per step; the top bit of the read Gray code equals read_pointer[5], into which synthesis merges it"
 
 [[crossing]]
 scheme   = "synchroniser"
 from     = ["u_fifo.write_ready_n_reg", "core_rst_q_reg"]
-gated_by = ["core_rst_q_reg", "u_fifo.u_lane_reset_sync.sync_reg"]
+gated_by = ["u_fifo.u_lane_reset_sync.sync_reg"]
 reason   = "each FIFO side's reset into the other side's clock"
 
 [[crossing]]
@@ -104,7 +104,7 @@ reason   = "lane enable into clk_lane"
 [[crossing]]
 scheme   = "synchroniser"
 from     = ["u_fifo.overflow_toggle_reg"]
-gated_by = ["core_rst_q_reg", "u_fifo.u_write_reset_sync.sync_reg"]
+gated_by = ["u_fifo.u_write_reset_sync.sync_reg"]
 reason   = "overflow event into clk_core as a toggle"
 
 [[crossing]]

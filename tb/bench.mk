@@ -10,7 +10,8 @@ BENCH_TB      = tb/mrx_tb.sv $(wildcard tb/*.svh)
 BENCH_PERIOD := 0.941
 BENCH_RUNS   := workload:1 modulations:2 twobytwo:3 lane_fabric_reset:4 core_reset:5 \
                 overflow:6 phase_loop:7 link_header:9 lane_reset_gate:10 debug_gap:11 \
-                core_reset_llr:12 status_passes:13
+                core_reset_llr:12 status_passes:13 core_reset_lanes_stopped:14 \
+                core_reset_short:15 core_reset_gate:16 lane_clock_stop:17
 
 # The testbench tasks are inlined into its processes, so the C++ is built
 # at -O1 as the sign-off build does; higher levels take minutes longer.
@@ -42,7 +43,7 @@ define bench_recipe
 	  $(BENCH_DIR)/obj/mrx_tb +test=$$test +seed=$$seed +period_ns=$(BENCH_PERIOD) \
 	    > $(BENCH_DIR)/$$test.log 2>&1; \
 	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$test.log | tail -1); \
-	  printf '%-18s %6.1f s  %s\n' $$test $$(echo "$$(date +%s.%N) - $$start" | bc) "$$last"; \
+	  printf '%-24s %6.1f s  %s\n' $$test $$(echo "$$(date +%s.%N) - $$start" | bc) "$$last"; \
 	  [ "$$last" = "BENCH PASS" ] || failed=1; \
 	done; \
 	exit $$failed

@@ -47,6 +47,7 @@
 
   real     lane_period_ns [4];
   real     lane_phase_ns  [4];
+  bit      lane_stopped   [4];
   bit      lane_running   [4];
   int      lane_segment   [4];
   int      lane_position  [4];
@@ -240,6 +241,19 @@
   // Clocks and drivers
   // --------------------------------------------------------------------------
 
+  // A stopped clock rests low from the end of its current cycle. It runs
+  // again at a new phase, with its edges 40 ps or more from the core edges.
+  function automatic realtime lane_restart_time();
+    realtime start;
+    real     remainder;
+
+    do begin
+      start = $realtime + core_period_ns * (1.0 + 2.0 * random_real());
+      remainder = start - core_period_ns * $floor(start / core_period_ns);
+    end while (remainder < 0.04 || remainder > core_period_ns - 0.04);
+    return start;
+  endfunction
+
   for (genvar j = 0; j < 4; j++) begin : lane
     initial begin : clock
       realtime edge_time;
@@ -255,6 +269,11 @@
         clk_lane[j] = 1'b0;
         edge_time += lane_period_ns[j] / 2.0;
         #(edge_time - $realtime);
+        if (lane_stopped[j]) begin
+          wait (!lane_stopped[j]);
+          edge_time = lane_restart_time();
+          #(edge_time - $realtime);
+        end
       end
     end
 

@@ -41,6 +41,7 @@
       lane_skew[j] = 0;
       segments[j] = 0;
       lane_running[j] = 1'b0;
+      lane_stopped[j] = 1'b0;
       lane_hold[j] = 0;
       lane_due_wait[j] = 1'b0;
     end
@@ -143,37 +144,45 @@
   initial begin : main
     setup();
     case (test_name)
-      "workload":          watchdog_ns = 200_000.0;
-      "modulations":       watchdog_ns = 200_000.0;
-      "twobytwo":          watchdog_ns = 150_000.0;
-      "lane_fabric_reset": watchdog_ns = 150_000.0;
-      "core_reset":        watchdog_ns = 150_000.0;
-      "overflow":          watchdog_ns = 100_000.0;
-      "phase_loop":        watchdog_ns = 150_000.0;
-      "link_header":       watchdog_ns = 200_000.0;
-      "lane_reset_gate":   watchdog_ns = 250_000.0;
-      "debug_gap":         watchdog_ns = 250_000.0;
-      "core_reset_llr":    watchdog_ns = 150_000.0;
-      "status_passes":     watchdog_ns = 400_000.0;
-      default:             fatal({"unknown test ", test_name});
+      "workload":                 watchdog_ns = 200_000.0;
+      "modulations":              watchdog_ns = 200_000.0;
+      "twobytwo":                 watchdog_ns = 150_000.0;
+      "lane_fabric_reset":        watchdog_ns = 150_000.0;
+      "core_reset":               watchdog_ns = 150_000.0;
+      "overflow":                 watchdog_ns = 100_000.0;
+      "phase_loop":               watchdog_ns = 150_000.0;
+      "link_header":              watchdog_ns = 200_000.0;
+      "lane_reset_gate":          watchdog_ns = 250_000.0;
+      "debug_gap":                watchdog_ns = 250_000.0;
+      "core_reset_llr":           watchdog_ns = 150_000.0;
+      "status_passes":            watchdog_ns = 400_000.0;
+      "core_reset_lanes_stopped": watchdog_ns = 300_000.0;
+      "core_reset_short":         watchdog_ns = 400_000.0;
+      "core_reset_gate":          watchdog_ns = 250_000.0;
+      "lane_clock_stop":          watchdog_ns = 250_000.0;
+      default:                    fatal({"unknown test ", test_name});
     endcase
     if (test_name == "phase_loop") begin
       prepare_phase_loop();
     end
     reset_start();
     case (test_name)
-      "workload":          run_workload();
-      "modulations":       run_modulations();
-      "twobytwo":          run_twobytwo();
-      "lane_fabric_reset": run_lane_fabric_reset();
-      "core_reset":        run_core_reset();
-      "overflow":          run_overflow();
-      "link_header":       run_link_header();
-      "lane_reset_gate":   run_lane_reset_gate();
-      "debug_gap":         run_debug_gap();
-      "core_reset_llr":    run_core_reset_llr();
-      "status_passes":     run_status_passes();
-      default:             run_phase_loop();
+      "workload":                 run_workload();
+      "modulations":              run_modulations();
+      "twobytwo":                 run_twobytwo();
+      "lane_fabric_reset":        run_lane_fabric_reset();
+      "core_reset":               run_core_reset();
+      "overflow":                 run_overflow();
+      "link_header":              run_link_header();
+      "lane_reset_gate":          run_lane_reset_gate();
+      "debug_gap":                run_debug_gap();
+      "core_reset_llr":           run_core_reset_llr();
+      "status_passes":            run_status_passes();
+      "core_reset_lanes_stopped": run_core_reset_lanes_stopped();
+      "core_reset_short":         run_core_reset_short();
+      "core_reset_gate":          run_core_reset_gate();
+      "lane_clock_stop":          run_lane_clock_stop();
+      default:                    run_phase_loop();
     endcase
     finish();
   end
@@ -2094,4 +2103,414 @@
       error($sformatf("PASSES %0d after %0d requested passes", passes_seen, STATUS_PASSES));
     end
     events_expect(32'h0, "after the passes");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core resets against the lane FIFOs and the regional gates
+  // --------------------------------------------------------------------------
+
+  localparam int POINTER_WORDS     = 32;
+  localparam int PAUSE_WORDS       = 223;
+  localparam int PAUSE_CYCLES      = 14;
+  localparam int CHECK_SYMBOLS     = 2;
+  localparam int SHORT_RESETS      = 12;
+  localparam int IDLE_CYCLES       = 300;
+  localparam int CLOCK_STOP_CYCLES = 3000;
+
+  bit     core_reset_status_seen;
+  longint core_reset_edges;
+
+  function automatic logic [31:0] frame_without_training();
+    return {case_frame[31:11], 3'd0, case_frame[7:0]};
+  endfunction
+
+  // Sixteen STATUS reads back to back from the start of a reset. One of
+  // them must show CORE_RESET even for a reset of one core cycle, since the
+  // fabric holds the bit until the configuration sent after it is loaded.
+  task automatic core_reset_watch();
+    bus_clear();
+    for (int k = 0; k < BUS_LIST; k++) begin
+      bus_add(1'b0, REG_STATUS);
+    end
+    bus_run();
+    core_reset_status_seen = 1'b0;
+    for (int k = 0; k < BUS_LIST; k++) begin
+      if (bus_rdata[k][CORE_RESET]) begin
+        core_reset_status_seen = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic core_reset_assert();
+    rst_core_n = 1'b0;
+    core_reset_edges = core_cycle;
+    core_reset_window = 1'b1;
+    expect_silence(16);
+    link_known = 1'b0;
+  endtask
+
+  task automatic core_reset_cycles(input int cycles);
+    real offset;
+
+    offset = core_period_ns * (0.1 + 0.8 * random_real());
+    info($sformatf("core reset %0.3f ns after a core edge, for %0d core cycles", offset, cycles));
+    fork
+      core_reset_watch();
+      begin
+        @(posedge clk_core);
+        #(offset);
+        core_reset_assert();
+        core_edges(cycles);
+        #(core_period_ns * (0.1 + 0.8 * random_real()));
+        rst_core_n = 1'b1;
+      end
+    join
+  endtask
+
+  // rst_core_n is low across exactly one rising edge of clk_core. The
+  // assertion falls 0.2 to 1.2 core periods after an edge and the release
+  // within the next cycle, both kept 3 % of a period clear of the edges.
+  task automatic core_reset_one_edge();
+    real assert_offset;
+    real release_offset;
+
+    do begin
+      assert_offset = 0.2 + random_real();
+    end while (assert_offset > 0.97 && assert_offset < 1.03);
+    release_offset = 0.03 + 0.94 * random_real();
+    info($sformatf("core reset from %0.2f core periods after an edge to %0.2f after the next", assert_offset,
+                   release_offset));
+    fork
+      core_reset_watch();
+      begin
+        @(posedge clk_core);
+        #(assert_offset * core_period_ns);
+        core_reset_assert();
+        @(posedge clk_core);
+        #(release_offset * core_period_ns);
+        rst_core_n = 1'b1;
+        if (core_cycle != core_reset_edges + 1) begin
+          fatal($sformatf("the core reset spans %0d core edges, not one", core_cycle - core_reset_edges));
+        end
+      end
+    join
+  endtask
+
+  // CORE_RESET must have been seen, and must clear once the configuration
+  // has been sent again. STATUS and PASSES then restart from zero.
+  task automatic core_reset_recover(input string what);
+    if (!core_reset_status_seen) begin
+      error({what, ": no STATUS read from the start of the core reset shows CORE_RESET"});
+    end
+    poll_until(CORE_RESET, 1'b0, 2_000.0, {what, ", end of the core reset"});
+    poll_until(CFG_BUSY, 1'b0, 5_000.0, {what, ", configuration sent again"});
+    fab_edges(4);
+    core_reset_window = 1'b0;
+    passes_previous = 0;
+    poll();
+    if (status_seen[COEF_VALID] || passes_seen != 0) begin
+      error($sformatf("%s: after the core reset STATUS is 0x%08h and PASSES %0d", what, status_seen, passes_seen));
+    end
+  endtask
+
+  task automatic lane_clocks_stop(input logic [3:0] mask);
+    for (int j = 0; j < lanes; j++) begin
+      if (mask[j]) begin
+        lane_stopped[j] = 1'b1;
+      end
+    end
+    core_edges(8);
+  endtask
+
+  task automatic lane_clocks_start(input logic [3:0] mask);
+    for (int j = 0; j < lanes; j++) begin
+      if (mask[j]) begin
+        lane_stopped[j] = 1'b0;
+      end
+    end
+    core_edges(100);
+  endtask
+
+  // The lanes wait for the pass queued at a link-up with N_TRAIN 0 and then
+  // send the first data symbols of the last frame, whose LLRs are the first
+  // expected lines.
+  task automatic data_link(input int symbols, input string what);
+    header_link(frames - 1, symbols, what);
+    for (int s = 0; s < streams; s++) begin
+      if (!active_streams[s]) begin
+        continue;
+      end
+      if (received[s].size() != symbols * BINS) begin
+        error($sformatf("%s: stream %0d received %0d words, expected %0d", what, s, received[s].size(), symbols * BINS));
+      end
+      compare_stream(s, 0, what);
+    end
+    info($sformatf("%s: %0d words per stream compared", what, received[0].size()));
+    events_expect(32'h0, what);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // core_reset_lanes_stopped: core reset with lane clocks stopped
+  // --------------------------------------------------------------------------
+
+  // A write side whose clock is stopped cannot take a core reset, so its
+  // pointer stays where it was. Each lane has taken 1,503 words since its
+  // reset, which leaves that pointer at 31: a training session of five
+  // symbols, then 223 words of a data frame on a link with N_TRAIN 0.
+  task automatic run_core_reset_lanes_stopped();
+    int first;
+
+    load_case("workload");
+    train_symbols = n_train;
+    first = frame_start[frames - 1] + n_train * SYMBOL_WORDS;
+
+    configure_case(SHORT_SYMBOLS);
+    program_head(n_train + 1);
+    traffic_start();
+    wait_link_up("training session");
+    traffic_wait();
+    link_down();
+
+    frame_in_use = frame_without_training();
+    configure_write(REG_FRAME, frame_in_use);
+    link_up();
+    program_clear();
+    program_add_all(first, PAUSE_WORDS, frame_gap_cycles);
+    traffic_start();
+    wait_link_up("link with N_TRAIN 0");
+    traffic_wait();
+
+    // The rest of the frame arrives with the link down
+    link_down();
+    program_clear();
+    program_add_all(first + PAUSE_WORDS, 2 * SYMBOL_WORDS - PAUSE_WORDS, 4);
+    traffic_start();
+    traffic_wait();
+
+    // Every lane clock stopped
+    stopped_core_reset(4'b1111, "core reset with every lane clock stopped");
+
+    // Lanes 2 and 3 stopped before a 2x2 session. Their pointers stand at
+    // 31 again after the 512 words of the link above.
+    link_down();
+    lane_clocks_stop(4'b1100);
+    ctrl_in_use = case_ctrl | CTRL_MODE_2X2;
+    active_streams = 4'b0011;
+    link_up();
+    program_clear();
+    program_add(0, first, SYMBOL_WORDS, frame_gap_cycles);
+    program_add(1, first, SYMBOL_WORDS, frame_gap_cycles);
+    traffic_start();
+    wait_link_up("2x2 session with the clocks of lanes 2 and 3 stopped");
+    traffic_wait();
+    link_down();
+    ctrl_in_use = case_ctrl;
+    stopped_core_reset(4'b1100, "core reset after a 2x2 session, clocks of lanes 2 and 3 stopped");
+  endtask
+
+  task automatic stopped_core_reset(input logic [3:0] stopped, input string what);
+    lane_clocks_stop(stopped);
+    core_reset_cycles(random_range(20, 220));
+    core_reset_recover(what);
+    lane_clocks_start(stopped);
+    events_expect(32'h0, {what, ", clocks running again"});
+
+    active_streams = 4'b1111;
+    link_up();
+    data_link(CHECK_SYMBOLS, {what, ", 4x4 link-up"});
+  endtask
+
+  // --------------------------------------------------------------------------
+  // core_reset_short: core resets of one cycle in 4x4 traffic
+  // --------------------------------------------------------------------------
+
+  task automatic lane_resets_link_down();
+    rst_lane_n = 4'b0000;
+    core_edges(40);
+    fork
+      release_lane(0, 1);
+      release_lane(1, 1);
+      release_lane(2, 1);
+      release_lane(3, 1);
+    join
+    core_edges(IDLE_CYCLES);
+  endtask
+
+  // Before each reset the lanes are reset with the link down, so that after
+  // a frame start and 32k + 31 words every write pointer stands at 31. An
+  // even reset falls in a pause of the frame, so no word moves a pointer
+  // that the write side may not have seen reset; an odd one falls while the
+  // words flow. Every fourth link-up waits for its pass and checks the LLRs.
+  task automatic run_core_reset_short();
+    string what;
+    int    first;
+    int    words;
+    bit    late;
+
+    load_case("workload");
+    train_symbols = n_train;
+    first = frame_start[frames - 1] + n_train * SYMBOL_WORDS;
+
+    configure_case(SHORT_SYMBOLS);
+    program_head(n_train);
+    traffic_start();
+    wait_link_up("training session");
+    traffic_wait();
+    link_down();
+    frame_in_use = frame_without_training();
+    configure_write(REG_FRAME, frame_in_use);
+
+    for (int k = 0; k < SHORT_RESETS; k++) begin
+      what = $sformatf("short core reset %0d", k);
+      lane_resets_link_down();
+      link_up();
+      words = POINTER_WORDS * random_range(10, 13) + POINTER_WORDS - 1;
+      program_clear();
+      program_add_all(first, words, frame_gap_cycles);
+      program_add_all(first + words, 64, (k % 2 == 0) ? PAUSE_CYCLES : 0);
+      traffic_start();
+      wait_link_up({what, ", link-up before the reset"});
+
+      while (lane_sent[0] < words || lane_sent[1] < words || lane_sent[2] < words || lane_sent[3] < words) begin
+        @(posedge clk_core);
+      end
+      if (k % 2 == 0) begin
+        late = 1'b0;
+        for (int j = 0; j < lanes; j++) begin
+          late |= lane_sent[j] != words;
+        end
+        if (late) begin
+          error($sformatf("%s: the pause after %0d words was missed", what, words));
+        end
+
+        // Two lane cycles after the last word the pointers stand at 31
+        core_edges(5 + random_range(0, 1));
+      end else begin
+        core_edges(random_range(0, 20));
+      end
+      core_reset_one_edge();
+      core_reset_recover(what);
+      traffic_wait();
+
+      restart_link_count();
+      if (k % 4 == 3) begin
+        data_link(1, what);
+      end else begin
+        program_clear();
+        program_add_all(first, SYMBOL_WORDS, frame_gap_cycles);
+        traffic_start();
+        wait_link_up({what, ", link-up from the configuration sent again"});
+        traffic_wait();
+        events_expect(32'h0, what);
+      end
+      link_down();
+      if (errors != 0) begin
+        break;
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // core_reset_gate: core reset of one cycle in idle
+  // --------------------------------------------------------------------------
+
+  // In idle every regional gate is closed when the reset arrives, and the
+  // reset must still reach every unit behind them.
+  task automatic idle_core_reset(input string what);
+    core_edges(IDLE_CYCLES);
+    core_reset_one_edge();
+    core_reset_recover(what);
+    core_edges(IDLE_CYCLES);
+    events_expect(32'h0, what);
+  endtask
+
+  task automatic run_core_reset_gate();
+    string what;
+
+    load_case("workload");
+    train_symbols = n_train;
+    configure(frame_with_length(SHORT_SYMBOLS), case_pilot, case_loop, case_noise, case_ctrl & ~CTRL_LINK_EN);
+
+    what = "core reset of one cycle in idle after the reset sequence";
+    idle_core_reset(what);
+    link_up();
+    program_short(SHORT_SYMBOLS, CUT_SYMBOLS);
+    traffic_start();
+    wait_link_up(what);
+    traffic_wait();
+    compare_overlap(what, CUT_SYMBOLS * BINS);
+    events_expect(32'h0, what);
+
+    // Idle again once the pass of the last training has ended
+    what = "core reset of one cycle in idle after traffic";
+    link_down();
+    poll_until(ENGINE_BUSY, 1'b0, 80_000.0, {what, ", pass of the last training"});
+    frame_in_use = frame_without_training();
+    configure_write(REG_FRAME, frame_in_use);
+    idle_core_reset(what);
+    link_up();
+    data_link(CHECK_SYMBOLS, what);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // lane_clock_stop: lane clock stopped while its write side is in reset
+  // --------------------------------------------------------------------------
+
+  task automatic run_lane_clock_stop();
+    string what;
+    int    j;
+    int    edges;
+
+    load_case("workload");
+    train_symbols = n_train;
+    configure(frame_with_length(SHORT_SYMBOLS), case_pilot, case_loop, case_noise, case_ctrl & ~CTRL_LINK_EN);
+    core_edges(IDLE_CYCLES);
+
+    // Lane 2 reset, its clock stopped one lane cycle after the release
+    what = "clock of lane 2 stopped one lane cycle after its reset";
+    lane_edge(2);
+    rst_lane_n[2] <= 1'b0;
+    repeat (20) begin
+      lane_edge(2);
+    end
+    rst_lane_n[2] <= 1'b1;
+    lane_edge(2);
+    lane_stopped[2] = 1'b1;
+    core_edges(CLOCK_STOP_CYCLES);
+    lane_clocks_start(4'b0100);
+    events_expect(32'h0, what);
+    link_up();
+    program_short(SHORT_SYMBOLS, CUT_SYMBOLS);
+    traffic_start();
+    wait_link_up(what);
+    traffic_wait();
+    compare_overlap(what, CUT_SYMBOLS * BINS);
+    events_expect(32'h0, what);
+
+    // Core reset, a lane clock stopped two to four lane cycles after the
+    // release
+    j = random_range(0, 3);
+    edges = random_range(2, 4);
+    what = $sformatf("clock of lane %0d stopped %0d lane cycles after a core reset", j, edges);
+    link_down();
+    frame_in_use = frame_without_training();
+    configure_write(REG_FRAME, frame_in_use);
+    core_edges(IDLE_CYCLES);
+    fork
+      core_reset_cycles(random_range(20, 220));
+      begin
+        wait (!rst_core_n);
+        wait (rst_core_n);
+        repeat (edges) begin
+          lane_edge(j);
+        end
+        lane_stopped[j] = 1'b1;
+      end
+    join
+    core_reset_recover(what);
+    core_edges(CLOCK_STOP_CYCLES);
+    lane_clocks_start(4'b0001 << j);
+    events_expect(32'h0, what);
+    link_up();
+    data_link(CHECK_SYMBOLS, what);
   endtask
