@@ -85,9 +85,9 @@ reason = "raw lane reset into its two-stage reset synchroniser"
 # write reset and write_ready_n on clk_lane.
 [[crossing]]
 scheme   = "synchroniser"
-from     = ["u_fifo.write_gray[*]_reg", "u_fifo.read_gray[*]_reg", "u_fifo.read_pointer[5]_reg"]
+from     = ["u_fifo.write_gray[*]_reg", "u_fifo.read_gray[*]_reg"]
 gated_by = ["u_fifo.u_write_reset_sync.sync_reg", "u_fifo.write_rst_delay_n[2]_reg"]
-reason   = "FIFO Gray pointers, one bit changes per step; the top bit of the read Gray code equals read_pointer[5], into which synthesis merges it"
+reason   = "FIFO Gray pointers, one bit changes per step"
 
 [[crossing]]
 scheme   = "synchroniser"
