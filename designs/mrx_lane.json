@@ -35,7 +35,8 @@
       "+test=overflow +seed=6",
       "+test=phase_loop +seed=7",
       "+test=link_header +seed=9",
-      "+test=lane_reset_gate +seed=10"
+      "+test=lane_reset_gate +seed=10",
+      "+test=core_reset_lanes_stopped +seed=14"
     ]
   },
   "spec": "doc/specification.rst",

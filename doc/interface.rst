@@ -53,11 +53,16 @@ scan_out             out   32     --           chain outputs, numbered as scan_i
 The lane clocks have no phase or frequency relation to the core clock, to
 each other or to the fabric clock. The clock of a lane that the link does
 not use (lanes 2 and 3 in 2x2 mode, every lane while the link is down) may
-stop. It must run while its reset is low and before a link-up that uses the
-lane, and for at least ten lane cycles between the release of its reset and
-that link-up. A lane may deliver at most one word per lane cycle. Over a frame a
-lane must not deliver more bins than the core can pop, which holds for
-back-to-back symbols on a lane clock of exactly half the core clock.
+stop, from eight lane cycles after the link goes down (the load of the
+configuration that clears LINK_EN, or a loss) or after rst_core_n is
+asserted. A write side that has not yet seen cfg_link fall would store a
+word or two when its clock runs again, and those words would reach the next
+link-up. The clock must run while its reset is low and before a link-up
+that uses the lane, and for at least ten lane cycles between the release of
+its reset and that link-up. A lane may deliver at most one word per lane
+cycle. Over a frame a lane must not deliver more bins than the core can
+pop, which holds for back-to-back symbols on a lane clock of exactly half
+the core clock.
 
 Scan chains that the top does not use (scan_in bits above the top's last
 chain) are unconnected, and their scan_out bits are driven low. In the RTL

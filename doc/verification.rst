@@ -111,15 +111,19 @@ from its first edge on; an ERROR response takes two
 cycles
 llr<s>_data is zero in every cycle in which llr<s>_valid    interface 1.4
 is low, in a core reset as well
-The Gray read pointer of each lane FIFO changes in at most  design 6.4
-one bit between two edges of the lane's core clock while
-its read side is out of reset (``make bench`` only)
+The Gray read pointer of each lane FIFO changes in at most  design 6.4, interface 2.3
+one bit between two edges of the lane's core clock at
+which the write side's reset, seen on clk_core, is
+released, and so also through a core reset that the write
+side does not take (``make bench`` only)
 =========================================================== ==============================
 
 The read pointer check is the bench's only look inside the design, at
-``u_fifo.read_gray`` of each lane. A zero-delay simulation samples every bit
-of a pointer jump in the same edge, so no port can show the fault that such
-a jump causes in silicon. The sign-off command runs the bench on netlists
+``u_fifo.read_gray`` of each lane, with ``u_fifo.write_ready_core_n`` as its
+reset, which is the pointer's own. The flush steps in a core reset are
+therefore checked as well. A zero-delay simulation samples every bit of a
+pointer jump in the same edge, so no port can show the fault that such a
+jump causes in silicon. The sign-off command runs the bench on netlists
 and at the ports alone, so the check is built only where ``INTERNAL_CHECKS``
 is defined, which ``make bench`` does. In that build every run fails if the
 check saw no core cycle of a lane out of reset, and ``core_reset_llr`` fails
@@ -137,141 +141,194 @@ cycles) ends before the header of the last frame, and keep the expected
 words of the last frame. ``twobytwo`` cuts its first frame to the length of
 its last, since the 2x2 pass takes about 27 symbols.
 
-=================== ========================================================= ============= ======================
-Run                 Traffic and checks                                        Findings      Specification
-=================== ========================================================= ============= ======================
-workload            Case ``workload`` as generated, back to back, lanes at    R2, R3        interface 1.2 to 1.4,
-                    exactly half the core clock. All four streams bit-exact                 design 2, 4.3, 5
-                    over the last 64 symbols. ``FIGURE llr_gbps`` over the
-                    longest unbroken run of bins with all four streams
-                    valid, at least 34.0. EVENTS zero, PASSES at least 1
-                    with ENGINE_BUSY for the pass of the last training.
-modulations         Case ``modulations`` with N_TRAIN written as 7, which     S4, S6        interface 1.3, 1.6,
-                    must be taken as 4: every modulation and the scales 0,                  1.7, design 5.2, 5.3,
-                    1, 8 and 15 on every stream, bit-exact over the last 8                  5.6, 5.8
-                    frames. EVENTS exactly HDR_ERR of stream 1 for the bad
-                    header; W1C of single bits. Then one frame of case
-                    ``loop`` on the same link with the phase loop on, every
-                    LLR bit-exact (section 5).
-twobytwo            Case ``twobytwo`` in 2x2 mode, streams 0 and 1 bit-exact  R2            design 4.3, 7,
-                    over 64 symbols, streams 2 and 3 never valid, no                        interface 3.3
-                    OVERFLOW from the unread lanes 2 and 3. Two PASS_REQ
-                    writes during the pass of the last training give
-                    exactly one more pass (PASSES 3 after the traffic),
-                    PASS_REQ reads zero.
-lane_fabric_reset   Three lanes reset alone during training, each with an     R1, R2, R3,   design 4.1, 4.4, 6.3,
-                    access in the first fabric cycle after the release,       R4, R5, R6,   interface 1.5, 1.7,
-                    LANE_RESET of that lane only, LINK_UP low, relink. A 2x2  S2, S3, S5    3.2, 3.3
-                    link with N_TRAIN 4 until its streams are valid: 16
-                    sampled bins of the channel store, read over the debug
-                    port, change only in H[0..1][0..1], to the bench's own
-                    estimates. Then 4x4 through a link-up with no LLR before
-                    the new pass. Lanes run free up to 300 ppm from half the
-                    core clock with 1.5 lane cycles of guard per symbol: no
-                    OVERFLOW, a PASS_REQ under traffic, two fabric resets
-                    after update counts of both parities (CTRL and debug
-                    writes held during the reset not taken, a write of CTRL
-                    in the first cycle after it takes effect, the other
-                    registers at their reset values, status restored,
-                    streams bit-exact throughout, FRAME_LEN sent as its
-                    reset value not applied). The fourth lane is reset
-                    while the streams are valid. The link returns after
-                    LINK_EN 0 then 1.
-core_reset          Core reset in the data symbols of a frame, starting in    R1, R2, R4,   design 4.1, 4.3, 5.5,
-                    the first wait state of a debug read, which must end      R5, R9        6.3, interface 1.5,
-                    with ERROR and leave DBG_DATA; again while the streams                  1.7, 1.8, 3.2
-                    are valid, after update counts of both parities. In
-                    reset: CORE_RESET set, STATUS bits 0 to 2 and PASSES
-                    zero, the configuration registers kept, a debug access
-                    ends with ERROR within 4 wait states and leaves
-                    DBG_DATA. A debug read in the first fabric cycle after
-                    the release; a channel store row unchanged across the
-                    reset. The configuration sent again brings the link up
-                    with no write. After the first reset lanes 1 to 3 miss
-                    a frame that lane 0 catches and the sequencer must drop
-                    it. Random training bubbles and lane skews; the bins on
-                    both sides of each bubble are read back from the
-                    channel store against the bench's estimates; streams
-                    bit-exact up to the second reset.
-overflow            Every writable field and read-only register against its   R3, R5, S1,   interface 1.5, 1.6,
-                    mask; debug writes and reads of all 16 macros in idle,    S2            2.3, 3.3, design 5.7
-                    two debug reads back to back, MACRO beyond the count
-                    reaching macro 0. One lane 6 % fast with no gaps:
-                    OVERFLOW of that lane only, sticky, LINK_UP low. Debug
-                    access in idle after the overflow. Link-up in the
-                    middle of a frame whose symbols are FRAME_GAP - 1
-                    cycles apart: link up at the next frame, no ALIGN_ERR,
-                    then ALIGN_ERR for a frame cut short. A fabric reset in
-                    the wait states of a debug write ends the transfer at
-                    once and leaves the old or the new word. In idle, 24
-                    bins get channel words of random scale, nearly equal
-                    columns, a nearly zero row or zeros over the debug
-                    port, a pass is requested with a random SIGMA2 below
-                    16, and every coefficient read back equals the bench's
-                    own inversion.
-phase_loop          LOOP_EN set from the first data symbol of the last frame  R8, S6        design 2.3, 5.2, 5.3,
-                    with KP_SHIFT 0; PILOT and FRAME written while the link                 5.6, interface 1.7,
-                    is up must not apply. The first data symbol is exact. A                 2.2
-                    pilot step with gain on one lane measures the loop
-                    latency (section 4). Hard decisions match the expected
-                    signs, with a bound on the mean LLR distance, before any
-                    step, after a 45 degree step of every bin and after a
-                    frequency offset of 4 degrees per symbol.
-link_header         One training sequence of case ``modulations`` fills the   R6, S4        interface 1.3, 1.6,
-                    channel store, and a core reset ends the pass that it                   design 4.3, 5.8
-                    queues. Two links follow with N_TRAIN 0, each of which
-                    must queue a pass at its link-up, and the lanes send only
-                    after COEF_VALID, so every header is decoded. The first
-                    link takes two data symbols of frame 21, whose headers
-                    are all good: all four streams bit-exact, EVENTS zero.
-                    After LINK_EN 0 then 1 the second link takes two data
-                    symbols of frame 20, where the header of stream 1 has a
-                    wrong CHECK field: streams 0, 2 and 3 bit-exact, stream 1
-                    demapped as QPSK (no LLR slot above those of QPSK in its
-                    1,016 words after the header bins), EVENTS exactly
-                    HDR_ERR of stream 1.
-lane_reset_gate     Lane resets of 100 core cycles, longer than the 32-cycle  R1, R2, S3    design 4.1, 4.2, 6.3,
-                    drain, on two lanes in acquire with idle lanes: each                    interface 2.3, 3.3
-                    sets LANE_RESET, and LINK_EN 0 then 1 about 1,000 core
-                    cycles after the release gives no event. LINK_EN 0
-                    after 402 words of a frame, with lanes up to 3 cycles
-                    apart, and a third lane reset for 50 to 100 core cycles
-                    300 cycles later: no event, the link comes up at the
-                    next frame and the streams are bit-exact. The fourth
-                    lane reset while the streams are valid, then LINK_EN 0
-                    then 1: no event, streams bit-exact after the next
-                    pass. That lane, 2 or 3, reset again in a 2x2 session
-                    with its pointers away from zero, then a 4x4 link-up:
-                    LINK_UP and no event.
-debug_gap           One frame of N_TRAIN training and two data symbols,       R5            interface 1.5, 3.2,
-                    N_TRAIN 1 in 4x4 and 4 in 2x2, then no lane word for                    design 4.3
-                    20,000 core cycles with the link up: a channel store
-                    debug read completes within 200 wait states, and then
-                    ENGINE_BUSY clears, PASSES counts one pass and
-                    COEF_VALID is set. Lanes stopped in the middle of the
-                    second training symbol with a pass requested: the debug
-                    read completes within 200 wait states, and the pass
-                    completes after LINK_EN 0.
-core_reset_llr      A link-up while lane 0 is idle and lanes 1 to 3 send the  R2            interface 1.4, 1.8,
-                    middle of a frame, so that lane 0 alone catches the                     design 4.1, 6.3, 6.4
-                    next frame start and is re-hunted: the link comes up at
-                    the frame after with no event. rst_core_n is then
-                    asserted between two core edges while the streams are
-                    valid and held for 20 to 200 core cycles: LLR data zero
-                    in every cycle with valid low, streams bit-exact up to
-                    the reset, STATUS and PASSES cleared, and the link
-                    returns after the reset.
-status_passes       A 2x2 link-up and link-down, then 24 passes requested                   interface 1.6, 1.8,
-                    by PASS_REQ with the link down. From 1 us before each                   design 4.3
-                    pass ends STATUS and PASSES are read back to back, and
-                    once a STATUS read shows ENGINE_BUSY clear, the PASSES
-                    read right after must count the pass. The requests are
-                    placed in turn in six consecutive fabric cycles and in
-                    the four quarters of the core cycle.
-=================== ========================================================= ============= ======================
+======================== ========================================================= ============= ======================
+Run                      Traffic and checks                                        Findings      Specification
+======================== ========================================================= ============= ======================
+workload                 Case ``workload`` as generated, back to back, lanes at    R2, R3        interface 1.2 to 1.4,
+                         exactly half the core clock. All four streams bit-exact                 design 2, 4.3, 5
+                         over the last 64 symbols. ``FIGURE llr_gbps`` over the
+                         longest unbroken run of bins with all four streams
+                         valid, at least 34.0. EVENTS zero, PASSES at least 1
+                         with ENGINE_BUSY for the pass of the last training.
+modulations              Case ``modulations`` with N_TRAIN written as 7, which     S4, S6        interface 1.3, 1.6,
+                         must be taken as 4: every modulation and the scales 0,                  1.7, design 5.2, 5.3,
+                         1, 8 and 15 on every stream, bit-exact over the last 8                  5.6, 5.8
+                         frames. EVENTS exactly HDR_ERR of stream 1 for the bad
+                         header; W1C of single bits. Then one frame of case
+                         ``loop`` on the same link with the phase loop on, every
+                         LLR bit-exact (section 5).
+twobytwo                 Case ``twobytwo`` in 2x2 mode, streams 0 and 1 bit-exact  R2            design 4.3, 7,
+                         over 64 symbols, streams 2 and 3 never valid, no                        interface 3.3
+                         OVERFLOW from the unread lanes 2 and 3. Two PASS_REQ
+                         writes during the pass of the last training give
+                         exactly one more pass (PASSES 3 after the traffic),
+                         PASS_REQ reads zero.
+lane_fabric_reset        Three lanes reset alone during training, each with an     R1, R2, R3,   design 4.1, 4.4, 6.3,
+                         access in the first fabric cycle after the release,       R4, R5, R6,   interface 1.5, 1.7,
+                         LANE_RESET of that lane only, LINK_UP low, relink. A 2x2  S2, S3, S5    3.2, 3.3
+                         link with N_TRAIN 4 until its streams are valid: 16
+                         sampled bins of the channel store, read over the debug
+                         port, change only in H[0..1][0..1], to the bench's own
+                         estimates. Then 4x4 through a link-up with no LLR before
+                         the new pass. Lanes run free up to 300 ppm from half the
+                         core clock with 1.5 lane cycles of guard per symbol: no
+                         OVERFLOW, a PASS_REQ under traffic, two fabric resets
+                         after update counts of both parities (CTRL and debug
+                         writes held during the reset not taken, a write of CTRL
+                         in the first cycle after it takes effect, the other
+                         registers at their reset values, status restored,
+                         streams bit-exact throughout, FRAME_LEN sent as its
+                         reset value not applied). The fourth lane is reset
+                         while the streams are valid. The link returns after
+                         LINK_EN 0 then 1.
+core_reset               Core reset in the data symbols of a frame, starting in    R1, R2, R4,   design 4.1, 4.3, 5.5,
+                         the first wait state of a debug read, which must end      R5, R9        6.3, interface 1.5,
+                         with ERROR and leave DBG_DATA; again while the streams                  1.7, 1.8, 3.2
+                         are valid, after update counts of both parities. In
+                         reset: CORE_RESET set, STATUS bits 0 to 2 and PASSES
+                         zero, the configuration registers kept, a debug access
+                         ends with ERROR within 4 wait states and leaves
+                         DBG_DATA. A debug read in the first fabric cycle after
+                         the release; a channel store row unchanged across the
+                         reset. The configuration sent again brings the link up
+                         with no write. After the first reset lanes 1 to 3 miss
+                         a frame that lane 0 catches and the sequencer must drop
+                         it. Random training bubbles and lane skews; the bins on
+                         both sides of each bubble are read back from the
+                         channel store against the bench's estimates; streams
+                         bit-exact up to the second reset.
+overflow                 Every writable field and read-only register against its   R3, R5, S1,   interface 1.5, 1.6,
+                         mask; debug writes and reads of all 16 macros in idle,    S2            2.3, 3.3, design 5.7
+                         two debug reads back to back, MACRO beyond the count
+                         reaching macro 0. One lane 6 % fast with no gaps:
+                         OVERFLOW of that lane only, sticky, LINK_UP low. Debug
+                         access in idle after the overflow. Link-up in the
+                         middle of a frame whose symbols are FRAME_GAP - 1
+                         cycles apart: link up at the next frame, no ALIGN_ERR,
+                         then ALIGN_ERR for a frame cut short. A fabric reset in
+                         the wait states of a debug write ends the transfer at
+                         once and leaves the old or the new word. In idle, 24
+                         bins get channel words of random scale, nearly equal
+                         columns, a nearly zero row or zeros over the debug
+                         port, a pass is requested with a random SIGMA2 below
+                         16, and every coefficient read back equals the bench's
+                         own inversion.
+phase_loop               LOOP_EN set from the first data symbol of the last frame  R8, S6        design 2.3, 5.2, 5.3,
+                         with KP_SHIFT 0; PILOT and FRAME written while the link                 5.6, interface 1.7,
+                         is up must not apply. The first data symbol is exact. A                 2.2
+                         pilot step with gain on one lane measures the loop
+                         latency (section 4). Hard decisions match the expected
+                         signs, with a bound on the mean LLR distance, before any
+                         step, after a 45 degree step of every bin and after a
+                         frequency offset of 4 degrees per symbol.
+link_header              One training sequence of case ``modulations`` fills the   R6, S4        interface 1.3, 1.6,
+                         channel store, and a core reset ends the pass that it                   design 4.3, 5.8
+                         queues. Two links follow with N_TRAIN 0, each of which
+                         must queue a pass at its link-up, and the lanes send only
+                         after COEF_VALID, so every header is decoded. The first
+                         link takes two data symbols of frame 21, whose headers
+                         are all good: all four streams bit-exact, EVENTS zero.
+                         After LINK_EN 0 then 1 the second link takes two data
+                         symbols of frame 20, where the header of stream 1 has a
+                         wrong CHECK field: streams 0, 2 and 3 bit-exact, stream 1
+                         demapped as QPSK (no LLR slot above those of QPSK in its
+                         1,016 words after the header bins), EVENTS exactly
+                         HDR_ERR of stream 1.
+lane_reset_gate          Lane resets of 100 core cycles, longer than the 32-cycle  R1, R2, S3    design 4.1, 4.2, 6.3,
+                         drain, on two lanes in acquire with idle lanes: each                    interface 2.3, 3.3
+                         sets LANE_RESET, and LINK_EN 0 then 1 about 1,000 core
+                         cycles after the release gives no event. LINK_EN 0
+                         after 402 words of a frame, with lanes up to 3 cycles
+                         apart, and a third lane reset for 50 to 100 core cycles
+                         300 cycles later: no event, the link comes up at the
+                         next frame and the streams are bit-exact. The fourth
+                         lane reset while the streams are valid, then LINK_EN 0
+                         then 1: no event, streams bit-exact after the next
+                         pass. That lane, 2 or 3, reset again in a 2x2 session
+                         with its pointers away from zero, then a 4x4 link-up:
+                         LINK_UP and no event.
+debug_gap                One frame of N_TRAIN training and two data symbols,       R5            interface 1.5, 3.2,
+                         N_TRAIN 1 in 4x4 and 4 in 2x2, then no lane word for                    design 4.3
+                         20,000 core cycles with the link up: a channel store
+                         debug read completes within 200 wait states, and then
+                         ENGINE_BUSY clears, PASSES counts one pass and
+                         COEF_VALID is set. Lanes stopped in the middle of the
+                         second training symbol with a pass requested: the debug
+                         read completes within 200 wait states, and the pass
+                         completes after LINK_EN 0.
+core_reset_llr           A link-up while lane 0 is idle and lanes 1 to 3 send the  R2            interface 1.4, 1.8,
+                         middle of a frame, so that lane 0 alone catches the                     design 4.1, 6.3, 6.4
+                         next frame start and is re-hunted: the link comes up at
+                         the frame after with no event. rst_core_n is then
+                         asserted between two core edges while the streams are
+                         valid and held for 20 to 200 core cycles: LLR data zero
+                         in every cycle with valid low, streams bit-exact up to
+                         the reset, STATUS and PASSES cleared, and the link
+                         returns after the reset.
+status_passes            A 2x2 link-up and link-down, then 24 passes requested                   interface 1.6, 1.8,
+                         by PASS_REQ with the link down. From 1 us before each                   design 4.3
+                         pass ends STATUS and PASSES are read back to back, and
+                         once a STATUS read shows ENGINE_BUSY clear, the PASSES
+                         read right after must count the pass. The requests are
+                         placed in turn in six consecutive fabric cycles and in
+                         the four quarters of the core cycle.
+core_reset_lanes_stopped A training session and 223 words of a frame on a link     R1, R2        design 4.1, 4.2, 6.3,
+                         with N_TRAIN 0 leave every FIFO write pointer at 31.                    interface 1.1, 1.7,
+                         LINK_EN 0, then a core reset of 20 to 220 core cycles                   2.3
+                         with every lane clock stopped, and again with the clocks
+                         of lanes 2 and 3 stopped after a 2x2 session. Each time
+                         CORE_RESET is seen and clears, EVENTS stays zero once the
+                         clocks run again, and a 4x4 link-up with N_TRAIN 0 gives
+                         two data symbols bit-exact on every stream.
+core_reset_short         Twelve core resets, each low across exactly one clk_core  R1, R4        design 4.1, 6.3,
+                         edge, in 4x4 traffic. Before each, the lanes are reset                  interface 1.7, 1.8,
+                         with the link down and then send 32k + 31 words of a                    2.3
+                         frame, which leaves every write pointer at 31. Even
+                         resets fall in a pause of 14 lane cycles after those
+                         words and odd ones up to 20 core cycles later, while the
+                         words flow. CORE_RESET is seen, the configuration sent
+                         again brings the link up and EVENTS stays zero. Every
+                         fourth link-up waits for its pass and gives one data
+                         symbol bit-exact.
+core_reset_gate          A core reset low across one clk_core edge in idle, with   R4            design 4.2, 6.3,
+                         every regional gate closed, 300 core cycles after the                   interface 1.7, 1.8
+                         reset sequence, then a link-up with at least 13 data
+                         symbols of the last frame bit-exact. Again in idle after
+                         the pass of the last training has ended, then a link-up
+                         with N_TRAIN 0 and two data symbols bit-exact. CORE_RESET
+                         is seen after each reset, and EVENTS stays zero.
+lane_clock_stop          clk_lane2 stopped one lane cycle after the release of a   R1            design 4.1, 6.3,
+                         lane reset of 20 lane cycles and started again 3,000 core               interface 1.1, 2.3
+                         cycles later, then a link-up with at least 13 data
+                         symbols of the last frame bit-exact. Then a core reset of
+                         20 to 220 core cycles in idle, the clock of a random lane
+                         stopped two to four lane cycles after its release and
+                         started again 3,000 core cycles later, and a link-up with
+                         N_TRAIN 0 and two data symbols bit-exact. EVENTS stays
+                         zero throughout.
+core_reset_clock_window  Listed miss (section 6). Every lane clock is stopped in   R1            interface 1.1, 2.3
+                         4x4 traffic with the link up, after 48 words at 1.6 core
+                         periods a lane cycle have piled about ten words into
+                         each FIFO, and a core reset of 20 to 220 core cycles
+                         follows within four core cycles, with LINK_EN written as
+                         0 during it. CORE_RESET is seen and clears, EVENTS stays
+                         zero once the clocks run again, and a 4x4 link-up with
+                         N_TRAIN 0 must give two data symbols bit-exact.
+======================== ========================================================= ============= ======================
 
 Findings R7 and R10 are covered by the clock report (section 11.3) and the
 synthesis cell counts, not by the testbench.
+
+The last five runs are in ``make bench`` and CI only. The top's sign-off
+bench (``designs/mrx_top.json``) already lists the first twelve, the most
+that the sign-off command allows, so these five are not run on the top's
+netlists, by its mutants or in its sign-off coverage. The lane's sign-off
+bench lists nine runs and ``core_reset_lanes_stopped``.
+
+``core_reset_clock_window`` stops the lane clocks with the link up, which
+the interface specification, section 1.1, does not allow, and it fails on
+the present RTL. ``make bench`` runs it after the others as a listed miss
+and fails if it ends in anything but BENCH FAIL.
 
 4 Phase loop latency
 ====================
@@ -377,41 +434,76 @@ NCO table and the derotator that the runs missed before (section 6.2).
 6 Results
 =========
 
-The results below come from one ``make bench`` at commit 4efe2b6, in a
-clean clone under CI, beside a layout run. Times are the wall-clock seconds
-that ``make bench`` prints for each run, with the build excluded, and the
-CPU seconds that the simulator reports for the same run. They vary with
-machine load.
+The results below come from one ``make bench`` at the commit that added
+``core_reset_clock_window``, on a machine that was running a layout of the
+top beside it. Times are the wall-clock seconds that ``make bench`` prints
+for each run, with the build excluded, and the CPU seconds that the
+simulator reports for the same run. They vary with machine load.
 
-=================== ======= ============== ======== ======== ===================================
-Run                 Result  Simulated (us) Time (s) CPU (s)  Figures
-=================== ======= ============== ======== ======== ===================================
-workload            pass    131            4.3      4.3      llr_gbps 34.006
-modulations         pass    136            5.4      5.4
-twobytwo            pass    66             2.2      2.2
-lane_fabric_reset   pass    97             2.7      2.7
-core_reset          pass    72             1.8      1.8
-overflow            pass    69             1.0      1.0
-phase_loop          pass    83             2.7      2.7      loop_latency_cycles 24
-link_header         pass    100            2.5      2.5
-lane_reset_gate     pass    171            4.3      4.3
-debug_gap           pass    123            2.9      2.9
-core_reset_llr      pass    67             1.9      1.9
-status_passes       pass    352            5.8      5.8
-=================== ======= ============== ======== ======== ===================================
+======================== ======= ============== ======== ======== ===================================
+Run                      Result  Simulated (us) Time (s) CPU (s)  Figures
+======================== ======= ============== ======== ======== ===================================
+workload                 pass    131            6.5      6.5      llr_gbps 34.006
+modulations              pass    136            6.4      6.4
+twobytwo                 pass    66             1.3      1.3
+lane_fabric_reset        pass    97             3.3      3.3
+core_reset               pass    72             2.1      2.1
+overflow                 pass    69             1.0      0.9
+phase_loop               pass    83             2.5      2.5      loop_latency_cycles 24
+link_header              pass    100            3.0      3.0
+lane_reset_gate          pass    171            6.7      6.6
+debug_gap                pass    123            2.4      2.3
+core_reset_llr           pass    67             1.8      1.8
+status_passes            pass    352            5.9      5.8
+core_reset_lanes_stopped pass    105            2.7      2.7
+core_reset_short         pass    179            4.6      4.6
+core_reset_gate          pass    150            3.7      3.7
+lane_clock_stop          pass    115            2.8      2.8
+core_reset_clock_window  fail    73             3.2      3.2      listed miss
+======================== ======= ============== ======== ======== ===================================
 
-The runs take 37.5 s of wall-clock time and of CPU time in all. The
-sign-off command asks for all runs together to stay under 40 s, because its
-gate-level and mutant checks repeat them. The lane's whole sign-off run
-of run 029 measured 22.2 s (``rtl_simulation_s``) for the nine runs that its
-configuration lists: the eight from before the RTL repairs and
-``lane_reset_gate``, the one later run that drives the lane's own repaired
-logic. The loop frame adds 6.5 us to ``modulations``. Each
-run that checks words after a link-up spends a large share of its time on
-the first engine pass. The first pass of ``workload`` was seen 50.2 us
-after the start of its traffic. The shortened first frame of 104 symbols
-leaves about three symbols of margin over that pass, and must grow if the
-pass does.
+The twelve runs of the top's sign-off bench took 42.9 s of wall-clock time
+and 42.4 s of CPU time on the loaded machine. The sign-off command asks for
+all the runs of a bench together to stay under 40 s, because its
+gate-level and mutant checks repeat them, and the same twelve took 37.5 s
+at commit 4efe2b6 in a clean clone under CI. The five runs that only
+``make bench`` has add 17.0 s.
+
+``core_reset_clock_window`` is a listed miss. The lanes stop with the link
+up in the middle of a run of words, so each lane's valid stays high across
+the stop, and the core reset follows. At the reset the FIFOs held about ten
+words each, as a build with a probe of the pointers showed, and the read
+sides flushed them in the drain. When the clocks start again, each write
+side still sees cfg_link high through its synchroniser and stores the word
+on its pins. The drain has ended and the lane's regional gate is closed, so
+the read side neither sees that word nor flushes it. At the next link-up
+the word lies at the head of every FIFO without a frame flag, and since no
+lane is empty no re-hunt starts. The link stays in ACQUIRE until lanes
+overflow, as the log shows.
+
+::
+
+    MISMATCH at 72707.006 ns (core cycle 77266): core reset with every lane clock stopped and words held, 4x4 link-up: STATUS bit 0 still 0 after 20000 ns
+    MISMATCH at 72919.006 ns (core cycle 77491): core reset with every lane clock stopped and words held, 4x4 link-up: EVENTS: register 0x1c reads 0x0000000e, expected 0x00000000
+
+The same happens after a link-down or a core reset whenever a lane clock
+stops before its write side has seen cfg_link fall, about six lane cycles
+after the link goes down. The interface specification, section 1.1,
+therefore lets a lane clock stop only from eight lane cycles after the link
+goes down or rst_core_n is asserted, and the run's stimulus lies outside
+it. With valid held low for four core cycles before the stop, the same
+sequence passes. On the RTL before the core reset repairs (commit 2878cdc)
+every part of ``core_reset_lanes_stopped`` and this run fail.
+
+The lane's whole sign-off run of run 029 measured 22.2 s
+(``rtl_simulation_s``) for the nine runs that its configuration lists: the
+eight from before the RTL repairs and ``lane_reset_gate``, the one later run
+that drives the lane's own repaired logic. The loop frame adds 6.5 us to
+``modulations``. Each run that checks words after a link-up spends a large
+share of its time on the first engine pass. The first pass of ``workload``
+was seen 50.2 us after the start of its traffic. The shortened first frame
+of 104 symbols leaves about three symbols of margin over that pass, and must
+grow if the pass does.
 
 ``link_header`` failed on the RTL before the stream gates opened at
 link_start. After LINK_EN 0 then 1, stream 1, whose first header has a wrong

@@ -13,6 +13,11 @@ BENCH_RUNS   := workload:1 modulations:2 twobytwo:3 lane_fabric_reset:4 core_res
                 core_reset_llr:12 status_passes:13 core_reset_lanes_stopped:14 \
                 core_reset_short:15 core_reset_gate:16 lane_clock_stop:17
 
+# Listed misses: runs that fail on the present RTL, kept with the reason in
+# the verification plan, section 6. The target fails if one of them ends in
+# anything but BENCH FAIL, so the list stays true.
+BENCH_MISSES := core_reset_clock_window:18
+
 # The testbench tasks are inlined into its processes, so the C++ is built
 # at -O1 as the sign-off build does; higher levels take minutes longer.
 # INTERNAL_CHECKS builds the FIFO read pointer check, which looks inside the
@@ -44,13 +49,19 @@ define bench_recipe
 	    > $(BENCH_DIR)/$$test.log 2>&1; \
 	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$test.log | tail -1); \
 	  printf '%-24s %6.1f s  %s\n' $$test $$(echo "$$(date +%s.%N) - $$start" | bc) "$$last"; \
-	  [ "$$last" = "BENCH PASS" ] || failed=1; \
+	  if [ "$(2)" = miss ]; then \
+	    case "$$last" in "BENCH FAIL"*) ;; *) echo "$$test does not fail as listed"; failed=1 ;; esac; \
+	  else \
+	    [ "$$last" = "BENCH PASS" ] || failed=1; \
+	  fi; \
 	done; \
 	exit $$failed
 endef
 
 bench: $(BENCH_DIR)/obj/mrx_tb
-	$(call bench_recipe,$(BENCH_RUNS))
+	$(call bench_recipe,$(BENCH_RUNS),run)
+	@echo "listed misses:"
+	$(call bench_recipe,$(BENCH_MISSES),miss)
 
 # The including Makefile keeps its own default goal.
 .DEFAULT_GOAL :=

@@ -480,10 +480,10 @@ module mrx_tb;
   assign gray_clock[1]   = dut.u_lane1.u_fifo.clk_core;
   assign gray_clock[2]   = dut.u_lane2.u_fifo.clk_core;
   assign gray_clock[3]   = dut.u_lane3.u_fifo.clk_core;
-  assign gray_reset_n[0] = dut.u_lane0.u_fifo.read_rst_n;
-  assign gray_reset_n[1] = dut.u_lane1.u_fifo.read_rst_n;
-  assign gray_reset_n[2] = dut.u_lane2.u_fifo.read_rst_n;
-  assign gray_reset_n[3] = dut.u_lane3.u_fifo.read_rst_n;
+  assign gray_reset_n[0] = dut.u_lane0.u_fifo.write_ready_core_n;
+  assign gray_reset_n[1] = dut.u_lane1.u_fifo.write_ready_core_n;
+  assign gray_reset_n[2] = dut.u_lane2.u_fifo.write_ready_core_n;
+  assign gray_reset_n[3] = dut.u_lane3.u_fifo.write_ready_core_n;
   assign gray_link[0]    = dut.u_lane0.u_fifo.link;
   assign gray_link[1]    = dut.u_lane1.u_fifo.link;
   assign gray_link[2]    = dut.u_lane2.u_fifo.link;
@@ -493,9 +493,10 @@ module mrx_tb;
   assign gray_pointer[2] = dut.u_lane2.u_fifo.read_gray;
   assign gray_pointer[3] = dut.u_lane3.u_fifo.read_gray;
 
-  // A pair of samples counts only when the read side is out of reset in
-  // both, which holds whether a sample shows the values before or after
-  // the edge.
+  // The pointer takes only the write side's reset, so its steps are checked
+  // through a core reset as well, where the flush empties the FIFO. A pair
+  // of samples counts only when that reset is released in both, which holds
+  // whether a sample shows the values before or after the edge.
   for (genvar j = 0; j < 4; j++) begin : gray
     logic [4:0] previous;
     logic       previous_reset_n = 1'b0;

@@ -160,6 +160,7 @@
       "core_reset_short":         watchdog_ns = 400_000.0;
       "core_reset_gate":          watchdog_ns = 250_000.0;
       "lane_clock_stop":          watchdog_ns = 250_000.0;
+      "core_reset_clock_window":  watchdog_ns = 300_000.0;
       default:                    fatal({"unknown test ", test_name});
     endcase
     if (test_name == "phase_loop") begin
@@ -182,6 +183,7 @@
       "core_reset_short":         run_core_reset_short();
       "core_reset_gate":          run_core_reset_gate();
       "lane_clock_stop":          run_lane_clock_stop();
+      "core_reset_clock_window":  run_core_reset_clock_window();
       default:                    run_phase_loop();
     endcase
     finish();
@@ -2116,6 +2118,8 @@
   localparam int SHORT_RESETS      = 12;
   localparam int IDLE_CYCLES       = 300;
   localparam int CLOCK_STOP_CYCLES = 3000;
+  localparam int PILE_WORDS        = 48;
+  localparam real PILE_PERIODS     = 1.6;
 
   bit     core_reset_status_seen;
   longint core_reset_edges;
@@ -2149,13 +2153,22 @@
     link_known = 1'b0;
   endtask
 
-  task automatic core_reset_cycles(input int cycles);
+  // With link_off set, CTRL is written with LINK_EN 0 while the core is in
+  // reset, so the configuration sent after the reset does not start a
+  // link-up.
+  task automatic core_reset_cycles(input int cycles, input bit link_off = 1'b0);
     real offset;
 
     offset = core_period_ns * (0.1 + 0.8 * random_real());
     info($sformatf("core reset %0.3f ns after a core edge, for %0d core cycles", offset, cycles));
     fork
-      core_reset_watch();
+      begin
+        if (link_off) begin
+          wait (!rst_core_n);
+          ahb_write(REG_CTRL, ctrl_in_use & ~CTRL_LINK_EN);
+        end
+        core_reset_watch();
+      end
       begin
         @(posedge clk_core);
         #(offset);
@@ -2213,13 +2226,13 @@
     end
   endtask
 
-  task automatic lane_clocks_stop(input logic [3:0] mask);
+  task automatic lane_clocks_stop(input logic [3:0] mask, input int settle = 8);
     for (int j = 0; j < lanes; j++) begin
       if (mask[j]) begin
         lane_stopped[j] = 1'b1;
       end
     end
-    core_edges(8);
+    core_edges(settle);
   endtask
 
   task automatic lane_clocks_start(input logic [3:0] mask);
@@ -2308,6 +2321,29 @@
     stopped_core_reset(4'b1100, "core reset after a 2x2 session, clocks of lanes 2 and 3 stopped");
   endtask
 
+  // The clocks stop with the link up, which the interface specification,
+  // section 1.1, does not allow. A write side that has not seen the link go
+  // down stores a word or two when its clock runs again, after the drain,
+  // and those words reach the next link-up. Listed as a miss in bench.mk.
+  task automatic run_core_reset_clock_window();
+    int first;
+
+    load_case("workload");
+    train_symbols = n_train;
+    first = frame_start[frames - 1] + n_train * SYMBOL_WORDS;
+
+    configure_case(SHORT_SYMBOLS);
+    program_head(n_train + 1);
+    traffic_start();
+    wait_link_up("training session");
+    traffic_wait();
+    link_down();
+
+    frame_in_use = frame_without_training();
+    configure_write(REG_FRAME, frame_in_use);
+    held_core_reset(first, "core reset with every lane clock stopped and words held");
+  endtask
+
   task automatic stopped_core_reset(input logic [3:0] stopped, input string what);
     lane_clocks_stop(stopped);
     core_reset_cycles(random_range(20, 220));
@@ -2316,6 +2352,49 @@
     events_expect(32'h0, {what, ", clocks running again"});
 
     active_streams = 4'b1111;
+    link_up();
+    data_link(CHECK_SYMBOLS, {what, ", 4x4 link-up"});
+  endtask
+
+  // The lanes run fast for PILE_WORDS words in the second symbol, so about
+  // ten words pile up in every FIFO, since the core pops one bin a cycle.
+  // The clocks stop with the link up, and the reset follows within four
+  // core cycles, before the sequencer has drained the FIFOs. The ports do
+  // not show the FIFO levels, so the log gives the words sent.
+  task automatic held_core_reset(input int first, input string what);
+    int start;
+
+    link_down();
+    link_up();
+    program_clear();
+    program_add_all(first, 2 * SYMBOL_WORDS, frame_gap_cycles);
+    traffic_start();
+    wait_link_up({what, ", link-up"});
+
+    start = SYMBOL_WORDS + random_range(16, 96);
+    wait_sent(0, start);
+    for (int j = 0; j < lanes; j++) begin
+      lane_period_ns[j] = PILE_PERIODS * core_period_ns;
+    end
+    wait_sent(0, start + PILE_WORDS);
+
+    for (int j = 0; j < lanes; j++) begin
+      lane_running[j] = 1'b0;
+      lane_period_ns[j] = 2.0 * core_period_ns;
+    end
+    info($sformatf("%s: lanes stopped after %0d, %0d, %0d and %0d words, the last %0d at %0.1f core periods",
+                   what, lane_sent[0], lane_sent[1], lane_sent[2], lane_sent[3], PILE_WORDS, PILE_PERIODS));
+
+    // LINK_EN is cleared in the reset. The configuration sent after it
+    // would otherwise start a link-up while the clocks are stopped, and the
+    // write sides, which never saw the link go down, would keep storing
+    // without a frame gap.
+    lane_clocks_stop(4'b1111, 2);
+    core_reset_cycles(random_range(20, 220), 1'b1);
+    core_reset_recover(what);
+    lane_clocks_start(4'b1111);
+    events_expect(32'h0, {what, ", clocks running again"});
+
     link_up();
     data_link(CHECK_SYMBOLS, {what, ", 4x4 link-up"});
   endtask

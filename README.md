@@ -58,6 +58,21 @@ and 027).
 - ENGINE_BUSY falls in the status word that counts the pass
   (`status_passes`).
 
+Two more repairs of the core reset followed at commit 2878cdc, each with
+bench runs that fail on the RTL before it and pass after it (verification
+plan, section 3), and both levels were laid out again from it (run 030).
+
+- The lane FIFO's pointers take only the write side's reset, so a core
+  reset that the write side does not take (clk_lane stopped, or no lane
+  edge while the reset is low) leaves both in place, and the flush with
+  the link down empties the FIFO inside the drain
+  (`core_reset_lanes_stopped`, `core_reset_short`).
+- Every regional gate stays open until four core cycles after a core
+  reset's release, so a reset of one cycle reaches every unit behind a
+  gate, and a lane's gate also stays open while its sts_lane_reset is
+  high, so a write side whose clock stopped in reset is seen to leave it
+  (`core_reset_gate`, `lane_clock_stop`).
+
 The outlines below follow from the utilization targets by the derivation of
 the specification's section 8. The FIFO change took the lane's netlist just
 below a row boundary of that derivation, so the lane lost one row and the
@@ -146,6 +161,10 @@ and IR figures are estimates where the SRAMs take part.
 - The FIFO Gray read pointer check looks inside the lanes, so it runs in
   `make bench` (and CI) but not in the sign-off command's bench, which runs
   at the ports and on netlists.
+- The four bench runs of the core-reset repairs run in `make bench` and
+  CI only. The top's sign-off bench already lists the twelve runs that the
+  sign-off command allows, so they are not run on the top's netlists or
+  by its mutants.
 - The integration notes' figures of IR share, clock insertion, mean
   arrivals and power are run 024's, from the layout before the RTL
   repairs; `doc/clock_report.txt` is run 029's.
