@@ -13,25 +13,21 @@ AHB-Lite control.
 
 ![Top level after routing, run 029](doc/images/mrx_top_final_029.png)
 
-The RTL was repaired after freeze in five places (below), and both levels
-were laid out again from it. The lane gives SIGNOFF PASS as a release run
-(run 027, from an empty build folder in run 026 at d4c293b, constraints at
-e801aea) and, with the bench's ninth run lane_reset_gate added to its
-configuration, again with `--record` (run 029, a33989d, same databases).
-The top gives SIGNOFF PASS with `--record` (run 029, 29 checks) on the
-final database of run 029, which reran the three ECO stages and the final
-stage at 8b61904 on run 027's detailed route: the first ECO stage now moves
-a clock sink that is over the slew limit far from its leaf's driver to a
-nearer leaf of its own tree before it would buffer it. Every own check of
-the top passes on run 029's final databases, the clock report among them
-(clk_core skew at the top 51.6 ps, against 97.5 ps in run 028). Setup at SS
-is met by only +0.4 ps (sign-off and flat timing alike).
+The RTL was repaired after freeze in five places and then twice more in
+its core reset (below). Run 030 lays both levels out again from the second
+repair, commit 2878cdc, in an empty build folder at 10 threads. The lane
+gives SIGNOFF PASS with `--record` on run 030's databases (27 checks, at
+c0ffd5c), and its hand-off views in `handoff/` are run 030's. The top's
+layout of run 030 had reached detailed routing when this was written. Its
+committed views, the picture above and its figures below are still run
+029's, laid out from the RTL before 2878cdc, where the top gave SIGNOFF
+PASS with `--record` (29 checks) and passed every own check, with setup at
+SS met by only +0.4 ps.
 
-The committed hand-off abstracts in `handoff/` are the lane's of run 026
-and the top's of run 029, and `runs/signoff.csv` holds both levels'
-figures of run 029. No `make signoff` from an empty build folder at one
-commit has been made since the repairs. Release 1.0 is not made, and the
-design is not signed off as a release.
+`runs/signoff.csv` holds the lane's figures of run 030 and the top's of
+run 029. No `make signoff` from an empty build folder at one commit has
+given SIGNOFF PASS on both levels since the repairs. Release 1.0 is not
+made, and the design is not signed off as a release.
 
 ## RTL freeze and outline
 
@@ -106,13 +102,13 @@ and IR figures are estimates where the SRAMs take part.
 |---|---|---|---|
 | LLR throughput, 4x4 256-QAM workload | >= 34.0 Gb/s | 34.006 Gb/s | bench `workload`, run 012, 30237df |
 | Phase loop, last pilot write to new phasor | <= 24 cycles | 24 cycles | bench `phase_loop`, run 012, 30237df |
-| Lane setup slack at SS, routed, extracted, 5% OCV | >= 0 ps | +16.7 ps | run 027, e801aea |
-| Lane hold slack at FF, routed, extracted | >= 0 ps | +2.5 ps | run 027, e801aea |
-| Lane routing and DRC markers beyond the kit's stock ones | 0 | 0 | run 012, 30237df |
+| Lane setup slack at SS, routed, extracted, 5% OCV | >= 0 ps | +8.5 ps | run 030, 2878cdc (sign-off at c0ffd5c) |
+| Lane hold slack at FF, routed, extracted | >= 0 ps | +5.7 ps | run 030, 2878cdc (sign-off at c0ffd5c) |
+| Lane routing and DRC markers beyond the kit's stock ones | 0 | 0 | run 030, 2878cdc |
 | Lane clock insertion | <= 595 ps | 232 ps (clk_lane) | run 012, 30237df |
-| Lane clock skew | <= 80 ps | 18.9 ps | run 027, e801aea |
-| Lane static IR drop, its share of the limit | <= 0.5% per rail | 0.18% | run 027, e801aea |
-| Whole sign-off run, each level | SIGNOFF PASS | lane: PASS as a release run, 28 checks (run 027), and PASS with `--record` on nine bench runs (run 029); top: PASS with `--record`, 29 checks, on the repaired RTL (run 029) | run 027, e801aea; run 029, a33989d (lane), 8b61904 (top) |
+| Lane clock skew | <= 80 ps | 17.8 ps | run 030, 2878cdc |
+| Lane static IR drop, its share of the limit | <= 0.5% per rail | 0.16% | run 030, 2878cdc |
+| Whole sign-off run, each level | SIGNOFF PASS | lane: PASS with `--record`, 27 checks, on ten bench runs (run 030); top: PASS with `--record`, 29 checks, on the RTL before 2878cdc (run 029) | run 030, c0ffd5c (lane); run 029, 8b61904 (top) |
 | Top placed WNS at SS, scan flops and 5% OCV in | >= -47 ps | -2.3 ps (TNS -2.3 ps) | run 015, 37ddc62 (as run 013) |
 | Top setup slack at SS, routed, extracted, 5% OCV | >= 0 ps | +0.4 ps (sign-off, whole run; u_chan_store.read_select[3]_reg into a channel macro's wd_in[10]) | run 029, 8b61904 |
 | Top hold slack, routed, extracted | >= 0 ps | +5.4 ps at FF (u_bin_seq.pilot_enable[2]_reg into u_pilot_det2.sum_reduced[21]_reg/SI), +14.5 ps at TT, +20.2 ps at SS (sign-off, whole run) | run 029, 8b61904 |
@@ -127,7 +123,7 @@ and IR figures are estimates where the SRAMs take part.
 | Skew of clk_fab, and of clk_core and clk_lane in each lane | <= 80 ps | 22.4 ps; 21.3 ps and 12.7 ps | run 029, 8b61904 |
 | Clock slew at TT | <= 60 ps | 38.6 ps at a register clock pin (sign-off) | run 029, 8b61904 |
 | Flat timing across the levels | >= 0 ps | setup +0.4 ps at SS, hold +4.8 ps at FF, in func and shift; 0 unconstrained endpoints | run 029, 8b61904 |
-| Lane utilization | 58% +- 2 | 59.9% in the sign-off run | run 012, 30237df |
+| Lane utilization | 58% +- 2 | 59.9% in the sign-off run | run 030, 2878cdc |
 | Top utilization | 52% +- 2 | 53.1% at 6_final | run 029, 8b61904 |
 | Channels between lanes | <= 12 um | 2.14 to 2.18 um at 6_final | run 029, 8b61904 |
 | Scan chains | <= 1,000 flops, one clock each | 16 at the top (15 of 783 or 784 flops on clk_core, 1 of 331 on clk_fab), 4 per lane, longest 833, 20,600 scan flops each on one chain, every chain shifted on both final databases | run 029, 8b61904 |
