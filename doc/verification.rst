@@ -495,10 +495,13 @@ it. With valid held low for four core cycles before the stop, the same
 sequence passes. On the RTL before the core reset repairs (commit 2878cdc)
 every part of ``core_reset_lanes_stopped`` and this run fail.
 
-The lane's whole sign-off run of run 029 measured 22.2 s
-(``rtl_simulation_s``) for the nine runs that its configuration lists: the
-eight from before the RTL repairs and ``lane_reset_gate``, the one later run
-that drives the lane's own repaired logic. The loop frame adds 6.5 us to
+The lane's whole sign-off run with ``--record`` in run 030 measured 32.2 s
+(``rtl_simulation_s``) for the ten runs that its configuration lists: the
+eight from before the RTL repairs, ``lane_reset_gate`` and
+``core_reset_lanes_stopped``, the later runs that drive the lane's own
+repaired logic. The release run of run 031 measured 46.9 s for the same ten
+on a machine that was laying out the top beside it, over the 40 s that the
+sign-off command asks for. The loop frame adds 6.5 us to
 ``modulations``. Each run that checks words after a link-up spends a large
 share of its time on the first engine pass. The first pass of ``workload``
 was seen 50.2 us after the start of its traffic. The shortened first frame
@@ -514,7 +517,7 @@ the demapper never restored QPSK and scale 8. The sequencer's gate_stream
 now includes link_start, and the run passes.
 
 The lane's whole sign-off run (``signoff run signoff/mrx_lane.toml``) gives
-SIGNOFF PASS (run 029). Its gate-level check runs the nine runs on the lane's
+SIGNOFF PASS (runs 030 and 031). Its gate-level check runs the ten runs on the lane's
 synthesized and final netlists, each from three random starts and from all
 ones, and every one passes.
 
@@ -530,8 +533,8 @@ Coverage is measured by the sign-off command. The lane is measured where it
 stands in the top-level bench, as ``dut.u_lane0``. The figures are given
 below. Those on seven runs were taken before ``link_header`` was added and
 before the stream gates opened at link_start. The top has not been measured
-since. The lane's were measured again on all nine runs by its whole sign-off
-run of run 029, on the repaired RTL.
+since. The lane's were measured again on all ten runs by its whole sign-off
+run of run 031, on the RTL of the core reset repairs.
 
 ========= =========== ======================= ======================= =============
 Level     Runs        Lines                   Branches                Bar
@@ -540,6 +543,7 @@ mrx_top   seven       99.6 % (1881 of 1888)   99.4 % (656 of 660)     90 % of ea
 mrx_lane  seven       100 % (369 of 369)      100 % (60 of 60)        90 % of each
 mrx_lane  eight       100 % (369 of 369)      100 % (60 of 60)        90 % of each
 mrx_lane  nine        100 % (376 of 376)      100 % (62 of 62)        90 % of each
+mrx_lane  ten         100 % (382 of 382)      100 % (66 of 66)        90 % of each
 ========= =========== ======================= ======================= =============
 
 The commands are ``signoff run signoff/mrx_top.toml --only coverage -j 4``
@@ -602,10 +606,10 @@ Bit 4 of lane 3's gate hold count stuck at 0          The hold after a lane rese
 ===================================================== ==================================================
 
 The lane's whole sign-off run draws its own mutants in the lane. On all
-nine runs (run 029) it catches 26 of 30 over all modules (86.7 %, the bar is 85 %),
-with two more proved equivalent, and 18 of 20 in control logic (90 %, the bar
-is 70 %), the same figures and the same six survivors as on the eight runs
-before it. Its survivors are listed below as the command reports them. Why no
+ten runs (runs 030 and 031) it catches 26 of 30 over all modules (86.7 %, the
+bar is 85 %), with two more proved equivalent, and 18 of 20 in control logic
+(90 %, the bar is 70 %), the same figures and the same six survivors as on
+the nine runs of run 029 (the last one's line has moved with the RTL). Its survivors are listed below as the command reports them. Why no
 run sees them has not been worked out yet.
 
 ======================================== ===============================================================
@@ -616,7 +620,7 @@ mrx_phase_loop.sv:23                     ``!rst_n || !perr_valid || !loop_en`` s
 mrx_clock_gate.sv:12 (FIFO write gate)   test_enable stuck at 1 at the SE pin of the gate
 mrx_column_mult.sv:37                    ``~window[2*i+1]`` stuck at 0, in the logic of w_real
 mrx_lane_fifo.sv:72                      core_rst_lane_n stuck at 1 in the FIFO's reset request
-mrx_lane_fifo.sv:308                     pop_taken stuck at 1 as the condition of the bin_data load
+mrx_lane_fifo.sv:321                     pop_taken stuck at 1 as the condition of the bin_data load
 mrx_sync.sv:18                           first stage of the FIFO's core reset synchroniser stuck at 1
 ======================================== ===============================================================
 

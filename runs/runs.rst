@@ -63,6 +63,10 @@ Run   Design                       Stage      WNS (ps)  TNS (ps)   Hold (ps) Ove
 028   mrx_top, trim with sizing    final      +6.2      0.0        +4.8      0        0     12,543     8423eab (l)
 029   mrx_lane, nine bench runs    sign-off   +16.7     0.0        +2.5      0        0     2,675      a33989d
 029   mrx_top, ECO clock sinks     sign-off   +0.4      0.0        +5.4      0        0     12,543     8b61904 (m)
+030   mrx_lane, core reset repairs sign-off   +8.5      0.0        +5.7      0        0     2,672      2878cdc (n)
+030   mrx_top, core reset repairs  global rt. -46.4     -356.9     -5.6      --       --    --         2878cdc (n)
+031   mrx_lane, empty build        sign-off   +8.5      0.0        +5.7      0        0     2,672      4215a54 (o)
+031   mrx_top, empty build         global rt. -46.4     -356.9     -5.6      0        --    --         4215a54 (o)
 ===== ============================ ========== ========= ========== ========= ======== ===== ========== ============
 
 (a) Sign-off's DRC on its 155 windows; the trim stage's detailed route had
@@ -119,3 +123,12 @@ at the top, 97.5 ps; the top's sign-off run had not ended (run 028).
 (m) ECO stages and later steps at 8b61904 on run 027's detailed route;
 the top's sign-off passed with ``--record`` and every own check passed,
 the clock report among them (run 029).
+
+(n) From an empty build folder at 2878cdc, 10 threads; the lane's
+sign-off passed with ``--record`` at c0ffd5c. The machine was shut down
+during the top's second ECO stage, and the top's databases were lost
+(run 030).
+
+(o) From an empty build folder at 4215a54, 10 threads, with the flow's
+inputs of run 030; the lane's release sign-off passed (28 checks), and the
+top's stages repeat run 030's figures (run 031).
