@@ -14,19 +14,25 @@ AHB-Lite control.
 ![Top level after routing, run 029](doc/images/mrx_top_final_029.png)
 
 The RTL was repaired after freeze in five places and then twice more in
-its core reset (below). Run 030 lays both levels out again from the second
-repair, commit 2878cdc, in an empty build folder at 10 threads. The lane
-gives SIGNOFF PASS with `--record` on run 030's databases (27 checks, at
-c0ffd5c), and its hand-off views in `handoff/` are run 030's. The top's
-layout of run 030 had reached detailed routing when this was written. Its
-committed views, the picture above and its figures below are still run
-029's, laid out from the RTL before 2878cdc, where the top gave SIGNOFF
-PASS with `--record` (29 checks) and passed every own check, with setup at
-SS met by only +0.4 ps.
+its core reset (below). Run 030 laid both levels out again from the second
+repair, commit 2878cdc, in an empty build folder at 10 threads. Its lane
+gives SIGNOFF PASS with `--record` (27 checks, at c0ffd5c), and the lane's
+hand-off views in `handoff/` are run 030's. The machine that ran it was
+shut down during the top's second ECO stage, and the top's databases were
+lost. Run 031 repeats it from an empty build folder at 4215a54, with the
+same flow inputs and thread count. Its lane equals run 030's and gives
+SIGNOFF PASS in the release run (28 checks, the rebuilt views among them),
+and its top repeats run 030's stage figures; it had reached the first ECO
+stage's reroute when this was written. The top's committed views, the
+picture above and its figures below are still run 029's, laid out from
+the RTL before 2878cdc, where the top gave SIGNOFF PASS with `--record`
+(29 checks) and passed every own check, with setup at SS met by only
++0.4 ps.
 
 `runs/signoff.csv` holds the lane's figures of run 030 and the top's of
 run 029. No `make signoff` from an empty build folder at one commit has
-given SIGNOFF PASS on both levels since the repairs. Release 1.0 is not
+given SIGNOFF PASS on both levels since the repairs, and the top has not
+been laid out from the repaired core reset to the end. Release 1.0 is not
 made, and the design is not signed off as a release.
 
 ## RTL freeze and outline
@@ -105,7 +111,7 @@ and IR figures are estimates where the SRAMs take part.
 | Lane setup slack at SS, routed, extracted, 5% OCV | >= 0 ps | +8.5 ps | run 030, 2878cdc (sign-off at c0ffd5c) |
 | Lane hold slack at FF, routed, extracted | >= 0 ps | +5.7 ps | run 030, 2878cdc (sign-off at c0ffd5c) |
 | Lane routing and DRC markers beyond the kit's stock ones | 0 | 0 | run 030, 2878cdc |
-| Lane clock insertion | <= 595 ps | 232 ps (clk_lane) | run 012, 30237df |
+| Lane clock insertion | <= 595 ps | 234.9 ps at most at SS (clk_lane, mean 229.2 ps over its port registers; sign-off) | run 030, 2878cdc; run 031, 4215a54 |
 | Lane clock skew | <= 80 ps | 17.8 ps | run 030, 2878cdc |
 | Lane static IR drop, its share of the limit | <= 0.5% per rail | 0.16% | run 030, 2878cdc |
 | Whole sign-off run, each level | SIGNOFF PASS | lane: PASS with `--record`, 27 checks, on ten bench runs (run 030); top: PASS with `--record`, 29 checks, on the RTL before 2878cdc (run 029) | run 030, c0ffd5c (lane); run 029, 8b61904 (top) |
@@ -147,20 +153,33 @@ and IR figures are estimates where the SRAMs take part.
   that no swap could mend, and run 028 (`runs/028_top_trim_sizing.rst`)
   resumed the trim stage at 8423eab and failed only the clock report.
   Run 029 (`runs/029_eco_clock_sink.rst`) reran the ECO stages at
-  8b61904 and passed sign-off with `--record` and every own check.
-  Before the repairs, run 024 passed
-  sign-off and every own check with a resumed trim stage, and run 025,
-  from an empty build folder at 969ea59, repeated run 024's top byte for
-  byte and failed only on the views committed at that commit. Next: one
-  `make signoff` from an empty build folder, at 8 threads, at the commit
-  that carries run 029's top views and record.
+  8b61904 and passed sign-off with `--record` and every own check. Run
+  030 (`runs/030_core_reset_repairs.rst`), from the core reset repairs,
+  lost its top with the machine that ran it, and run 031
+  (`runs/031_core_reset_repairs_again.rst`) repeats it. Next: the top of
+  run 031 to its end, its sign-off with `--record`, and then one `make
+  signoff` at the commit that carries its views and record.
+- The top's flow from an empty build folder takes longer than the lane's
+  by hours: in run 031 at 10 threads, 2 h 47 min from synthesis to the end
+  of detailed routing, and each ECO stage that falls back to a full
+  reroute about an hour more.
 - The FIFO Gray read pointer check looks inside the lanes, so it runs in
   `make bench` (and CI) but not in the sign-off command's bench, which runs
   at the ports and on netlists.
 - The four bench runs of the core-reset repairs run in `make bench` and
   CI only. The top's sign-off bench already lists the twelve runs that the
   sign-off command allows, so they are not run on the top's netlists or
-  by its mutants.
+  by its mutants; the lane's sign-off bench holds
+  `core_reset_lanes_stopped`.
+- Listed miss, `core_reset_clock_window` (verification plan, section 6):
+  lane clocks stopped with the link up, before each write side has seen
+  cfg_link fall, then a core reset. A write side stores the word on its
+  pins when its clock runs again, after the drain has closed the lane's
+  gate, and the next link-up stays in ACQUIRE until lanes overflow. The
+  interface specification, section 1.1, lets a lane clock stop only from
+  eight lane cycles after the link goes down or rst_core_n is asserted,
+  which is the limit of the repair. `make bench` runs it last and fails
+  unless it ends in BENCH FAIL.
 - The integration notes' figures of IR share, clock insertion, mean
   arrivals and power are run 024's, from the layout before the RTL
   repairs; `doc/clock_report.txt` is run 029's.
