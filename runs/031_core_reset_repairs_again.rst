@@ -43,4 +43,19 @@ Placement                       WNS -4.5 ps before repair, 0.0 after;
 Clock trees                     WNS 0.0, hold +5.3 ps
 Global route                    WNS -46.4 ps, TNS -356.9 ps, hold -5.6
                                 ps; overflow 0, 985,783 um of wire
+Detailed route (extracted)      WNS -64.9 ps, TNS -1,508.1 ps, hold -21.3
+                                ps; 0 markers
+First ECO stage, estimate       WNS -0.8 ps, hold +8.0 ps; 374 new,
+                                resized or moved cells, 744 nets changed
+First ECO stage, routed and     WNS -5.9 ps, TNS -16.2 ps, hold -8.8 ps;
+extracted                       0 markers after its full reroute
+Second ECO stage, estimate      WNS -4.8 ps, hold +6.3 ps; 259 new,
+                                resized or moved cells, 337 nets changed
 =============================== ==========================================
+
+Synthesis to the end of global route took 1 h 47 min (20:10 to 21:57
+UTC), detailed routing 1 h (to 22:57), and the first ECO stage, whose
+route fell back to a full reroute, 1 h 17 min (to 00:14). The second ECO
+stage's full reroute was running at 00:30 UTC, when this record was
+written; the trim stage, the final stage, the top's hand-off and its
+sign-off had not run.

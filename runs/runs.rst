@@ -67,6 +67,7 @@ Run   Design                       Stage      WNS (ps)  TNS (ps)   Hold (ps) Ove
 030   mrx_top, core reset repairs  global rt. -46.4     -356.9     -5.6      --       --    --         2878cdc (n)
 031   mrx_lane, empty build        sign-off   +8.5      0.0        +5.7      0        0     2,672      4215a54 (o)
 031   mrx_top, empty build         global rt. -46.4     -356.9     -5.6      0        --    --         4215a54 (o)
+031   mrx_top, first ECO stage     det. route -5.9      -16.2      -8.8      0        0     --         4215a54 (o)
 ===== ============================ ========== ========= ========== ========= ======== ===== ========== ============
 
 (a) Sign-off's DRC on its 155 windows; the trim stage's detailed route had
@@ -131,4 +132,5 @@ during the top's second ECO stage, and the top's databases were lost
 
 (o) From an empty build folder at 4215a54, 10 threads, with the flow's
 inputs of run 030; the lane's release sign-off passed (28 checks), and the
-top's stages repeat run 030's figures (run 031).
+top's stages repeat run 030's figures. The second ECO stage's reroute was
+running when the run table was last written (run 031).

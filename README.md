@@ -22,7 +22,7 @@ shut down during the top's second ECO stage, and the top's databases were
 lost. Run 031 repeats it from an empty build folder at 4215a54, with the
 same flow inputs and thread count. Its lane equals run 030's and gives
 SIGNOFF PASS in the release run (28 checks, the rebuilt views among them),
-and its top repeats run 030's stage figures; it had reached the first ECO
+and its top repeats run 030's stage figures; it had reached the second ECO
 stage's reroute when this was written. The top's committed views, the
 picture above and its figures below are still run 029's, laid out from
 the RTL before 2878cdc, where the top gave SIGNOFF PASS with `--record`
@@ -161,8 +161,10 @@ and IR figures are estimates where the SRAMs take part.
   signoff` at the commit that carries its views and record.
 - The top's flow from an empty build folder takes longer than the lane's
   by hours: in run 031 at 10 threads, 2 h 47 min from synthesis to the end
-  of detailed routing, and each ECO stage that falls back to a full
-  reroute about an hour more.
+  of detailed routing, and 1 h 17 min more for the first ECO stage, whose
+  route fell back to a full reroute, as the second's does. A whole `make
+  signoff` from an empty build folder therefore takes more than six
+  hours.
 - The FIFO Gray read pointer check looks inside the lanes, so it runs in
   `make bench` (and CI) but not in the sign-off command's bench, which runs
   at the ports and on netlists.
