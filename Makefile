@@ -149,24 +149,37 @@ build/mrx_top/stamps/trim: build/mrx_top/5_4_patch.odb build/mrx_lane/views/mrx_
 build/mrx_top/5_5_trim.odb: build/mrx_top/stamps/trim
 	$(OPENROAD) flow/mrx_top/eco_trim.tcl 2>&1 | tee build/mrx_top/logs/5_5_trim.log
 
-build/mrx_top/stamps/final: build/mrx_top/5_5_trim.odb
-FILL_FROM_mrx_top := 5_5_trim
+# A fourth swaps the cells of setup paths that the trim stage's route left
+# within its margin to a faster flavour, which changes no wire.
+build/mrx_top/stamps/vt: build/mrx_top/5_5_trim.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) flow/mrx_top/eco_vt.tcl flow/lib/eco_procs.tcl \
+	  flow/mrx_top/setup.tcl:Constraints flow/mrx_top/setup.tcl:Routing $(CLOCK_INPUTS) \
+	  $(call BLOCK_SDC,mrx_top) VT=$(VT) REPAIR_VT=$(REPAIR_VT) LATE_VT=$(LATE_VT_mrx_top)
+
+build/mrx_top/5_6_vt.odb: build/mrx_top/stamps/vt
+	REPAIR_VT="$(REPAIR_VT) $(LATE_VT_mrx_top)" $(OPENROAD) flow/mrx_top/eco_vt.tcl 2>&1 \
+	  | tee build/mrx_top/logs/5_6_vt.log
+
+build/mrx_top/stamps/final: build/mrx_top/5_6_vt.odb
+FILL_FROM_mrx_top := 5_6_vt
+# The flavour that only the last ECO stage may use, and every stage after it
+LATE_VT_mrx_top := SL
 
 build/%/stamps/final: build/%/5_2_droute.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) flow/$*/setup.tcl:Constraints flow/$*/setup.tcl:Routing \
 	  $(FINAL_INPUTS) $(call BLOCK_SDC,$*) VT=$(VT)
 
 build/%/5_route.odb: build/%/stamps/final
-	BLOCK=$* FILL_FROM=$(FILL_FROM_$*) $(OPENROAD) flow/lib/fill.tcl 2>&1 | tee build/$*/logs/5_route.log
+	BLOCK=$* FILL_FROM=$(FILL_FROM_$*) REPAIR_VT="$(REPAIR_VT) $(LATE_VT_$*)" $(OPENROAD) flow/lib/fill.tcl 2>&1 | tee build/$*/logs/5_route.log
 
 build/%/6_final.odb: build/%/5_route.odb
-	BLOCK=$* $(OPENROAD) flow/lib/final.tcl 2>&1 | tee build/$*/logs/6_final.log
+	BLOCK=$* REPAIR_VT="$(REPAIR_VT) $(LATE_VT_$*)" $(OPENROAD) flow/lib/final.tcl 2>&1 | tee build/$*/logs/6_final.log
 
 # The stream takes the kit's cells and the lanes' own GDS. The fakeram
 # macros have no layout in the kit and stay empty cells.
-GDS_CELLS = $(foreach vt,$(VT) $(REPAIR_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_CELLS = $(foreach vt,$(VT) $(REPAIR_VT) $(LATE_VT_$*),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_LEFS  = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-            $(foreach vt,$(VT) $(REPAIR_VT),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(foreach vt,$(VT) $(REPAIR_VT) $(LATE_VT_$*),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
             $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
             $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 

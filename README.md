@@ -290,7 +290,7 @@ write to `build/<block>/`:
 | `make floorplan` | `2_floorplan.odb` |
 | `make place` | `3_1_gplace.odb` (global placement), then `3_place.odb` and timing reports |
 | `make clock` | lane: `4_clock.odb`; top: `4_1_tree.odb` (trunk and trees), then `4_clock.odb` (repair) |
-| `make route` | `5_1_grt.odb` (global route), `5_2_droute.odb` (detailed route), at the top `5_3_eco.odb`, `5_4_patch.odb` and `5_5_trim.odb` (ECO rounds on the routed database), then `5_route.odb` (fill) |
+| `make route` | `5_1_grt.odb` (global route), `5_2_droute.odb` (detailed route), at the top `5_3_eco.odb`, `5_4_patch.odb`, `5_5_trim.odb` and `5_6_vt.odb` (ECO rounds on the routed database), then `5_route.odb` (fill) |
 | `make final` | `6_final.odb`, `.def`, `.v` and `.spef`, then `6_final.gds` |
 | `make views` | the lane's LEF and Liberty views for the top |
 | `make handoff` | both levels' hand-off views in `build/handoff/`: GDS, netlist, SPEF, SDC per mode, LEF and Liberty at SS, TT and FF |
@@ -306,7 +306,7 @@ ones, so the global route stage balances the leaves again on the global
 routes before its repair (`flow/mrx_top/route_clock.tcl`, reported in
 `reports/5_1_clock_leaves.rpt`).
 
-At the top, three ECO stages mend the last misses on the routed database
+At the top, four ECO stages mend the last misses on the routed database
 before fill. Each reads the routed wires' parasitics from an extraction
 run in an OpenROAD session of its own, because extraction orders the wires
 of its session in place and the detailed router then misreads them (run
@@ -343,8 +343,16 @@ own (`flow/lib/eco_reroute.tcl`). Each of the trim stage's routes is
 extracted in a session of its own and timed again, and what it moved into
 the margin, such as a wire that lost its coupling to a rerouted
 neighbour, takes another round of buffers and swaps and another
-incremental route, up to three routes (run 024). The shared procedures are in
-`flow/lib/eco_procs.tcl`.
+incremental route, up to three routes (run 024). Where the trim stage's
+route fell back to a full reroute, its result is not timed there again:
+`flow/mrx_top/eco_vt.tcl` (`5_6_vt.odb`) times it on its own extraction
+and moves each combinational cell on a setup path within 5 ps one
+flavour faster (RVT to LVT, LVT to SLVT), which keeps every footprint and
+pin, so no wire changes; a swap that brings an endpoint's hold at FF
+within 3 ps (8 ps from an input port), or lower than it stood, is undone.
+SLVT cells are taken from this stage on only, and the fill, final and GDS
+steps of the top read that flavour too (`LATE_VT_mrx_top` in the
+Makefile). The shared procedures are in `flow/lib/eco_procs.tcl`.
 
 The GDS is streamed by KLayout with the flow's `def2stream.py`. The top's
 GDS takes in the lane's, and the fakeram macros, which have no layout in the
