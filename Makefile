@@ -380,7 +380,7 @@ STAGE ?= 3_place
 
 .PHONY: picture
 picture:
-	BLOCK=$(BLOCK) STAGE=$(STAGE) VT=$(VT) $(OPENROAD) flow/lib/def.tcl
+	BLOCK=$(BLOCK) STAGE=$(STAGE) VT=$(VT) REPAIR_VT="$(REPAIR_VT) $(LATE_VT_$(BLOCK))" $(OPENROAD) flow/lib/def.tcl
 	python3 scripts/layout_picture.py build/$(BLOCK)/$(STAGE).def build/$(BLOCK)/$(STAGE).lefs \
 	  --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output build/$(BLOCK)/$(STAGE).png
 

@@ -55,7 +55,73 @@ Second ECO stage, estimate      WNS -4.8 ps, hold +6.3 ps; 259 new,
 
 Synthesis to the end of global route took 1 h 47 min (20:10 to 21:57
 UTC), detailed routing 1 h (to 22:57), and the first ECO stage, whose
-route fell back to a full reroute, 1 h 17 min (to 00:14). The second ECO
-stage's full reroute was running at 00:30 UTC, when this record was
-written; the trim stage, the final stage, the top's hand-off and its
-sign-off had not run.
+route fell back to a full reroute, 1 h 17 min (to 00:14). The machine's
+session ended at about 00:35 UTC during the second ECO stage's full
+reroute. ``make signoff THREADS=10`` was started again in the same clone
+and build folder at 01:01 UTC: the lane's steps and the top's stages up
+to the first ECO stage were taken as built, and the second ECO stage ran
+again from its start.
+
+=============================== ==========================================
+Stage                           Figures at SS
+=============================== ==========================================
+Second ECO stage, routed and    WNS -0.6 ps, hold +2.0 ps (the trim
+extracted                       stage's extraction); 0 markers after its
+                                full reroute (done 02:21 UTC)
+Trim stage                      20 lane-entry buffers (five on each lane's
+                                clk_core, its registers from 400 to 405
+                                ps up to 520 to 525 ps against the top's
+                                mean of 519.0 ps), 2 hold buffers, no swap
+                                (the one endpoint within 2 ps had only
+                                LVT cells); 22 cells and 28 nets changed
+Trim stage's route              DRT-1231 on u_gate_pilot.u_icg/CLK in both
+                                incremental tries, then a full reroute of
+                                every signal wire: 0 markers (04:10 UTC),
+                                not timed again by the stage
+Final (flow's extraction)       WNS -6.9 ps, TNS -6.9 ps, hold +5.3 ps
+=============================== ==========================================
+
+The worst path, in the final report and in sign-off:
+
+::
+
+    u_chan_store.read_select[3]_reg (clock 539.4 ps, on a leaf that the leaf
+      balance had given seven BUFx2 ahead of its driver)
+      -> INVx4, BUFx16f, BUFx12f, BUFx6f (fan-out of read_select, all LVT)
+      -> AO222x2_L (133.9 ps slew) -> BUFx2_L (127.0 ps) -> AO21x2_L
+      -> BUFx3_L (124.9 ps)
+      -> u_chan_store.g_bank[1].g_slice[1].u_sram.u_macro/wd_in[27]
+         (macro clock 386.7 ps after the edge)
+    slack -6.9 ps
+
+Results
+=======
+
+The top's flow passed at 04:40 UTC, and the watcher stopped the release
+sign-off of the top and ran ``signoff run signoff/mrx_top.toml --record
+-j 8`` on this run's views. It failed one item, setup at SS:
+
+::
+
+    FAIL  slack        35 of 36 items passed, 686 s
+            fail setup/func/SS: -0.006935 ns (at least 0),
+            u_chan_store.read_select[3]_reg/QN to
+            u_chan_store.g_bank[1].g_slice[1].u_sram.u_macro/wd_in[27];
+            1 of 26431 endpoints miss, by 0.006935 ns in all
+
+Every other check that it reached passed (rebuilt, size, placement,
+structure, grid, design, equiv, crossings, coverage, bench, parasitics,
+electrical, corners, lvs, macros, exceptions, constrained, clocks, sdc,
+power, routing, gatesim). It was stopped during drc, since the verdict
+was given and run 032 needed the cores. Sign-off read the same miss as
+the flow's final report (-6.935 ps against -6.9 ps).
+
+The own checks in ``steps.txt``: the lane's sign-off (release run, 28
+checks), bench, loop latency, four-state reset on the RTL and on both
+final netlists, scan shift of both levels, final checks of both levels,
+flat timing in shift at SS and FF and in func at FF, the clock report and
+idle power passed; flat timing in func at SS failed on the same path at
+-6.9 ps.
+
+Run 032 mends the miss on this run's trim database with a stage that
+swaps the path's cells to SLVT (commit 2db1ff6).

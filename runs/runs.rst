@@ -68,6 +68,9 @@ Run   Design                       Stage      WNS (ps)  TNS (ps)   Hold (ps) Ove
 031   mrx_lane, empty build        sign-off   +8.5      0.0        +5.7      0        0     2,672      4215a54 (o)
 031   mrx_top, empty build         global rt. -46.4     -356.9     -5.6      0        --    --         4215a54 (o)
 031   mrx_top, first ECO stage     det. route -5.9      -16.2      -8.8      0        0     --         4215a54 (o)
+031   mrx_top, second ECO stage    det. route -0.6      -0.6       +2.0      0        0     --         4215a54 (o)
+031   mrx_top, trim stage          sign-off   -6.9      -6.9       +5.3      0        -- (o) --         4215a54 (o)
+032   mrx_top, flavour swap stage  sign-off   +6.8      0.0        +5.3      0        0     12,786     2db1ff6 (p)
 ===== ============================ ========== ========= ========== ========= ======== ===== ========== ============
 
 (a) Sign-off's DRC on its 155 windows; the trim stage's detailed route had
@@ -132,5 +135,12 @@ during the top's second ECO stage, and the top's databases were lost
 
 (o) From an empty build folder at 4215a54, 10 threads, with the flow's
 inputs of run 030; the lane's release sign-off passed (28 checks), and the
-top's stages repeat run 030's figures. The second ECO stage's reroute was
-running when the run table was last written (run 031).
+top's stages repeat run 030's figures. Resumed in the same build folder
+from the second ECO stage. The trim stage's route fell back to a full
+reroute; sign-off with ``--record`` failed only setup at SS (-6.935 ps)
+and was stopped in its DRC check (run 031).
+
+(p) The fourth ECO stage (flavour swaps) at 4 threads, and fill, final
+and hand-off at 6, at 2db1ff6 on a copy of run 031's build folder; the
+top's sign-off with ``--record`` passed 28 checks and failed levels, the
+lane's run being missing from the copy (run 032).

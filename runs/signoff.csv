@@ -16,16 +16,16 @@ mrx_lane,timed_endpoints,8858
 mrx_lane,wire_length_um,70438.3
 mrx_top,bench_llr_gbps,34.006
 mrx_top,bench_loop_latency_cycles,24
-mrx_top,cell_area_um2,12543.2
+mrx_top,cell_area_um2,12786
 mrx_top,core_area_um2,72363.5
 mrx_top,die_area_um2,74724.2
 mrx_top,excepted_endpoints,1560
 mrx_top,exceptions,20
-mrx_top,hold_slack_ns,0.005353
+mrx_top,hold_slack_ns,0.005314
 mrx_top,max_delays_ns,12.823
 mrx_top,period_ns,0.941
-mrx_top,power_mw,180.032
-mrx_top,setup_slack_ns,0.000435
-mrx_top,synth_cells,79921
-mrx_top,timed_endpoints,53310
-mrx_top,wire_length_um,809268
+mrx_top,power_mw,150.034
+mrx_top,setup_slack_ns,0.006809
+mrx_top,synth_cells,80359
+mrx_top,timed_endpoints,53322
+mrx_top,wire_length_um,829111

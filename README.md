@@ -11,29 +11,34 @@ the 16 SRAMs, the sequencer, the channel and coefficient stores, the
 inversion engine, the pilot detectors, the combiner, the demapper and the
 AHB-Lite control.
 
-![Top level after routing, run 029](doc/images/mrx_top_final_029.png)
+![Top level after routing, run 032](doc/images/mrx_top_final_032.png)
 
 The RTL was repaired after freeze in five places and then twice more in
 its core reset (below). Run 030 laid both levels out again from the second
-repair, commit 2878cdc, in an empty build folder at 10 threads. Its lane
+repair, commit 2878cdc, in an empty build folder at 10 threads; its lane
 gives SIGNOFF PASS with `--record` (27 checks, at c0ffd5c), and the lane's
 hand-off views in `handoff/` are run 030's. The machine that ran it was
-shut down during the top's second ECO stage, and the top's databases were
-lost. Run 031 repeats it from an empty build folder at 4215a54, with the
-same flow inputs and thread count. Its lane equals run 030's and gives
-SIGNOFF PASS in the release run (28 checks, the rebuilt views among them),
-and its top repeats run 030's stage figures; it had reached the second ECO
-stage's reroute when this was written. The top's committed views, the
-picture above and its figures below are still run 029's, laid out from
-the RTL before 2878cdc, where the top gave SIGNOFF PASS with `--record`
-(29 checks) and passed every own check, with setup at SS met by only
-+0.4 ps.
+shut down during the top's second ECO stage. Run 031 repeated it from an
+empty build folder at 4215a54: its lane equals run 030's and gives
+SIGNOFF PASS in the release run (28 checks, the rebuilt views among
+them), and its top ended with one setup miss at SS, -6.9 ps, after the
+trim stage's route had fallen back to a full reroute. Run 032 (commit
+2db1ff6) adds a fourth ECO stage, which swaps the cells of setup paths
+within 5 ps one flavour faster, and ran it with the fill, final and
+hand-off steps on run 031's trim database. The top's sign-off with
+`--record` passed 28 checks and failed one, levels, because the lane's own
+sign-off run had been left out of the copied build folder; with it copied
+in, `--only levels` passes, and the whole run is being repeated. Every own
+check of the top's final database passes. The top's
+views in `handoff/`, the picture above and the top's figures below are
+run 032's.
 
 `runs/signoff.csv` holds the lane's figures of run 030 and the top's of
-run 029. No `make signoff` from an empty build folder at one commit has
-given SIGNOFF PASS on both levels since the repairs, and the top has not
-been laid out from the repaired core reset to the end. Release 1.0 is not
-made, and the design is not signed off as a release.
+run 032. No `make signoff` from an empty build folder at one commit has
+given SIGNOFF PASS on both levels since the repairs: the top of run 032
+was built in two sessions and two clones, and a whole `make signoff` from
+an empty build folder takes more than six hours. Release 1.0 is not made,
+and the design is not signed off as a release.
 
 ## RTL freeze and outline
 
@@ -114,29 +119,29 @@ and IR figures are estimates where the SRAMs take part.
 | Lane clock insertion | <= 595 ps | 234.9 ps at most at SS (clk_lane, mean 229.2 ps over its port registers; sign-off) | run 030, 2878cdc; run 031, 4215a54 |
 | Lane clock skew | <= 80 ps | 17.8 ps | run 030, 2878cdc |
 | Lane static IR drop, its share of the limit | <= 0.5% per rail | 0.16% | run 030, 2878cdc |
-| Whole sign-off run, each level | SIGNOFF PASS | lane: PASS with `--record`, 27 checks, on ten bench runs (run 030); top: PASS with `--record`, 29 checks, on the RTL before 2878cdc (run 029) | run 030, c0ffd5c (lane); run 029, 8b61904 (top) |
+| Whole sign-off run, each level | SIGNOFF PASS | lane: PASS with `--record`, 27 checks, on ten bench runs (run 030), and in the release run of run 031 (28 checks); top: with `--record`, 28 checks passed and levels failed, the lane's run missing from the copied build folder; `--only levels` then passed (run 032) | run 030, c0ffd5c (lane); run 032, 2db1ff6 (top) |
 | Top placed WNS at SS, scan flops and 5% OCV in | >= -47 ps | -2.3 ps (TNS -2.3 ps) | run 015, 37ddc62 (as run 013) |
-| Top setup slack at SS, routed, extracted, 5% OCV | >= 0 ps | +0.4 ps (sign-off, whole run; u_chan_store.read_select[3]_reg into a channel macro's wd_in[10]) | run 029, 8b61904 |
-| Top hold slack, routed, extracted | >= 0 ps | +5.4 ps at FF (u_bin_seq.pilot_enable[2]_reg into u_pilot_det2.sum_reduced[21]_reg/SI), +14.5 ps at TT, +20.2 ps at SS (sign-off, whole run) | run 029, 8b61904 |
-| Top routing and DRC markers beyond the kit's stock ones | 0 | 0 (routing and DRC in the whole run) | run 029, 8b61904 |
-| Top static IR drop, its share of the limit | <= 2.0% per rail | 1.28% (VDD), 1.13% (VSS) (sign-off, 560 bump points a rail; SRAM currents from the specification, so an estimate) | run 029, 8b61904 |
-| Top slew, every pin, every corner | <= 320 ps | 0 pins over; worst 298.8 ps at SS (_071474_/C) | run 029, 8b61904 |
-| Trunk, root to every regional gate output | <= 220 ps | 184.2 ps in the flat clock report (run 011: 293.9 ps) | run 029, 8b61904 |
-| Spread of the regional gate outputs | <= 15 ps | 7.4 ps in the flat clock report (run 011: 56.4 ps) | run 029, 8b61904 |
-| Top clk_core insertion | <= 595 ps | 507.3 ps at u_chan_store.pilot_partial[193]_reg in the flat clock report (run 011: 712.4 ps) | run 029, 8b61904 |
-| Insertion of clk_fab and clk_lane0..3 | <= 595 ps | 143.7 ps; 258.8 to 259.4 ps in the flat clock report | run 029, 8b61904 |
-| Top clk_core skew, and across levels | <= 80 ps, <= 100 ps | 51.6 ps at the top (registers 455.7 to 507.3 ps), 49.2 ps across levels, in the flat clock report. Run 028: 97.5 ps and 94.6 ps | run 029, 8b61904 |
-| Skew of clk_fab, and of clk_core and clk_lane in each lane | <= 80 ps | 22.4 ps; 21.3 ps and 12.7 ps | run 029, 8b61904 |
-| Clock slew at TT | <= 60 ps | 38.6 ps at a register clock pin (sign-off) | run 029, 8b61904 |
-| Flat timing across the levels | >= 0 ps | setup +0.4 ps at SS, hold +4.8 ps at FF, in func and shift; 0 unconstrained endpoints | run 029, 8b61904 |
+| Top setup slack at SS, routed, extracted, 5% OCV | >= 0 ps | +6.8 ps (sign-off, whole run; u_chan_store.write_debug[0]_reg into a channel macro's wd_in[72]) | run 032, 2db1ff6 |
+| Top hold slack, routed, extracted | >= 0 ps | +5.3 ps at FF (u_combiner.g_sum[1].g_part[1].low[0]_reg into coef_lane[62]_reg), +13.8 ps at TT, +17.7 ps at SS (sign-off, whole run) | run 032, 2db1ff6 |
+| Top routing and DRC markers beyond the kit's stock ones | 0 | 0 (routing and DRC in the whole run) | run 032, 2db1ff6 |
+| Top static IR drop, its share of the limit | <= 2.0% per rail | 1.27% (VDD), 1.13% (VSS) (sign-off, 560 bump points a rail; SRAM currents from the specification, so an estimate) | run 032, 2db1ff6 |
+| Top slew, every pin, every corner | <= 320 ps | 0 pins over; worst 298.2 ps at SS (_073898_/C) | run 032, 2db1ff6 |
+| Trunk, root to every regional gate output | <= 220 ps | 181.0 ps in the flat clock report (run 011: 293.9 ps) | run 032, 2db1ff6 |
+| Spread of the regional gate outputs | <= 15 ps | 5.7 ps in the flat clock report (run 011: 56.4 ps) | run 032, 2db1ff6 |
+| Top clk_core insertion | <= 595 ps | 573.7 ps at u_chan_store.estimate[75]_reg in the flat clock report (run 029: 507.3 ps) | run 032, 2db1ff6 |
+| Insertion of clk_fab and clk_lane0..3 | <= 595 ps | 141.1 ps; 258.7 to 259.4 ps in the flat clock report | run 032, 2db1ff6 |
+| Top clk_core skew, and across levels | <= 80 ps, <= 100 ps | 78.9 ps at the top, 76.4 ps across levels, in the flat clock report (the hand-off clock report: 64.7 ps across levels). Run 029: 51.6 ps and 49.2 ps | run 032, 2db1ff6 |
+| Skew of clk_fab, and of clk_core and clk_lane in each lane | <= 80 ps | 16.9 ps; 19.8 ps and 11.2 ps | run 032, 2db1ff6 |
+| Clock slew at TT | <= 60 ps | 51.3 ps at u_bin_seq.apply_pipe[10]_reg/CLK (hand-off clock report; sign-off's clocks check passes) | run 032, 2db1ff6 |
+| Flat timing across the levels | >= 0 ps | setup +6.8 ps at SS, hold +5.3 ps at FF, in func and shift; 0 unconstrained endpoints | run 032, 2db1ff6 |
 | Lane utilization | 58% +- 2 | 59.9% in the sign-off run | run 030, 2878cdc |
-| Top utilization | 52% +- 2 | 53.1% at 6_final | run 029, 8b61904 |
-| Channels between lanes | <= 12 um | 2.14 to 2.18 um at 6_final | run 029, 8b61904 |
-| Scan chains | <= 1,000 flops, one clock each | 16 at the top (15 of 783 or 784 flops on clk_core, 1 of 331 on clk_fab), 4 per lane, longest 833, 20,600 scan flops each on one chain, every chain shifted on both final databases | run 029, 8b61904 |
-| SLVT share | <= 25% | 0% (top 0 of 89,577 cells, lane 0 of 18,365) | run 029, 8b61904 |
-| Idle power against workload, standard cells at TT | <= 15% | 4.46% (2.811 against 62.965 mW) on both final databases with their SPEF | run 029, 8b61904 |
-| Top power at full load, TT, workload | none set | 180.0 mW (sign-off; SRAMs from typical-only views, so an estimate) | run 029, 8b61904 |
-| Control outputs known after reset, four-state | every one | 86 of 86 on the RTL and on both final netlists | run 029, 8b61904 |
+| Top utilization | 52% +- 2 | 53.6% at 6_final | run 032, 2db1ff6 |
+| Channels between lanes | <= 12 um | 2.14 to 2.18 um at 6_final | run 032, 2db1ff6 |
+| Scan chains | <= 1,000 flops, one clock each | 16 at the top (15 of 783 or 784 flops on clk_core, 1 of 331 on clk_fab), 4 per lane, longest 833, 20,603 scan flops each on one chain, every chain shifted on both final databases | run 032, 2db1ff6 |
+| SLVT share | <= 25% | 0.01% at the top (8 of 93,078 cells, from the fourth ECO stage), 0 in the lane (0 of 18,363) | run 032, 2db1ff6; run 030 |
+| Idle power against workload, standard cells at TT | <= 15% | 4.46% (2.874 against 64.521 mW) on both final databases with their SPEF | run 032, 2db1ff6 |
+| Top power at full load, TT, workload | none set | 150.0 mW (sign-off; SRAMs from typical-only views, so an estimate; run 029: 180.0 mW, the change not traced) | run 032, 2db1ff6 |
+| Control outputs known after reset, four-state | every one | 86 of 86 on the RTL and on both final netlists | run 032, 2db1ff6 |
 | Line and branch coverage, top bench | >= 90% | 99.8% and 99.6% (twelve runs) | CI at 4efe2b6 |
 | Lane die area | <= 4,840 um2 | 4,773.8 um2 | run 012, 30237df |
 | Top die area | <= 75,200 um2 | 74,724 um2 (the repaired netlist's 11,599 um2 of cells took the core one 0.432 um step wider) | run 027, e801aea |
@@ -155,16 +160,22 @@ and IR figures are estimates where the SRAMs take part.
   Run 029 (`runs/029_eco_clock_sink.rst`) reran the ECO stages at
   8b61904 and passed sign-off with `--record` and every own check. Run
   030 (`runs/030_core_reset_repairs.rst`), from the core reset repairs,
-  lost its top with the machine that ran it, and run 031
-  (`runs/031_core_reset_repairs_again.rst`) repeats it. Next: the top of
-  run 031 to its end, its sign-off with `--record`, and then one `make
-  signoff` at the commit that carries its views and record.
+  lost its top with the machine that ran it. Run 031
+  (`runs/031_core_reset_repairs_again.rst`) repeated it from an empty
+  build folder and ended with one setup miss at SS (-6.9 ps), and run 032
+  (`runs/032_vt_swap_stage.rst`) mended it with the fourth ECO stage on
+  run 031's trim database, in a copy of its build folder: the top's
+  sign-off with `--record` failed only levels, on the lane run left out
+  of that copy. Next: one `make signoff` from an empty
+  build folder at the commit that carries run 032's views and record.
 - The top's flow from an empty build folder takes longer than the lane's
   by hours: in run 031 at 10 threads, 2 h 47 min from synthesis to the end
-  of detailed routing, and 1 h 17 min more for the first ECO stage, whose
-  route fell back to a full reroute, as the second's does. A whole `make
-  signoff` from an empty build folder therefore takes more than six
-  hours.
+  of detailed routing, 1 h 17 min for the first ECO stage and about 1 h 20
+  min for the second, whose routes fell back to full reroutes, and 1 h 45
+  min for the trim stage, whose incremental route stopped on DRT-1231 at
+  u_gate_pilot.u_icg/CLK in both tries and fell back to a full reroute as
+  well. A whole `make signoff` from an empty build folder therefore takes
+  more than six hours.
 - The FIFO Gray read pointer check looks inside the lanes, so it runs in
   `make bench` (and CI) but not in the sign-off command's bench, which runs
   at the ports and on netlists.
@@ -184,7 +195,12 @@ and IR figures are estimates where the SRAMs take part.
   unless it ends in BENCH FAIL.
 - The integration notes' figures of IR share, clock insertion, mean
   arrivals and power are run 024's, from the layout before the RTL
-  repairs; `doc/clock_report.txt` is run 029's.
+  repairs; `doc/clock_report.txt` is run 032's.
+- The top's clk_core skew (78.9 ps against 80) and clock slew at TT
+  (51.3 ps against 60) are met by less than on run 029's layout (51.6 and
+  38.6 ps). The chan and pilot regions' registers arrive latest (means
+  532.5 and 534.7 ps, the latest register u_chan_store.estimate[75]_reg
+  at 573.7 ps); the cause has not been traced.
 - Hold at FF on the scan inputs into the top's registers: the trim stage
   reads its SDC on the extracted wires and keeps 8 ps on endpoints fed from
   input ports (d9921c2), and times each of its routes and mends what the
@@ -213,10 +229,12 @@ and IR figures are estimates where the SRAMs take part.
   session, with the database loaded (19.4 GB resident in run 020), while
   the reroute session runs (peak 20.4 GB), so nothing else of that size
   fits beside it on a 48 GB machine.
-- Top setup at SS is met by +0.4 ps on run 029's layout. The trim
-  stage's incremental route ended with markers and fell back to a full
-  reroute, whose result the stage does not time again; sign-off and flat
-  timing then read +0.4 ps, against +6.2 ps in run 028.
+- The trim stage does not time the result of a full reroute again. The
+  fourth ECO stage does, and mends setup only by flavour swaps: a path
+  whose cells are all SLVT already, or whose swaps would break hold at
+  FF, is left to sign-off to show. In run 032 it swapped eight cells of
+  one path from LVT to SLVT, which took that path from -6.9 ps to above
+  +5 ps.
 - The tree builder's leaf clusters can stretch along the coefficient
   columns (one leaf of run 027's tree reached 70 um). The ECO stage mends
   the slow sink; the clustering itself is unchanged.
