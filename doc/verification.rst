@@ -605,6 +605,27 @@ Bit 4 of lane 3's gate hold count stuck at 0          The hold after a lane rese
                                                       so the read side still sees the release.
 ===================================================== ==================================================
 
+The top's whole sign-off run of run 032 (``--record``, on the RTL of the
+core reset repairs and the same twelve runs) drew again: 28 of 30 caught
+over all modules, one more proved equivalent and one set aside by the
+rule above, and 16 of 20 in control logic. Its five survivors are listed
+below as the command reports them. The gate hold count bit, the read
+pointer synchroniser's reset value and the channel store's gate enable are
+survivors of the table above, drawn again; why no run sees the other two
+has not been worked out yet.
+
+======================================== ===============================================================
+Module and line                          Mutant
+======================================== ===============================================================
+mrx_top.sv:322                           lane_hold_count[22] stuck at 0 (bit 4 of lane 3's count)
+mrx_sync.sv:19                           u_lane2.u_fifo.u_read_pointer_sync.meta[0] stuck at 1 in reset
+mrx_lane_fifo.sv:163                     ``link_lane && !link_seen`` inverted, in the logic of
+                                         u_lane2.u_fifo.gap_length
+mrx_inv_gram.sv:296                      product_valid's clear stuck at 1
+mrx_top.sv:346                           ``gate_store | (dbg_valid & dbg_store)`` stuck at 1, in the
+                                         logic of gate_enable_chan
+======================================== ===============================================================
+
 The lane's whole sign-off run draws its own mutants in the lane. On all
 ten runs (runs 030 and 031) it catches 26 of 30 over all modules (86.7 %, the
 bar is 85 %), with two more proved equivalent, and 18 of 20 in control logic
