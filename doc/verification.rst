@@ -608,11 +608,12 @@ Bit 4 of lane 3's gate hold count stuck at 0          The hold after a lane rese
 The top's whole sign-off run of run 032 (``--record``, on the RTL of the
 core reset repairs and the same twelve runs) drew again: 28 of 30 caught
 over all modules, one more proved equivalent and one set aside by the
-rule above, and 16 of 20 in control logic. Its five survivors are listed
-below as the command reports them. The gate hold count bit, the read
+rule above, and 16 of 20 in control logic; the run's second try drew
+the same. Its six survivors are listed below as the command reports
+them. The gate hold count bit, the read
 pointer synchroniser's reset value and the channel store's gate enable are
-survivors of the table above, drawn again; why no run sees the other two
-has not been worked out yet.
+survivors of the table above, drawn again; why no run sees the other
+three has not been worked out yet.
 
 ======================================== ===============================================================
 Module and line                          Mutant
@@ -624,6 +625,7 @@ mrx_lane_fifo.sv:163                     ``link_lane && !link_seen`` inverted, i
 mrx_inv_gram.sv:296                      product_valid's clear stuck at 1
 mrx_top.sv:346                           ``gate_store | (dbg_valid & dbg_store)`` stuck at 1, in the
                                          logic of gate_enable_chan
+mrx_chan_store.sv:396                    u_chan_store.pilot_ready inverted
 ======================================== ===============================================================
 
 The lane's whole sign-off run draws its own mutants in the lane. On all

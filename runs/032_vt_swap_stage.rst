@@ -80,10 +80,20 @@ The check reads the lane's own sign-off run under ``build/signoff``,
 which had been deleted from the copy of run 031's build folder. With run
 031's lane run (its release run, on the same lane GDS) copied back,
 ``signoff run signoff/mrx_top.toml --only levels`` passes, and the whole
-run was started again at 06:38 UTC.
+run was made again with ``--record -j 10`` (06:38 to 07:34 UTC), beside a CI run in a
+clean clone:
 
-The figures went to ``runs/signoff.csv``. Workload power at TT reads
-150.0 mW against run 029's 180.0 mW; the cause has not been traced.
+::
+
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_llr_gbps=34.006 bench_loop_latency_cycles=24 synth_cells=80359 die_area_um2=74724 core_area_um2=72363 cell_area_um2=12786 wire_length_um=8.2911e+05 power_mw=182.35 period_ns=0.941 setup_slack_ns=0.006809 hold_slack_ns=0.005314 timed_endpoints=53322 exceptions=20 excepted_endpoints=1560 max_delays_ns=12.823
+    SIGNOFF PASS mrx_top: 29 passed; not applicable: lock, frozen, antenna, faults, record
+
+Its figures replaced the first try's in ``runs/signoff.csv``.
+
+Workload power at TT read 150.0 mW in the first try and 182.4 mW in the
+second, on the same databases and configuration (run 029: 180.0 mW); why
+the figure moves between runs has not been traced.
 
 ==================================== ==========================================
 Check                                Result

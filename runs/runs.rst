@@ -142,5 +142,5 @@ and was stopped in its DRC check (run 031).
 
 (p) The fourth ECO stage (flavour swaps) at 4 threads, and fill, final
 and hand-off at 6, at 2db1ff6 on a copy of run 031's build folder; the
-top's sign-off with ``--record`` passed 28 checks and failed levels, the
-lane's run being missing from the copy (run 032).
+top's sign-off with ``--record`` passed on its second try; the first
+failed levels, the lane's run being missing from the copy (run 032).

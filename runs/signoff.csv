@@ -24,7 +24,7 @@ mrx_top,exceptions,20
 mrx_top,hold_slack_ns,0.005314
 mrx_top,max_delays_ns,12.823
 mrx_top,period_ns,0.941
-mrx_top,power_mw,150.034
+mrx_top,power_mw,182.353
 mrx_top,setup_slack_ns,0.006809
 mrx_top,synth_cells,80359
 mrx_top,timed_endpoints,53322

@@ -25,11 +25,10 @@ them), and its top ended with one setup miss at SS, -6.9 ps, after the
 trim stage's route had fallen back to a full reroute. Run 032 (commit
 2db1ff6) adds a fourth ECO stage, which swaps the cells of setup paths
 within 5 ps one flavour faster, and ran it with the fill, final and
-hand-off steps on run 031's trim database. The top's sign-off with
-`--record` passed 28 checks and failed one, levels, because the lane's own
-sign-off run had been left out of the copied build folder; with it copied
-in, `--only levels` passes, and the whole run is being repeated. Every own
-check of the top's final database passes. The top's
+hand-off steps on run 031's trim database: the top gives SIGNOFF PASS
+with `--record` (29 checks; a first try failed only levels, since the
+lane's own sign-off run had been left out of the copied build folder),
+and every own check of its final database passes. The top's
 views in `handoff/`, the picture above and the top's figures below are
 run 032's.
 
@@ -119,7 +118,7 @@ and IR figures are estimates where the SRAMs take part.
 | Lane clock insertion | <= 595 ps | 234.9 ps at most at SS (clk_lane, mean 229.2 ps over its port registers; sign-off) | run 030, 2878cdc; run 031, 4215a54 |
 | Lane clock skew | <= 80 ps | 17.8 ps | run 030, 2878cdc |
 | Lane static IR drop, its share of the limit | <= 0.5% per rail | 0.16% | run 030, 2878cdc |
-| Whole sign-off run, each level | SIGNOFF PASS | lane: PASS with `--record`, 27 checks, on ten bench runs (run 030), and in the release run of run 031 (28 checks); top: with `--record`, 28 checks passed and levels failed, the lane's run missing from the copied build folder; `--only levels` then passed (run 032) | run 030, c0ffd5c (lane); run 032, 2db1ff6 (top) |
+| Whole sign-off run, each level | SIGNOFF PASS | lane: PASS with `--record`, 27 checks, on ten bench runs (run 030), and in the release run of run 031 (28 checks); top: PASS with `--record`, 29 checks (run 032) | run 030, c0ffd5c (lane); run 032, 2db1ff6 (top) |
 | Top placed WNS at SS, scan flops and 5% OCV in | >= -47 ps | -2.3 ps (TNS -2.3 ps) | run 015, 37ddc62 (as run 013) |
 | Top setup slack at SS, routed, extracted, 5% OCV | >= 0 ps | +6.8 ps (sign-off, whole run; u_chan_store.write_debug[0]_reg into a channel macro's wd_in[72]) | run 032, 2db1ff6 |
 | Top hold slack, routed, extracted | >= 0 ps | +5.3 ps at FF (u_combiner.g_sum[1].g_part[1].low[0]_reg into coef_lane[62]_reg), +13.8 ps at TT, +17.7 ps at SS (sign-off, whole run) | run 032, 2db1ff6 |
@@ -140,7 +139,7 @@ and IR figures are estimates where the SRAMs take part.
 | Scan chains | <= 1,000 flops, one clock each | 16 at the top (15 of 783 or 784 flops on clk_core, 1 of 331 on clk_fab), 4 per lane, longest 833, 20,603 scan flops each on one chain, every chain shifted on both final databases | run 032, 2db1ff6 |
 | SLVT share | <= 25% | 0.01% at the top (8 of 93,078 cells, from the fourth ECO stage), 0 in the lane (0 of 18,363) | run 032, 2db1ff6; run 030 |
 | Idle power against workload, standard cells at TT | <= 15% | 4.46% (2.874 against 64.521 mW) on both final databases with their SPEF | run 032, 2db1ff6 |
-| Top power at full load, TT, workload | none set | 150.0 mW (sign-off; SRAMs from typical-only views, so an estimate; run 029: 180.0 mW, the change not traced) | run 032, 2db1ff6 |
+| Top power at full load, TT, workload | none set | 182.4 mW (sign-off; SRAMs from typical-only views, so an estimate). The first try of the same run on the same databases read 150.0 mW; why the figure moves between runs has not been traced | run 032, 2db1ff6 |
 | Control outputs known after reset, four-state | every one | 86 of 86 on the RTL and on both final netlists | run 032, 2db1ff6 |
 | Line and branch coverage, top bench | >= 90% | 99.8% and 99.6% (twelve runs) | CI at 4efe2b6 |
 | Lane die area | <= 4,840 um2 | 4,773.8 um2 | run 012, 30237df |
@@ -165,8 +164,7 @@ and IR figures are estimates where the SRAMs take part.
   build folder and ended with one setup miss at SS (-6.9 ps), and run 032
   (`runs/032_vt_swap_stage.rst`) mended it with the fourth ECO stage on
   run 031's trim database, in a copy of its build folder: the top's
-  sign-off with `--record` failed only levels, on the lane run left out
-  of that copy. Next: one `make signoff` from an empty
+  sign-off with `--record` passed. Next: one `make signoff` from an empty
   build folder at the commit that carries run 032's views and record.
 - The top's flow from an empty build folder takes longer than the lane's
   by hours: in run 031 at 10 threads, 2 h 47 min from synthesis to the end
@@ -229,6 +227,10 @@ and IR figures are estimates where the SRAMs take part.
   session, with the database loaded (19.4 GB resident in run 020), while
   the reroute session runs (peak 20.4 GB), so nothing else of that size
   fits beside it on a 48 GB machine.
+- The top's workload power at TT read 150.0 and 182.4 mW in two sign-off
+  runs of run 032 on the same databases and configuration; the cause has
+  not been traced, so the figure is uncertain by that much as well as an
+  estimate.
 - The trim stage does not time the result of a full reroute again. The
   fourth ECO stage does, and mends setup only by flavour swaps: a path
   whose cells are all SLVT already, or whose swaps would break hold at
