@@ -55,9 +55,9 @@ Second ECO stage, estimate      WNS -4.8 ps, hold +6.3 ps; 259 new,
 
 Synthesis to the end of global route took 1 h 47 min (20:10 to 21:57
 UTC), detailed routing 1 h (to 22:57), and the first ECO stage, whose
-route fell back to a full reroute, 1 h 17 min (to 00:14). The machine's
-session ended at about 00:35 UTC during the second ECO stage's full
-reroute. ``make signoff THREADS=10`` was started again in the same clone
+route fell back to a full reroute, 1 h 17 min (to 00:14). Every process on
+the machine stopped at about 00:35 UTC, during the second ECO stage's
+full reroute. ``make signoff THREADS=10`` was started again in the same clone
 and build folder at 01:01 UTC: the lane's steps and the top's stages up
 to the first ECO stage were taken as built, and the second ECO stage ran
 again from its start.

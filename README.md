@@ -35,7 +35,7 @@ run 032's.
 `runs/signoff.csv` holds the lane's figures of run 030 and the top's of
 run 032. No `make signoff` from an empty build folder at one commit has
 given SIGNOFF PASS on both levels since the repairs: the top of run 032
-was built in two sessions and two clones, and a whole `make signoff` from
+was built in two clones, one resumed after a stop, and a whole `make signoff` from
 an empty build folder takes more than six hours. Release 1.0 is not made,
 and the design is not signed off as a release.
 
