@@ -157,12 +157,16 @@ modulations              Case ``modulations`` with N_TRAIN written as 7, which  
                          header; W1C of single bits. Then one frame of case
                          ``loop`` on the same link with the phase loop on, every
                          LLR bit-exact (section 5).
-twobytwo                 Case ``twobytwo`` in 2x2 mode, streams 0 and 1 bit-exact  R2            design 4.3, 7,
+twobytwo                 Case ``twobytwo`` in 2x2 mode, streams 0 and 1 bit-exact  R2            design 4.3, 5.7, 7,
                          over 64 symbols, streams 2 and 3 never valid, no                        interface 3.3
                          OVERFLOW from the unread lanes 2 and 3. Two PASS_REQ
                          writes during the pass of the last training give
                          exactly one more pass (PASSES 3 after the traffic),
-                         PASS_REQ reads zero.
+                         PASS_REQ reads zero. Then the link goes down and the
+                         engine check of ``overflow`` runs with n = 2: all 16
+                         entries of each written channel word are drawn, and
+                         every coefficient read back equals the bench's own 2x2
+                         inversion, with W[i][j] zero for i or j of 2 or more.
 lane_fabric_reset        Three lanes reset alone during training, each with an     R1, R2, R3,   design 4.1, 4.4, 6.3,
                          access in the first fabric cycle after the release,       R4, R5, R6,   interface 1.5, 1.7,
                          LANE_RESET of that lane only, LINK_UP low, relink. A 2x2  S2, S3, S5    3.2, 3.3
@@ -435,39 +439,41 @@ NCO table and the derotator that the runs missed before (section 6.2).
 =========
 
 The results below come from one ``make bench`` at the commit that added
-``core_reset_clock_window``, on a machine that was running a layout of the
-top beside it. Times are the wall-clock seconds that ``make bench`` prints
-for each run, with the build excluded, and the CPU seconds that the
-simulator reports for the same run. They vary with machine load.
+the 2x2 engine check to ``twobytwo``, on an otherwise idle machine. Times
+are the wall-clock seconds that ``make bench`` prints for each run, with the
+build excluded, and the CPU seconds that the simulator reports for the same
+run. They vary with machine load.
 
 ======================== ======= ============== ======== ======== ===================================
 Run                      Result  Simulated (us) Time (s) CPU (s)  Figures
 ======================== ======= ============== ======== ======== ===================================
-workload                 pass    131            6.5      6.5      llr_gbps 34.006
-modulations              pass    136            6.4      6.4
-twobytwo                 pass    66             1.3      1.3
-lane_fabric_reset        pass    97             3.3      3.3
-core_reset               pass    72             2.1      2.1
-overflow                 pass    69             1.0      0.9
-phase_loop               pass    83             2.5      2.5      loop_latency_cycles 24
-link_header              pass    100            3.0      3.0
-lane_reset_gate          pass    171            6.7      6.6
-debug_gap                pass    123            2.4      2.3
-core_reset_llr           pass    67             1.8      1.8
-status_passes            pass    352            5.9      5.8
-core_reset_lanes_stopped pass    105            2.7      2.7
-core_reset_short         pass    179            4.6      4.6
-core_reset_gate          pass    150            3.7      3.7
+workload                 pass    131            3.6      3.6      llr_gbps 34.006
+modulations              pass    136            3.6      3.6
+twobytwo                 pass    89             1.5      1.5
+lane_fabric_reset        pass    97             3.7      3.7
+core_reset               pass    72             3.0      3.0
+overflow                 pass    69             0.9      0.9
+phase_loop               pass    83             2.2      2.2      loop_latency_cycles 24
+link_header              pass    100            2.6      2.5
+lane_reset_gate          pass    171            4.1      4.1
+debug_gap                pass    123            2.2      2.1
+core_reset_llr           pass    67             2.1      2.0
+status_passes            pass    352            6.3      6.3
+core_reset_lanes_stopped pass    105            4.3      4.3
+core_reset_short         pass    179            4.6      4.5
+core_reset_gate          pass    150            3.3      3.3
 lane_clock_stop          pass    115            2.8      2.8
-core_reset_clock_window  fail    73             3.2      3.2      listed miss
+core_reset_clock_window  fail    73             3.3      3.3      listed miss
 ======================== ======= ============== ======== ======== ===================================
 
-The twelve runs of the top's sign-off bench took 42.9 s of wall-clock time
-and 42.4 s of CPU time on the loaded machine. The sign-off command asks for
-all the runs of a bench together to stay under 40 s, because its
-gate-level and mutant checks repeat them, and the same twelve took 37.5 s
-at commit 4efe2b6 in a clean clone under CI. The five runs that only
-``make bench`` has add 17.0 s.
+In this ``make bench`` the twelve runs of the top's sign-off bench took
+35.8 s of wall-clock time and 35.6 s of CPU time. The sign-off command asks
+for all the runs of a bench together to stay under 40 s, because its
+gate-level and mutant checks repeat them. Before the 2x2 engine check the
+same twelve took 42.9 s on a machine that was laying out the top beside
+them, and 37.5 s at commit 4efe2b6 in a clean clone under CI; the check
+adds 23 us of simulated time to ``twobytwo``. The five runs that only
+``make bench`` has add 18.3 s.
 
 ``core_reset_clock_window`` is a listed miss. The lanes stop with the link
 up in the middle of a run of words, so each lane's valid stays high across
@@ -582,6 +588,15 @@ section 5 catches two Booth digit controls of lane 0's pilot stage, a bit of
 the phasor table in lane 3 in the quadrants of negative sine or cosine, and
 a cosine digit of lane 0's derotator. The engine check of ``overflow``, with
 SIGMA2 below 16, catches a constant bit of a carry-save stage of the engine.
+Its 2x2 form in ``twobytwo`` catches the zeroing of the coefficients outside
+the 2x2 corner narrowed from ``j >= 2`` to ``j > 2`` (mrx_inv_engine.sv,
+the condition of ``outside_g``), a fault that no run caught before: in a
+bench build with that line changed, 42 of the 384 coefficients read back
+differ and ``twobytwo`` fails. The four that the log prints are W[0][2] and
+W[1][2], the only entries that the changed line reaches. No LLR can show
+the fault: in 2x2 mode the combiner drops the partial sums of lanes 2 and 3
+for streams 0 and 1, and streams 2 and 3 are silent. Only the debug read of
+the coefficient store shows it.
 The survivors are listed below.
 
 ===================================================== ==================================================
@@ -666,8 +681,8 @@ them only in part.
 - The cases other than ``loop`` use SIGMA2 64, KP_SHIFT 3 and KI_SHIFT 8 with
   LOOP_EN 0, and ``loop`` uses KP_SHIFT 0 and KI_SHIFT 10 with LOOP_EN 1, all
   on static channels, so words are compared only for those settings. The
-  engine check of ``overflow`` covers other channels and SIGMA2 values
-  directly.
+  engine checks of ``overflow`` (4x4) and ``twobytwo`` (2x2) cover other
+  channels and SIGMA2 values directly.
 - PILOT_SPACING below 4 is not loaded by any run, so its clamp to 4 is not
   checked.
 - ``link_header`` checks that stream 1 is demapped as QPSK after a bad first

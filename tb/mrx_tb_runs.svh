@@ -609,7 +609,8 @@
   endtask
 
   // --------------------------------------------------------------------------
-  // twobytwo: 2x2 mode with pass requests under traffic
+  // twobytwo: 2x2 mode with pass requests under traffic, then a 2x2 pass in
+  // idle on written channel words
   // --------------------------------------------------------------------------
 
   // The 2x2 pass takes about 27 symbols, so the first frame is cut to the
@@ -647,6 +648,11 @@
                       passes_seen, status_seen));
     end
     events_expect(32'h0, "after the 2x2 traffic");
+
+    // A pass in idle after the 2x2 link, on channel words with all sixteen
+    // entries drawn
+    link_down();
+    check_engine(2);
   endtask
 
   // --------------------------------------------------------------------------
@@ -976,7 +982,11 @@
   // back must equal the bench's own inversion. The case channels alone
   // reach only a narrow range of the engine's values. SIGMA2 stays below
   // 16, so that small channels give small pivots and a zero channel a zero
-  // pivot, which the divider must take as one.
+  // pivot, which the divider must take as one. The pass takes the mode of
+  // the last link-up: n = 4 after a 4x4 link, n = 2 after a 2x2 link. With
+  // n = 2 every channel entry written is still drawn, so that an entry of
+  // W with i or j of 2 or more, which must read zero, would otherwise carry
+  // a value.
   localparam int ENGINE_SAMPLES = 24;
 
   int engine_h_i [4][4];
@@ -1000,9 +1010,10 @@
     return 0;
   endfunction
 
-  // Design section 5.7 for n = 4, H in engine_h_* indexed [j][i] and W in
-  // engine_w_* indexed [i][j]
-  task automatic invert_reference(input int sigma2);
+  // Design section 5.7 for n active antennas and streams, H in engine_h_*
+  // indexed [j][i] and W in engine_w_* indexed [i][j]; entries of W with i
+  // or j of n or more are zero
+  task automatic invert_reference(input int sigma2, input int n);
     longint m_i [4][8];
     longint m_q [4][8];
     longint g_i;
@@ -1014,9 +1025,13 @@
     longint mantissa;
     longint reciprocal;
     int     e;
-    int     n;
 
-    n = 4;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        engine_w_i[i][j] = 0;
+        engine_w_q[i][j] = 0;
+      end
+    end
     for (int a = 0; a < n; a++) begin
       for (int b = 0; b < n; b++) begin
         g_i = 0;
@@ -1094,7 +1109,7 @@
     end
   endtask
 
-  task automatic check_engine();
+  task automatic check_engine(input int n);
     logic [383:0] channel_word [ENGINE_SAMPLES];
     logic [319:0] expected [ENGINE_SAMPLES];
     logic [319:0] seen;
@@ -1117,7 +1132,7 @@
           channel_word[k][24 * (4 * j + i) +: 24] = {12'(engine_h_q[j][i]), 12'(engine_h_i[j][i])};
         end
       end
-      invert_reference(sigma2);
+      invert_reference(sigma2, n);
       for (int i = 0; i < 4; i++) begin
         for (int j = 0; j < 4; j++) begin
           expected[k][80 * j + 20 * i +: 20] = {10'(engine_w_q[i][j]), 10'(engine_w_i[i][j])};
@@ -1147,14 +1162,14 @@
         if (seen[20 * entry +: 20] !== expected[k][20 * entry +: 20]) begin
           wrong++;
           if (wrong <= 4) begin
-            error($sformatf("engine, SIGMA2 %0d: bin %0d W[%0d][%0d] reads %05h, expected %05h", sigma2, sample_bins[k],
-                            entry % 4, entry / 4, seen[20 * entry +: 20], expected[k][20 * entry +: 20]));
+            error($sformatf("engine %0dx%0d, SIGMA2 %0d: bin %0d W[%0d][%0d] reads %05h, expected %05h", n, n, sigma2,
+                            sample_bins[k], entry % 4, entry / 4, seen[20 * entry +: 20], expected[k][20 * entry +: 20]));
           end
         end
       end
     end
-    info($sformatf("engine: %0d bins with written channel words, SIGMA2 %0d, %0d coefficients differ",
-                   ENGINE_SAMPLES, sigma2, wrong));
+    info($sformatf("engine %0dx%0d: %0d bins with written channel words, SIGMA2 %0d, %0d coefficients differ",
+                   n, n, ENGINE_SAMPLES, sigma2, wrong));
   endtask
 
   task automatic run_overflow();
@@ -1229,7 +1244,7 @@
     events_clear();
     symbol_gap_cycles = 0;
 
-    check_engine();
+    check_engine(4);
   endtask
 
   // --------------------------------------------------------------------------
