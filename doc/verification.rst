@@ -472,7 +472,9 @@ for all the runs of a bench together to stay under 40 s, because its
 gate-level and mutant checks repeat them. Before the 2x2 engine check the
 same twelve took 42.9 s on a machine that was laying out the top beside
 them, and 37.5 s at commit 4efe2b6 in a clean clone under CI; the check
-adds 23 us of simulated time to ``twobytwo``. The five runs that only
+adds 23 us of simulated time to ``twobytwo``. With it, the top's function
+sign-off step of CI in a clean clone at commit 9eccb49 measured 37.6 s
+(``rtl_simulation_s``) for the twelve. The five runs that only
 ``make bench`` has add 18.3 s.
 
 ``core_reset_clock_window`` is a listed miss. The lanes stop with the link
